@@ -1,0 +1,38 @@
+# ==========================================================================
+# slothbear_ldb.toml
+# Sign-off configuration of the flat block
+# ==========================================================================
+
+include = "signoff/slothbear_ldb.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/slothbear_ldb/1_synth.v"
+odb   = "build/slothbear_ldb/final.odb"
+gds   = "build/slothbear_ldb/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# Staging macros
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/sim/fakeregfile_64x64.sv"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops and chains are added by the flow after synthesis"
+
+[power]
+mode     = "func"
+workload = "test=workload"
