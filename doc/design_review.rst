@@ -1,0 +1,113 @@
+.. ==========================================================================
+.. design_review.rst
+.. Faults found in the plan and their cover
+.. ==========================================================================
+
+============================
+Slothbear-LDB design review
+============================
+
+The plan was reviewed against the requirements before design work. Each fault
+was shown with a concrete failing case, and the plan was fixed before the RTL
+was written. Section references are to the Slothbear-LDB interface
+specification unless the specification is named.
+
+1. First review
+===============
+
+The faults of the first review are listed below with their severity, the fix
+or the reason for none, and the test or run that covers each one.
+
+===== ============================================ ======== ============================================ ==========================
+Case  Failing case                                 Severity Fix                                          Covered by
+===== ============================================ ======== ============================================ ==========================
+R1    Presence left set by one loop, or kept by a  high     Presence is cleared when the line is         test=loop_boundaries,
+      slot that changed owner while its new                 consumed, when a new request for the slot    the pipeline model
+      request waited for ready, let a consume               is queued (OVERWRITE if it was never
+      take the previous owner's line without                consumed) and at loop start (2.2, 3.1).
+      freezing.
+R2    A duplicated return used up another slot's   high     Outstanding bit and generation for each      test=errors,
+      count, so that slot's consume froze for               slot, tag bit 6 as the generation, no        test=resets,
+      good. A return from before a core reset               request to an outstanding slot,              the message model
+      matched a new request to the same slot.               mem_retC_ready low in reset, and the data
+                                                            memory resets its queues with core_rst_n
+                                                            (3.2, 6.2).
+R3    A consume held by a freeze from the other    high     The macros read at the end of C0, a return   test=bypass,
+      port took a refilled line of its slot from            is written from the pins in its own cycle,   the pipeline model
+      the bypass, line i+64 for line i.                     the bypass register loads only for a
+                                                            consume in that cycle and holds while
+                                                            frozen, and the macro model holds its read
+                                                            data (specification, section 2.3).
+R4    A loop end closed the read-out root gate     high     The inputs of a bundle act together, so a    test=loop_boundaries
+      under a result still in flight, and a loop            loop end takes effect when its bundle
+      end in a freezing bundle left that bundle's           completes (2.1). A root gate stays on while
+      line absent for good.                                 a stage is valid or a slot is outstanding.
+R5    A stream at 0x1004 with stride 64 expected   medium   The rotation wraps within the line, and a    test=formats
+      bytes 0x1040 to 0x1043 in result bytes 60             consume never reads two lines (5).
+      to 63, but rotation within one line gives
+      0x1000 to 0x1003.
+R6    With II = 1, L = 16 and W = 16 every line    medium   The rule is (W-1)·II >= L + d + 1 with       test=workload,
+      froze and throughput fell to about 83%,               d = 1, and the latency register and the      test=window_rule
+      because the window rule left out the                  line age use one reference (2.4, 2.5).
+      block's request delay and the return cycle.
+R7    A master that took axil_clk_phase as high    high     axil_clk_phase is high in each core_clk      test=registers,
+      in the cycle beginning with an axil_clk               cycle that ends with an axil_clk rising      test=resets
+      edge sampled ARREADY a cycle late, and both           edge, a replica of the divider gate's
+      sides waited forever.                                 enable (6.1).
+R8    Root gates closed during core_rst_n, so      high     Every gate's enable is forced on in reset,   four-state reset
+      request, read-out and return flops stayed             root gates stay on while a descriptor is     simulation, sign-off
+      unknown after reset. A stopped divider kept           loaded, a stage is valid or a slot is        gate-level simulation
+      an AXI4-Lite reset during a core reset from           outstanding, the divider stops with the      from all ones,
+      acting.                                               phase low during core_rst_n, and the         test=resets
+                                                            register file is on core_clk (6).
+R9    Two loops that swap their windows failed     medium   Descriptors belong to one loop, a loop end   test=loop_boundaries
+      the window check in either order of                   unconfigures every stream, and the check
+      descriptor writes.                                    compares only streams configured since (4).
+R10   The chip grid drops 1.3 to 2.7% above the    reported Not adopted. The 3% target is the block's    sign-off IR drop with
+      block, and this was said to add to the       high     own, from its feed points where the chip's   those feed points,
+      block's 3%.                                           M8 straps cross its M7 straps. The chip      integration notes
+                                                            grid above them is the chip's budget.
+R11   Over a 28 um macro only M6 runs              medium   Columns at most two macros high, in facing   the first global route
+      horizontally, about 280 usable tracks,                pairs around logic channels, with            (congestion map and
+      against about 290 return, address and tag             horizontal channels at the column ends       overflow, runs/)
+      nets for each row of port 1's bank.                   sized for the return bits (specification,
+                                                            section 6.4).
+R12   Four stacked macros took 112 um of a         medium   Each read-out gets about twice its cell      the first global
+      140 um core and left port 1's read-out                area between its bank and the north edge,    placement (density map
+      1,885 um2 for 1,250 to 1,440 um2 of cells.            and the outline is set from the first        of the read-out
+                                                            synthesis within aspect ratio 1.3.           regions, runs/)
+===== ============================================ ======== ============================================ ==========================
+
+Three items were computed close to their limits but not shown to fail. They
+are the slack of the freeze decision, the hold buffers at the macro inputs
+and on scan paths at the fast corner (5.5 to 8% of cell area against 8%), and
+the clock insertion delay (300 to 340 ps against 350 ps).
+
+2. Second review
+================
+
+A second review of the fixed plan found the cases below. Each was fixed in
+the interface specification before the RTL was written.
+
+===== ============================================ ======== ============================================ ==========================
+Case  Failing case                                 Severity Fix and outcome                              Covered by
+===== ============================================ ======== ============================================ ==========================
+S1    A request still waiting for ready at loop    high     Fixed. The slot and its generation are       test=loop_boundaries,
+      start kept its slot unreserved, so the                reserved when the request is queued, and     the message model
+      start could reuse the generation while                both the generator and the loop-start check
+      {1,5} waited in the output register. The              use that reservation (3.1, 2.3). The
+      core could then hang or take the old                  latency stamp is still taken at acceptance.
+      loop's line.
+S2    A descriptor accepted during a freeze with   high     Fixed. desc_ready is low while core_freeze   test=loop_boundaries
+      a loop end pending was unconfigured with              is high, and descriptors for the next loop
+      the ending loop and lost.                             are presented from the cycle after the loop
+                                                            end completes (2.7).
+S3    After core_rst_n in mid-traffic, a return    high     Fixed by an integration rule, because the    test=resets,
+      of a request accepted before the reset                block cannot tell such a return from a new   integration notes
+      could be accepted as new data.                        one. The data memory must discard every
+                                                            request it has accepted, and its return
+                                                            queues, on core_rst_n (6.2).
+S4    A consume that no stream will fill froze     high     Fixed. Such a consume is classified as       test=errors
+      the core until reset.                                 void and completes with resP_err set and a
+                                                            VOID error (2.5, 2.6).
+===== ============================================ ======== ============================================ ==========================

@@ -1,0 +1,148 @@
+.. ==========================================================================
+.. integration.rst
+.. Hand-off views and rules for core integration
+.. ==========================================================================
+
+===================================
+Slothbear-LDB integration notes
+===================================
+
+Slothbear-LDB is integrated once in each of the sixteen DSP cores, between the
+core's issue logic on the west, the vector register file on the north, the
+data memory on the east, and the AXI4-Lite master and scan on the south. It
+is a hard block with its own clock tree and grid, fed from the chip's M8 and
+M9 grid. The ports and their cycle rules are in the Slothbear-LDB interface
+specification, and the port budgets, pin edges and layers in the
+specification, sections 3 and 5.1.
+
+Figures marked "see runs/" are measured by the flow and recorded there with
+the run that produced them. They are not repeated here until the block is
+signed off.
+
+1. Hand-off views
+=================
+
+The Makefile builds the hand-off views from the routed database. They are
+listed below, and the paths are entered once the Makefile's hand-off target
+exists.
+
+========== ============================================== =============================
+View       Content                                        Location
+========== ============================================== =============================
+GDS        Layout with the macros' and cells' own layout  to be entered from Makefile
+LEF        Abstract with pins on M4 to M7, obstruction    to be entered from Makefile
+           of M1 to M7, supply pins on M7
+Liberty    Timing model of the block, one file for each   to be entered from Makefile
+           sign-off corner
+Netlist    Final Verilog netlist with scan                to be entered from Makefile
+SPEF       Extracted parasitics, one file for each        to be entered from Makefile
+           corner
+SDC        Constraints of the func and shift modes        constraints/func.sdc,
+                                                          constraints/shift.sdc
+========== ============================================== =============================
+
+The Liberty model rests in part on the staging macro's typical-only view, so
+its arcs through the macros are estimates.
+
+2. Clocks
+=========
+
+The block takes one clock, core_clk, at the middle of its south edge. Its
+clocks are listed below.
+
+========== ======== ============================================ =========
+Clock      Mode     Source                                       Period
+========== ======== ============================================ =========
+core_clk   func     port core_clk                                1.25 ns
+axil_clk   func     divider clock gate inside the block          2.5 ns
+scan_clk   shift    port core_clk                                10 ns
+========== ======== ============================================ =========
+
+axil_clk is not a port. It is core_clk divided by two in the block by a clock
+gate whose enable toggles every cycle, and it is defined in the block's SDC as
+a clock generated from core_clk with edges 1, 2 and 5. The chip's SDC for the
+block needs only core_clk.
+
+The AXI4-Lite master in the core runs on core_clk and uses axil_clk_phase as
+its enable. axil_clk_phase is high in each core_clk cycle that ends with an
+axil_clk rising edge, so the master launches and samples at exactly the edges
+at which the block does (interface specification, section 6.1). The crossing
+is synchronous and needs no synchronizer. The AXI4-Lite signals have
+1,250 ps of the 2,500 ps period on either side of the boundary.
+
+The block's tree has at most 350 ps insertion to every flop and macro clock
+pin (420 ps behind the divider) to match the core's own tree, and at most
+80 ps skew. The measured insertion and skew of each group are given below.
+
+============================== ================ ================ ============
+Group                          Insertion, min   Insertion, max   Skew
+============================== ================ ================ ============
+Flops on core_clk              see runs/        see runs/        see runs/
+Flops on axil_clk              see runs/        see runs/        see runs/
+Bank 0 macros (rclk, wclk)     see runs/        see runs/        see runs/
+Bank 1 macros (rclk, wclk)     see runs/        see runs/        see runs/
+============================== ================ ================ ============
+
+The macro clock pins are planned about 30 ps earlier than the flops around
+them, so the macro groups are expected to sit below the flop groups.
+
+3. Resets
+=========
+
+Both resets are synchronous and active low. core_rst_n resets the whole
+core_clk domain, including the register file, and stops axil_clk with
+axil_clk_phase low until it ends. s_axil_aresetn resets only the AXI4-Lite
+interface. The rules of each reset alone are in the interface specification,
+sections 6.2 and 6.3. The chip must meet the following rules.
+
+* The data memory must discard every request that it has accepted, and its
+  return queues, while core_rst_n is low. No return of a request accepted
+  before a core reset may arrive after it. The generation bit restarts at 0,
+  so such a return could otherwise be taken as the line of a new request.
+* s_axil_aresetn must be held low for at least two axil_clk edges after
+  core_rst_n rises. axil_clk has no edges while core_rst_n is low.
+* The first bundle, descriptor and return are taken in the second cycle after
+  core_rst_n rises. The block's ready outputs are low until then.
+
+4. Data memory
+==============
+
+Request channel C carries only the requests of load port C, and the data
+memory must return each line on the channel of its request. Returns may come
+in any order and at any latency. A return is taken in every cycle with
+mem_retC_valid high, because mem_retC_ready is low only while the core_clk
+domain is in reset. The latency that the compiler assumes is set in the
+LATENCY register and counts from the edge that accepts a request to the cycle
+in which its return is on the pins.
+
+5. Power
+========
+
+The block's supply pins are its M7 straps. The chip's M8 straps cross them,
+and the block is fed where they cross. The block draws nothing on M8 or M9
+and routes no signal above M7. The feed is described by the figures below.
+
+=================================== ================================================
+Figure                              Value
+=================================== ================================================
+Pitch of the block's M7 straps      from the power-grid script, see runs/
+Pitch of the feed points            pitch of the chip's M8 straps over the block,
+                                    as used in the block's IR-drop check, see runs/
+Static IR drop of the block         from sign-off, see runs/
+Power at the workload               from sign-off, see runs/
+Macro power in that figure          1.2 mW for each of 18 macros (estimate)
+=================================== ================================================
+
+The block's IR-drop figure is the drop that sign-off reports from those feed
+points at the workload's power, against a limit of 3% of the supply on each
+rail. The drop of the chip grid above the feed points is not in it, and the
+chip must budget it separately, because the two drops add. The figure rests on
+the macro power estimate and is an estimate for that reason.
+
+6. Scan
+=======
+
+The block has 16 scan chains, with scan_in, scan_out and scan_en on the south
+edge, shifted at 100 MHz on core_clk. scan_en is also the test enable of every
+clock gate, including the divider's. The chain lengths come from the scan
+insertion run (see runs/).

@@ -1,0 +1,678 @@
+.. ==========================================================================
+.. specification.rst
+.. Block specification with floorplan and clocking
+.. ==========================================================================
+
+===========================
+Slothbear-LDB specification
+===========================
+
+Slothbear-LDB is the loop load staging buffer of a VLIW vector DSP core. Its
+stream address generators fetch 512-bit lines from data memory ahead of the
+modulo-scheduled loop that consumes them. The lines return out of order from
+eight pseudorandomly interleaved banks and wait in two staging arrays, one for
+each load port, until the core consumes them. The core is frozen only when a
+consumed line is still absent. The block is built in ASAP7 for 800 MHz as one
+flat block of about 48,000 standard cells and 18 SRAM macros.
+
+The slots of each port form a rotating frame whose base advances by one slot
+per iteration, and a latency register holds the memory latency that the
+compiler assumed. Both are taken from the Cydra 5 (The Cydra 5 Departmental
+Supercomputer: Design Philosophies, Decisions, and Trade-offs, sections "The
+context register matrix" and "The memory latency register"). Ports, registers
+and the cycle rules seen at them are given in the Slothbear-LDB interface
+specification and are not repeated here.
+
+Figures marked as estimates rest on the typical-only view of the staging
+macro or on the first area estimate. Figures that a run will produce are left
+to runs/ and named as such.
+
+1. Operation
+============
+
+1.1 Loops and streams
+---------------------
+
+A loop is set up with one 128-bit descriptor for each stream (interface
+specification, sections 2.7 and 4). A descriptor binds a stream to a load port
+and gives its start address, stride, line count, element format and a window
+of consecutive slots in the port's frame. Loop start clears every presence
+bit, sets both bases to zero, inverts the generation bit and arms every
+configured stream. Each core_iter advances both bases by one slot. A stream
+with window offset O and depth W keeps its line k in slot (O + k) modulo 64,
+and requests the line as soon as the window reaches it.
+
+The core consumes a line by its offset from the port's base, as in a rotating
+register file. A line is present if its presence bit is set or if its return
+is on the pins in the same cycle. A present line is on the result bus five
+cycles after the consume. An absent line freezes the core from the next cycle
+until it arrives, and every read-out stage holds while the core is frozen.
+
+1.2 Requests, returns and the latency register
+----------------------------------------------
+
+Each slot has an outstanding bit and the generation of its request. The slot
+is reserved when its request enters the channel's output registers, and the
+request's cycle is recorded when the channel accepts it. A return is written
+only if its slot is outstanding with the tag's generation and that generation
+is current (interface specification, section 3.2). A new loop can therefore
+start while the previous loop's requests are still out, and their returns are
+dropped without error.
+
+The latency register holds the latency L that the compiler assumed, counted
+from the acceptance of a request to its return on the pins. When a consume
+finds its line absent, the line's age is compared with L, and the freeze is
+counted as a late return or as an early consume (interface specification,
+section 2.5).
+
+1.3 Latency reference points
+----------------------------
+
+The block's latencies are counted between the points in the table below.
+Cycle t is the clock period that ends with the edge that samples the inputs
+of cycle t.
+
+================== ================================ ======================================= ==================
+Quantity           From                             To                                      Cycles
+================== ================================ ======================================= ==================
+Request delay d    core_iter taken in cycle c       Request valid on its channel, cycle c+2 d = 1
+Memory latency L   Edge that accepts the request,   Return on the pins, cycle a+L           Latency register,
+                   at the end of cycle a                                                    20 after reset
+Read-out           Consume taken in cycle t         Result on resP_data, cycle t+5          5
+Freeze decision    Bundle that does not complete    core_freeze high, cycle t+1             1
+                   in cycle t
+Return to consume  Return on the pins in cycle u    Consume of that slot in cycle u sees    0
+                                                    the line
+================== ================================ ======================================= ==================
+
+Frozen cycles are not counted in the read-out latency. The specification's
+limit for a consume of a present line is six cycles, so the read-out has one
+cycle of margin.
+
+1.4 Window rule
+---------------
+
+Let core_iter take the iteration count to k-W+1 in cycle c. This makes line k
+of the stream requestable, so its request is on the channel in cycle c+2 and,
+if accepted there, returns in cycle c+2+L. The earliest consume of line k is
+in the bundle whose core_iter starts iteration k, (W-1)·II cycles after cycle
+c, where II is the initiation interval. The line is therefore present at its
+consume when
+
+    (W-1)·II >= L + d + 1 = L + 2
+
+This is the rule of the interface specification, section 2.4. It assumes that
+the channel accepts each request in the cycle in which it is first offered and
+that no other stream of the port competes for that cycle. The smallest window
+depth for some schedules is given below.
+
+==== ==== ============ ======================================
+II   L    Smallest W   Streams of that depth in 64 slots
+==== ==== ============ ======================================
+1    20   23           2
+2    20   12           5
+4    20   7            9
+1    61   64           1
+==== ==== ============ ======================================
+
+L = 61 is the longest latency that one stream of full depth covers at II = 1.
+
+1.5 Throughput
+--------------
+
+Sustained throughput is two lines written and two lines read every cycle, one
+of each on each port, with no freeze while every return meets L. Each port's
+macros have one write port and one read port, and request channel C carries
+only port C's requests, so a port never takes two returns in one cycle.
+
+The workload run of the testbench (test=workload) measures the figures below
+over its steady-state window. Every run that consumes also reports its longest
+consume-to-result time of a present line. Sign-off holds these figures to the
+targets in the table.
+
+=============================== =================== ==========================
+Figure                          Target              Measured
+=============================== =================== ==========================
+line_reads_per_kcycle           at least 2,000      test=workload, see runs/
+line_writes_per_kcycle          at least 2,000      test=workload, see runs/
+freeze_cycles                   0                   test=workload, see runs/
+present_latency_cycles          at most 6           largest over all runs,
+                                                    see runs/
+=============================== =================== ==========================
+
+1.6 Special cases
+-----------------
+
+A loop start is held, with the core frozen, while a slot still holds a request
+of the generation that the start would make current. A consume that no armed
+stream will ever fill completes at once with resP_err set and counts a VOID
+error, so an error of the schedule cannot freeze the core until reset.
+Descriptors are refused while the core is frozen, and a descriptor taken
+before a pending loop end belongs to the ending loop. The rules are in the
+interface specification, sections 2.3, 2.6 and 2.7. Each reset alone is
+specified in section 6 of that document.
+
+2. Units
+========
+
+The block is built from the units in the table below. Each unit is one module
+in its own file, and every macro and clock gate is instantiated through a
+wrapper.
+
+======================== ============================================ ==================================
+Unit                     Function                                     Main storage
+======================== ============================================ ==================================
+ldb_sag (x N_STREAMS)    Holds one descriptor, steps the address,     About 140 flops each
+                         counts lines and window credits, raises
+                         line requests
+ldb_desc                 Decodes and checks descriptors, loads the
+                         addressed generator
+ldb_req                  Round-robin arbiter for each channel,        2 x 57-bit output register and
+                         reserves slots, writes the tag entry at      skid entry, 2 x 64 outstanding
+                         acceptance                                   bits with their generation
+ldb_ret                  Checks returns against outstanding bit and   2 x 512-bit bypass registers
+                         generation, writes the macros, sets
+                         presence, loads the bypass register
+ldb_stage (x 2)          Staging array of one port                    8 data macros and 1 tag macro
+ldb_presence             Presence bits, rotating bases, held          128 flops
+                         consumes, slot lookup, freeze decision
+ldb_readout (x 2)        Capture, byte rotation, sign extension and   About 1,600 flops each
+                         widening, result register
+ldb_regs                 Register file on core_clk
+ldb_axil                 AXI4-Lite slave interface on axil_clk
+ldb_clkdiv               AXI4-Lite clock divider from a clock gate
+ldb_clkgate              Wrapper of the ASAP7 integrated clock gate
+ldb_sram_64x64           Wrapper of the fakeregfile_64x64 macro
+======================== ============================================ ==================================
+
+2.1 Sizing parameter
+--------------------
+
+N_STREAMS sets the number of stream address generators. It is 12 as planned
+and may lie between 8 and 16. The first synthesis checks the planned 48,000
+cells, and N_STREAMS is then set within its range to come nearest. If the
+count is still off, the planned size is corrected. No logic is added or
+removed to reach a count. The values are entered below once that synthesis
+has run.
+
+==================== ============ ============ ====================================
+Parameter            Planned      Range        From the first synthesis
+==================== ============ ============ ====================================
+N_STREAMS            12           8 to 16      see runs/
+Standard cells       48,000                    see runs/
+Standard-cell area   6,500 um2                 see runs/
+==================== ============ ============ ====================================
+
+2.2 Staging macros
+------------------
+
+Each of the 18 macros is a fakeregfile_64x64 (1R1W, 64 words of 64 bits,
+synchronous read). A line's 512 bits are split over the eight data macros of
+its port, 64 bits each, addressed by the slot number. Whole words are always
+written, so the write mask is tied high. The tag macro of each port holds the
+stream, iteration, byte offset, format, error flag and request cycle of each
+slot. It is written by request issue at acceptance and read with the data.
+
+The shipped Verilog model of the macro has other ports, so the project has its
+own model, which holds the read data until the next read. The macro's figures
+used in this document are listed below. Its Liberty view is typical only, so
+every figure that rests on it is an estimate, and sign-off derates the macro
+by 10% on both sides.
+
+============================ ================ ================================
+Figure                       Value            Basis
+============================ ================ ================================
+Size                         8.36 x 28 um     LEF
+Area                         234 um2          LEF
+Signal pins                  208, on M4,      LEF
+                             one 28 um side
+Clock pins                   rclk, wclk       LEF
+Clock to read data           218 ps           typical view, estimate
+Setup and hold of inputs     50 ps            typical view, estimate
+Power at full load           1.2 mW           specification's estimate
+============================ ================ ================================
+
+2.3 Read-out pipeline
+---------------------
+
+The read-out of each port has the stages below. Cycle numbers count from the
+consume on the west pins and exclude frozen cycles.
+
+====== =======================================================================
+Cycle  Work
+====== =======================================================================
+C0     Consume arrives at 440 ps. Slot = base + offset. Read address and
+       enable reach the port's nine macros, which read at the end of C0.
+       Presence lookup, including the returns on the pins in this cycle.
+       Freeze decision registered.
+C1     Macro read data, or the bypass register when the line is written at
+       the same edge as the read. Capture register beside the macros.
+C2     Byte rotation by the tag's byte offset.
+C3     Sign extension and widening by the tag's format.
+C4     Result register near the north edge, which drives resP_* from C5.
+====== =======================================================================
+
+A return is written into its macros at the end of the cycle in which it is on
+the pins. A consume in that same cycle reads at the same edge and takes the
+line from the bypass register, which loads only for such a consume and holds
+while the core is frozen. The macros hold their read data until the next read,
+so a frozen read-out loses nothing.
+
+3. Pins
+=======
+
+The ports are listed in the interface specification, section 1. For the
+floorplan they count as below. Pins are planned on every second track of
+their two layers, which gives 18.2 pins per um of edge on either pair.
+
+===== ============================================= ===== =========== ===========
+Edge  Ports                                         Pins  Layers      Span
+===== ============================================= ===== =========== ===========
+West  core_* issue port, core_freeze, desc_*        149   M4, M6      8 um
+North res0_* (west half), res1_* (east half)        1,028 M5, M7      28 um each
+East  mem_req0_*, mem_req1_*, mem_ret0_*,           1,156 M4, M6      64 um
+      mem_ret1_*
+South s_axil_*, axil_clk_phase, scan_*, core_clk    142   M5, M7      8 um
+===== ============================================= ===== =========== ===========
+
+The east edge carries the 1,040 return bits (two channels of valid, 7-bit tag
+and 512-bit data) and the 114 request nets. core_clk is at the middle of the
+south edge.
+
+4. Clocks and modes
+===================
+
+4.1 Clocks
+----------
+
+The block has two modes, func and shift, with the clocks below. There are no
+asynchronous clocks.
+
+========== ======== ========================= ========= ==========================
+Clock      Mode     Source                    Period    Notes
+========== ======== ========================= ========= ==========================
+core_clk   func     port core_clk             1.25 ns   SS 0.63 V 100 C, hold
+                                                        also at FF
+axil_clk   func     output of the divider     2.5 ns    generated from core_clk,
+                    clock gate                          edges 1, 2 and 5
+scan_clk   shift    port core_clk             10 ns     scan_en = 1, every flop
+                                                        on one clock
+========== ======== ========================= ========= ==========================
+
+Setup uncertainty is 38 ps and hold uncertainty 10 ps on every clock, with a
+5% derate early and late on cells and nets.
+
+axil_clk is core_clk passed by a clock gate whose enable toggles every cycle.
+axil_clk_phase is a registered replica of that enable, so a master on core_clk
+launches and samples at axil_clk's edges (interface specification, section
+6.1). The crossing between the two clocks is synchronous and timed, without a
+synchronizer. In shift mode the gate's test enable, driven by scan_en, passes
+the scan clock.
+
+4.2 Clock gating
+----------------
+
+Gating is in two levels. Root gates near the clock root switch off the
+read-out of each port, the return path, and the generators with request issue
+when no loop is active, which the idle power target needs. A unit's root gate
+stays on while any of its stages holds a valid entry, any slot is outstanding,
+or a descriptor is being loaded. Leaf gates enable each read-out stage's
+register bank and each generator. Every gate's enable is forced on while its
+domain is in reset, so that synchronous resets act. The gates are ASAP7
+integrated clock gates with the test enable on scan_en.
+
+A root gate sees its clock earliest, so its enable has the least setup time.
+Root-gate enables therefore come straight from registers placed beside the
+gate. The freeze register is replicated for the same reason, with one copy at
+the west pin and one beside each read-out root gate.
+
+4.3 Clock tree
+--------------
+
+The tree is built from the south edge. The macros' clock pins hang on the same
+tree as the flops, not on a tree of their own. They are planned about 30 ps
+early against the flops around them, which gives hold margin at the macro
+inputs and setup margin on the macro read data. The budgets are given below.
+The measured figures come from the clock-tree run and are recorded in runs/.
+
+=================================== ============ ================================
+Quantity                            Limit        Plan
+=================================== ============ ================================
+Insertion to every flop and macro   350 ps       300 to 340 ps (estimate)
+clock pin
+Insertion behind the divider        420 ps       divider gate and its branch
+                                                 within 70 ps
+Skew, macro clock pins included     80 ps        30 ps of it taken by the early
+                                                 macro clock pins
+Macro clock pins against nearby     about 30 ps  early by design
+flops
+Hold buffer area                    under 8% of  5.5 to 8% (estimate), about
+                                    cell area    520 um2 at 6,500 um2
+=================================== ============ ================================
+
+The insertion limit matches the core's own tree, so that the port budgets of
+section 5.1 hold against the core's registers.
+
+5. Timing budgets
+=================
+
+5.1 Port budgets
+----------------
+
+Port delays count from the mean clock arrival at the block's registers, as
+sign-off measures them. They are given below, with the minimum delay 0 on
+every port.
+
+============================================ =========== ==========================
+Ports                                        Delay       Time left in the block
+============================================ =========== ==========================
+core_* issue inputs, desc_*                  440 ps in   810 ps
+mem_ret*, mem_req*_ready                     625 ps in   625 ps
+s_axil_* inputs                              1,250 ps in 1,250 ps of 2,500 ps
+core_freeze                                  690 ps out  560 ps
+res0_*, res1_*                               500 ps out  750 ps
+mem_req*, mem_ret*_ready                     560 ps out  690 ps
+s_axil_* outputs                             1,250 ps    1,250 ps of 2,500 ps
+                                             out
+desc_ready, axil_clk_phase                   500 ps out  750 ps
+============================================ =========== ==========================
+
+5.2 Paths in C0
+---------------
+
+The tightest core_clk paths are in C0. Each budget below is the time left for
+logic and wires after the port delay, the setup uncertainty (38 ps), the early
+derate of the capture clock (5% of 350 ps, about 18 ps) and, at a macro, its
+setup (50 ps) and its early clock (30 ps). The late derate then takes 5% of
+the path's own delay, and a flop's setup comes out of the figure. Budgets at a
+macro are estimates.
+
+================================================ ========= ============================
+Path                                             Budget    Note
+================================================ ========= ============================
+core_consP_slot to macro read address and        674 ps    adder, fan-out to nine
+enable                                                     macros across the bank
+core_consP_slot to freeze registers              754 ps    adder, 64:1 presence lookup
+mem_retC_tag and valid to freeze registers       569 ps    tag compare, crosses the
+                                                           core from the east edge
+mem_retC_tag to macro write enable and address   489 ps    outstanding and generation
+                                                           lookup, fan-out to 8 macros
+mem_retC_data to macro write data                489 ps    farthest macro about 120 um
+                                                           from the east pins
+mem_retC_data to bypass register                 569 ps
+================================================ ========= ============================
+
+The return tags have 185 ps less than the consume slots and come from the
+opposite edge. The presence logic and the freeze decision are therefore placed
+south of the banks near the middle of the block, not at the west edge.
+
+5.3 Other core_clk paths
+------------------------
+
+The paths below leave the C0 registers or the macros. Their budgets are
+computed in the same way, with the late derate of the launching clock (about
+18 ps) taken off. A root gate's enable has one period less the gate's early
+arrival against its enable register, which is why that register is placed
+beside the gate.
+
+================================================ ========= ============================
+Path                                             Budget    Note
+================================================ ========= ============================
+Macro read data to capture register (C1)         about     240 ps derated, from a clock
+                                                 970 ps    30 ps early, estimate
+Freeze register to core_freeze                   504 ps    register at the west pin
+Result register to resP_*                        694 ps    register near the north edge
+Request register to mem_reqC_*                   634 ps    register near the east edge
+================================================ ========= ============================
+
+5.4 Hold
+--------
+
+Hold is checked at the fast corner as well as the slow one, with 10 ps of
+uncertainty. Inputs change at the mean clock arrival (minimum delay 0). A path
+from a port to a flop therefore needs at least the flop's hold time and 10 ps,
+plus however late that flop's clock is against the mean. At a macro input this
+is 50 ps and 10 ps, less the 30 ps by which the macro's clock is early, so
+about 30 ps of path (estimate). The macro read data leave 218 ps after the
+macro's clock, so the capture registers have no hold concern. Hold buffers
+are expected on scan paths between neighbouring flops and at the macro
+inputs, and must stay under 8% of cell area.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The outline is a rectangle with an aspect ratio of at most 1.3, sized for 53%
+starting utilization. Utilization counts the synthesized standard-cell area
+with scan flops and the macro area over the core area. The first estimate
+is derived below. The outline is fixed from the first synthesis, and the
+values from that synthesis are entered in the last rows once it has run.
+
+==================================== ========================= ======================
+Quantity                             Value                     Basis
+==================================== ========================= ======================
+Standard-cell area                   6,500 um2                 first estimate
+Macro area                           4,213 um2                 18 x 234.08 um2
+Core area at 53%                     20,213 um2                (6,500 + 4,213) / 0.53
+Core outline, planned                156 x 130 um              aspect 1.20,
+                                                               utilization 52.8%
+Die, planned                         160 x 134 um              core and a 2 um margin
+Core outline, fixed                  from the first synthesis, see runs/
+Die, fixed                           from the first synthesis, see runs/
+==================================== ========================= ======================
+
+6.2 Regions
+-----------
+
+Pins follow the data flow. The issue port, descriptor port and freeze output
+are on the west edge, the result buses on the north edge, the memory channels
+on the east edge, and AXI4-Lite and scan on the south edge. The two banks sit
+side by side across the middle of the core, with port 1's bank nearest the
+east edge and port 0's west of it. The regions of the planned outline are
+listed below.
+
+======================== ======================= =====================================
+Region                   Size                    Contents
+======================== ======================= =====================================
+West strip               20 x 130 um             Issue and descriptor input logic,
+                                                 freeze register at the pin, part of
+                                                 the generators
+Read-out 0, read-out 1   68 x 51 um each         C2 to C4, above the bank of
+                                                 the port, below its half of the
+                                                 north edge
+Bank 0, bank 1           67 x 56 um each         9 macros and their logic channels
+Southern region          136 x 23 um             Generators, request issue, return
+                                                 checks, presence and freeze logic,
+                                                 registers, AXI4-Lite
+======================== ======================= =====================================
+
+Each read-out region holds about 1,350 um2 of cells (estimate) in 3,470 um2,
+which is about two and a half times its cell area. Four stacked macros would
+have left port 1's read-out too little room, which is why the banks are two
+macros high.
+
+6.3 Banks
+---------
+
+The macro's pins are all on one 28 um side, on M4, so macros are placed only
+in R0, MX, MY or R180, with the pin side facing a logic channel. Each port's
+eight data macros form four columns of two macros (56 um high), arranged as
+two facing pairs around a logic channel. The tag macro stands alone at the
+west end of its bank, where the read address arrives, with its pins towards a
+narrower channel. Columns that stand back to back are 2 um apart, and that gap
+is kept free of cells. The width of a bank, from west to east, is made up as
+follows.
+
+============================== ========== ==================================
+Item                           Width      Note
+============================== ========== ==================================
+Tag macro                      8.36 um
+Tag channel                    5 um       read address and enable buffers,
+                                          tag capture
+First pair                     25.72 um   two columns and a 9 um channel
+Gap                            2 um       back to back
+Second pair                    25.72 um   two columns and a 9 um channel
+Bank                           66.8 um
+============================== ========== ==================================
+
+The two banks and the 2 um gap between them take 135.6 um of the 156 um core
+width.
+
+6.4 Channel widths
+------------------
+
+Over a macro only M5 to M7 are free, and M6 is the one horizontal layer among
+them. A 28 um macro has 437 M6 tracks (pitch 64 nm). Allowing about 15% for
+the M6 straps and the global router's 25% derating, about 280 of them are
+usable, or 560 over a bank. No wide bus may depend on them, so the horizontal
+channels at the ends of the columns are sized to carry the return bits alone.
+Such a channel is made of ordinary cell rows, and each um of its height gives
+about 25 usable tracks on M4 and M6.
+
+The horizontal demand is largest where the return bits enter port 1's bank,
+as counted below.
+
+============================================ ========
+Nets crossing the east end of bank 1         Count
+============================================ ========
+Port 0 return (valid, tag, data)             520
+Port 1 data for its western pair             256
+Port 1 tag and valid, to the return checks   8
+Total                                        784
+============================================ ========
+
+Two horizontal channels of 16 um, one above and one below the banks, give
+about 800 tracks. Together with the M6 tracks over the macros, the crossing
+uses about 58% of the horizontal capacity there. The request nets (114) leave
+from request issue in the southern region and reach the lower part of the east
+edge without crossing a bank. The result buses (1,028 nets) run north from the
+read-out on M5 and M7 and cross no macro.
+
+A logic channel between facing columns carries the pins of four macros (832
+signal pins). It holds the capture and bypass registers and the write-data
+buffers of 256 bits, about 240 um2 of cells (estimate). At its widest point
+about 270 vertical nets pass through it (read data of the lower macros going
+north, write data of the upper macros coming down, read address). A 9 um
+channel gives about 315 usable vertical tracks on M3 and M5 and a cell density
+near 50%. Channel widths are checked against the first global route's
+congestion map and overflow, and the figures are recorded in runs/.
+
+7. Power
+========
+
+7.1 Grid
+--------
+
+The block's grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that
+carry the supply pins. The macros' supply pins on M4 are joined by M5 straps
+over each macro. The chip's M8 and M9 grid feeds the block from above, so the
+block draws nothing on M8 or M9 and routes signals on M1 to M7 only. Static
+IR drop is evaluated with feed points where the chip's M8 straps cross the
+block's M7 straps, at the pitch stated in the integration notes.
+
+7.2 Targets
+-----------
+
+The power targets are listed below. Standard-cell power comes from the
+workload run on the final netlist with extracted parasitics, and idle power
+from the idle run (test=idle) in the same way.
+
+=================================== ==================================== ===================
+Target                              Limit                                Measured
+=================================== ==================================== ===================
+Idle standard-cell power, clock     at most 15% of the workload's        see runs/
+running, no loop active             standard-cell power
+Static IR drop, each rail           at most 3% of the supply (21 mV at   sign-off, see runs/
+                                    0.70 V, typical corner)
+Macro power                         1.2 mW each, 21.6 mW for 18          estimate
+                                    (estimate)
+=================================== ==================================== ===================
+
+The root gates carry the idle target. The IR-drop figure rests on the macro
+power estimate and is an estimate for that reason. It is the block's own drop
+from its feed points, and the chip grid above them is the chip's budget.
+
+8. Test
+=======
+
+8.1 Scan
+--------
+
+The block has full scan with 16 chains of about equal length, with scan_in and
+scan_out on the south edge and scan_en as the shift enable. Every flop is a
+scan flop, so no flop has an asynchronous reset. Chains are stitched by
+placement and kept within one clock-gate domain where possible, with a lockup
+latch where a chain changes gated branch. The units of section 2 hold about
+7,000 flops, so a chain is about 440 flops long (estimate). Shift runs at
+100 MHz. A scan shift simulation pushes a pattern through every chain.
+
+8.2 Testbench runs
+------------------
+
+The self-checking testbench is written from the interface specification and
+checks every result against a reference model. Its runs are listed below.
+
+=========================== ===================================================
+Run                         Content
+=========================== ===================================================
+test=workload               Sustained workload sized by the window rule,
+                            throughput figures and the activity for power
+test=late_returns           Returns later than L, stall counting
+test=bypass                 Same-cycle returns and consumes, with freezes from
+                            the other port and refills of the same slot
+test=formats                Byte offsets, element sizes, sign extension and
+                            widening, offsets near the end of the line
+test=window_rule            Windows one smaller than the rule, freezes as
+                            predicted
+test=loop_boundaries        Back-to-back loops, loop ends after present consumes
+                            and inside freezing bundles, swapped windows, held
+                            loop starts
+test=errors                 Descriptor, return, overwrite, early, wrap and void
+                            errors
+test=registers              AXI4-Lite accesses on core_clk with axil_clk_phase
+test=resets                 Each reset alone in mid-traffic, and an access in
+                            the first cycle after each reset
+test=idle                   Clock running with no loop active, for idle power
+=========================== ===================================================
+
+A four-state simulation (Icarus) checks that no control output is unknown
+after reset.
+
+9. Protocol models
+==================
+
+The request and return protocol and the read-out pipeline are model-checked
+with two small Murphi models, run by make model outside CI. The message model
+covers one port's requests and returns with slot tags and generations, and
+treats a message that a state does not expect as an error. The pipeline model
+follows presence, the bypass and the read-out cycle by cycle, with the stalls
+and bypass stated here. Both check ownership, data, order and deadlock. What
+they found, what their writer had to decide and what each model leaves out
+are entered here once the models have run.
+
+10. Targets measured by the project
+===================================
+
+The sign-off command does not measure the targets below. The project's own
+scripts measure each of them, and CI runs those that need no routed layout.
+
+=================================== ======================================== ============
+Target                              Limit                                    Measured
+=================================== ======================================== ============
+Starting utilization                53%                                      see runs/
+Aspect ratio                        at most 1.3                              see runs/
+Insertion delay                     350 ps, 420 ps behind the divider        see runs/
+Skew, macro clock pins included     80 ps                                    see runs/
+Hold buffer area                    under 8% of cell area                    see runs/
+SLVT share                          at most 35% of cells                     see runs/
+Idle standard-cell power            at most 15% of the workload's            see runs/
+Freeze decision                     one cycle                                see runs/
+Scan chains                         every chain shifts a pattern end to end  see runs/
+Four-state reset                    no control output unknown after reset    see runs/
+=================================== ======================================== ============
+
+The watch items are the slack of the freeze decision and of the return tags,
+the hold buffers at the macro inputs and on scan paths at the fast corner, and
+the insertion delay against 350 ps.
