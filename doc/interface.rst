@@ -81,7 +81,7 @@ scan_out            out   16     scan_clk Scan chain outputs
 axil_clk is not a port. It is core_clk divided by two inside the block, and
 axil_clk_phase marks its rising edges for a master that runs on core_clk.
 scan_clk is core_clk in the scan shift mode. In the RTL the scan outputs are
-tied low; the flow replaces the flip-flops with scan flip-flops and stitches
+tied low. The flow replaces the flip-flops with scan flip-flops and stitches
 the chains.
 
 2. Loop operation
@@ -132,7 +132,7 @@ the fifth cycle after t that has core_freeze low. The consume-to-result latency
 of a present line is therefore 5 cycles, not counting frozen cycles.
 
 resP_valid is high while a result is on the bus. The core takes a result in a
-cycle with resP_valid high and core_freeze low; while core_freeze is high the
+cycle with resP_valid high and core_freeze low. While core_freeze is high the
 result bus holds. resP_data and resP_err hold their last value while
 resP_valid is low. resP_data is undefined after reset until the first result.
 
@@ -257,7 +257,8 @@ round-robin order.
 -----------
 
 mem_retC_ready is high except while the core_clk domain is in reset. A return
-is taken at the end of a cycle with mem_retC_valid high. With tag {g, s}:
+is taken at the end of a cycle with mem_retC_valid high. The outcome of a
+return with tag {g, s} is given in the table below.
 
 =============================================================== ===========================
 Condition                                                        Outcome
@@ -369,9 +370,9 @@ low for at least two axil_clk edges after core_rst_n rises.
 7. Registers
 ============
 
-The registers are 32 bits wide at word addresses; address bits 1:0 are ignored.
-Writes honour s_axil_wstrb. An address not in the table gives DECERR, reads as
-zero and writes nothing.
+The registers are listed in the table below. They are 32 bits wide at word
+addresses, and address bits 1:0 are ignored. Writes honour s_axil_wstrb. An
+address not in the table gives DECERR, reads as zero and writes nothing.
 
 ======= ============== ====== =========== ==========================================
 Address Name           Access Reset       Content
@@ -395,7 +396,7 @@ number of error events of each cycle. The events, with their ERROR_CAUSE bits,
 are: bit 0 DESC (a rejected descriptor), bit 1 RETURN (a dropped unexpected
 return, per channel), bit 2 OVERWRITE (a request for a slot whose line was
 never consumed, per port), bit 3 EARLY (per port), bit 4 WRAP (per channel),
-bit 5 VOID (per port). Counters count only while CTRL.COUNT_EN is 1;
+bit 5 VOID (per port). Counters count only while CTRL.COUNT_EN is 1.
 ERROR_CAUSE bits are set regardless.
 
 A register write takes effect at the axil_clk edge that ends the cycle after
@@ -427,14 +428,14 @@ below for reference.
 ===================================================== ========================================================
 Case                                                  Outcome
 ===================================================== ========================================================
-Return and consume of one slot in one cycle           Line present; result from the bypass register
-Request queued and consume of one slot at one edge    Consume takes the present line; OVERWRITE counted
+Return and consume of one slot in one cycle           Line present, result from the bypass register
+Request queued and consume of one slot at one edge    Consume takes the present line, OVERWRITE counted
 Two returns to one slot                               First written, second dropped with RETURN
 Return of an old generation                           Dropped, outstanding cleared, no error
 Loop start with requests of the other generation out  Start held with core_freeze high until they return
-Loop start with requests of the current generation    Start proceeds; their returns become old and are dropped
-Descriptor for a configured stream                    Rejected with DESC; configuration kept
-Descriptor with or after a held loop end              Belongs to the ending loop; unconfigured with it
+Loop start with requests of the current generation    Start proceeds, their returns become old and are dropped
+Descriptor for a configured stream                    Rejected with DESC, configuration kept
+Descriptor with or after a held loop end              Belongs to the ending loop, unconfigured with it
 AXI4-Lite write and hardware update of one counter    Written value kept
 core_rst_n alone in mid-traffic                       Section 6.2
 s_axil_aresetn alone in mid-traffic                   Section 6.3
