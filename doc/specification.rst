@@ -145,9 +145,9 @@ present_latency_cycles          at most 6           largest over all runs,
 
 A loop start is held, with the core frozen, while a slot still holds a request
 of the generation that the start would make current. A consume that no armed
-stream will ever fill completes at once with resP_err set and counts a VOID
-error, so an error of the schedule cannot freeze the core until reset.
-Descriptors are refused while the core is frozen, and a descriptor taken
+stream will ever fill completes in the cycle after its lookup, with resP_err
+set, and counts a VOID error. An error of the schedule therefore cannot freeze
+the core until reset. Descriptors are refused while the core is frozen, and a descriptor taken
 before a pending loop end belongs to the ending loop. The rules are in the
 interface specification, sections 2.3, 2.6 and 2.7. Each reset alone is
 specified in section 6 of that document.
