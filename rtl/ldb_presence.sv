@@ -1,0 +1,359 @@
+// ==========================================================================
+// ldb_presence.sv
+// Presence bits, rotating bases and freeze decision
+// ==========================================================================
+
+module ldb_presence (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // issue port
+  input  logic                  iter_in,
+  input  logic                  loop_start_in,
+  input  logic                  loop_end_in,
+  input  logic [1:0]            consume_valid_in,
+  input  logic [1:0][5:0]       consume_offset_in,
+  output logic                  freeze,
+  output logic                  freeze_next,
+
+  // slot state from request issue
+  input  logic [1:0][63:0]      slot_live,
+  input  logic                  start_blocked,
+  input  logic [1:0][1:0]       queue_valid,
+  input  logic [1:0][1:0][5:0]  queue_slot,
+  input  logic [1:0][1:0]       queue_generation,
+  input  logic [1:0]            push,
+  input  logic [1:0][5:0]       push_slot,
+
+  // accepted returns
+  input  logic [1:0]            line_write,
+  input  logic [1:0][5:0]       line_slot,
+
+  // loop state for the generators
+  input  logic [1:0]            will_request,
+  output logic [1:0][5:0]       lookup_offset,
+  output logic                  iteration_step,
+  output logic                  start_now,
+  output logic                  end_now,
+  output logic [15:0]           iteration,
+  output logic                  generation,
+  output logic                  loop_active,
+  output logic                  hold_valid,
+  output logic [15:0]           cycle,
+
+  // staging arrays
+  output logic [1:0]            read_enable,
+  output logic [1:0][5:0]       read_slot,
+  input  logic [1:0][15:0]      read_stamp,
+  input  logic [7:0]            latency,
+
+  // read-out
+  output logic [1:0]            capture_valid,
+  output logic [1:0]            capture_void,
+  output logic [1:0]            capture_bypass,
+  output logic [1:0]            bypass_load,
+
+  // events
+  output logic [1:0]            stall_event,
+  output logic [1:0]            early_event,
+  output logic [1:0]            void_event,
+  output logic [1:0]            overwrite_event
+);
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+  logic             freeze_q;
+  logic             hold_valid_q;
+  logic             hold_start_q;
+  logic             hold_iter_q;
+  logic             hold_end_q;
+  logic [1:0]       hold_consume_q;
+  logic [1:0][5:0]  hold_slot_q;
+  logic [1:0][5:0]  hold_offset_q;
+  logic [1:0]       done_q;
+  logic [1:0]       void_q;
+  logic [1:0]       classify_q;
+  logic [1:0]       class_live_q;
+  logic [1:0]       class_queued_q;
+  logic [1:0]       class_will_q;
+  logic [15:0]      class_cycle_q;
+  logic [7:0]       class_latency_q;
+  logic [1:0][63:0] present_q;
+  logic [5:0]       base_q;
+  logic [5:0]       base_successor_q;
+  logic [15:0]      iteration_q;
+  logic             generation_q;
+  logic             loop_active_q;
+  logic [15:0]      cycle_q;
+  logic [1:0]       capture_valid_q;
+  logic [1:0]       capture_void_q;
+  logic [1:0]       capture_bypass_q;
+
+  // --------------------------------------------------------------------------
+  // Bundle of this cycle: the issue inputs, or the held bundle while frozen
+  // --------------------------------------------------------------------------
+  logic       take;
+  logic       bundle_start;
+  logic       bundle_iter;
+  logic       bundle_end;
+  logic [1:0] bundle_consume;
+  logic       lookup;
+
+  assign take           = ~freeze_q;
+  assign bundle_start   = take ? loop_start_in : hold_start_q;
+  assign bundle_iter    = take ? (iter_in & ~loop_start_in) : hold_iter_q;
+  assign bundle_end     = take ? loop_end_in : hold_end_q;
+  assign bundle_consume = take ? consume_valid_in : hold_consume_q;
+  assign start_now      = bundle_start & ~start_blocked;
+  assign lookup         = ~bundle_start | ~start_blocked;
+
+  // --------------------------------------------------------------------------
+  // Slot lookup
+  // --------------------------------------------------------------------------
+  // The bases after this bundle's loop start and iteration are selected from
+  // registers, so the consume offset passes one adder before the macros.
+  logic [5:0]      view_base;
+  logic [1:0][5:0] input_slot;
+  logic [1:0][5:0] slot;
+
+  assign view_base = loop_start_in ? 6'd0 : (iter_in ? base_successor_q : base_q);
+
+  for (genvar port = 0; port < 2; port++) begin : g_slot
+    assign input_slot[port]    = view_base + consume_offset_in[port];
+    assign slot[port]          = take ? input_slot[port] : hold_slot_q[port];
+    assign lookup_offset[port] = take ? consume_offset_in[port] : hold_offset_q[port];
+  end
+
+  assign read_enable = bundle_consume;
+  assign read_slot   = slot;
+
+  // --------------------------------------------------------------------------
+  // Present lines: presence bit or a return on the pins in this cycle
+  // --------------------------------------------------------------------------
+  // A bundle that starts a loop looks up after the start, when every
+  // presence bit is clear and every return on the pins is of the old
+  // generation.
+  logic [1:0] present_bit;
+  logic [1:0] return_hit;
+  logic [1:0] found;
+
+  for (genvar port = 0; port < 2; port++) begin : g_found
+    assign present_bit[port] = present_q[port][slot[port]];
+    assign return_hit[port]  = line_write[port] & (line_slot[port] == slot[port]);
+    assign found[port]       = ~bundle_start & (present_bit[port] | return_hit[port]);
+  end
+
+  // --------------------------------------------------------------------------
+  // Classification of absent consumes, one cycle after the first lookup
+  // --------------------------------------------------------------------------
+  logic [1:0][15:0] age;
+  logic [1:0]       late;
+  logic [1:0]       void_now;
+
+  for (genvar port = 0; port < 2; port++) begin : g_classify
+    assign age[port]         = class_cycle_q - read_stamp[port];
+    assign late[port]        = class_queued_q[port] | (class_live_q[port] & (age[port] >= {8'd0, class_latency_q}));
+    assign stall_event[port] = classify_q[port] & late[port];
+    assign early_event[port] = classify_q[port] & ~late[port] & (class_live_q[port] | class_will_q[port]);
+    assign void_now[port]    = classify_q[port] & ~class_live_q[port] & ~class_queued_q[port] & ~class_will_q[port];
+  end
+
+  assign void_event = void_now;
+
+  // --------------------------------------------------------------------------
+  // Completion and freeze decision
+  // --------------------------------------------------------------------------
+  logic [1:0] settled;
+  logic [1:0] void_final;
+  logic       complete;
+
+  for (genvar port = 0; port < 2; port++) begin : g_settle
+    assign settled[port]    = done_q[port] | found[port] | void_now[port];
+    assign void_final[port] = void_q[port] | (void_now[port] & ~found[port]);
+  end
+
+  assign complete    = lookup & (~bundle_consume[0] | settled[0]) & (~bundle_consume[1] | settled[1]);
+  assign freeze_next = ~complete;
+  assign end_now     = complete & bundle_end;
+
+  // --------------------------------------------------------------------------
+  // Snapshot of the slot state at the first lookup
+  // --------------------------------------------------------------------------
+  logic [1:0] first_lookup;
+  logic [1:0] queued;
+  logic [1:0] class_live_d;
+  logic [1:0] class_queued_d;
+
+  for (genvar port = 0; port < 2; port++) begin : g_snapshot
+    logic [1:0] queue_match;
+
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+      assign queue_match[entry] = queue_valid[port][entry] & (queue_slot[port][entry] == slot[port]) & (queue_generation[port][entry] == generation_q);
+    end
+
+    assign queued[port]         = |queue_match;
+    assign first_lookup[port]   = bundle_consume[port] & lookup & (take | hold_start_q);
+    assign class_live_d[port]   = ~start_now & slot_live[port][slot[port]] & ~queued[port];
+    assign class_queued_d[port] = ~start_now & queued[port];
+  end
+
+  always_ff @(posedge clk) begin
+    class_live_q    <= class_live_d;
+    class_queued_q  <= class_queued_d;
+    class_will_q    <= will_request;
+    class_cycle_q   <= cycle_q;
+    class_latency_q <= latency;
+  end
+
+  // --------------------------------------------------------------------------
+  // Held bundle
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freeze_q       <= 1'b1;
+      hold_valid_q   <= 1'b0;
+      hold_start_q   <= 1'b0;
+      hold_iter_q    <= 1'b0;
+      hold_end_q     <= 1'b0;
+      hold_consume_q <= 2'b00;
+      done_q         <= 2'b00;
+      void_q         <= 2'b00;
+      classify_q     <= 2'b00;
+    end else begin
+      freeze_q       <= freeze_next;
+      hold_valid_q   <= ~complete;
+      hold_start_q   <= ~complete & bundle_start & ~start_now;
+      hold_iter_q    <= ~complete & bundle_iter;
+      hold_end_q     <= ~complete & bundle_end;
+      hold_consume_q <= complete ? 2'b00 : bundle_consume;
+      done_q         <= complete ? 2'b00 : (bundle_consume & settled);
+      void_q         <= complete ? 2'b00 : (bundle_consume & void_final);
+      classify_q     <= first_lookup & ~found;
+    end
+  end
+
+  // A held loop start looks up from base zero, so its slots are the offsets
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_slot_q   <= '0;
+      hold_offset_q <= '0;
+    end else if (take) begin
+      for (int port = 0; port < 2; port++) begin
+        hold_slot_q[port]   <= loop_start_in ? consume_offset_in[port] : input_slot[port];
+        hold_offset_q[port] <= consume_offset_in[port];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Presence bits
+  // --------------------------------------------------------------------------
+  logic [1:0][63:0] present_set;
+  logic [1:0][63:0] consume_clear;
+  logic [1:0][63:0] request_clear;
+
+  for (genvar port = 0; port < 2; port++) begin : g_present
+    assign present_set[port]   = {63'd0, line_write[port]} << line_slot[port];
+    assign consume_clear[port] = {63'd0, complete & bundle_consume[port]} << slot[port];
+    assign request_clear[port] = {63'd0, push[port]} << push_slot[port];
+
+    assign overwrite_event[port] = push[port] & present_q[port][push_slot[port]];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        present_q[port] <= '0;
+      end else if (start_now) begin
+        present_q[port] <= '0;
+      end else begin
+        present_q[port] <= (present_q[port] | present_set[port]) & ~consume_clear[port] & ~request_clear[port];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Bases, iteration count, generation and loop state
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base_q           <= 6'd0;
+      base_successor_q <= 6'd1;
+      iteration_q      <= 16'd0;
+      generation_q     <= 1'b0;
+    end else if (start_now) begin
+      base_q           <= 6'd0;
+      base_successor_q <= 6'd1;
+      iteration_q      <= 16'd0;
+      generation_q     <= ~generation_q;
+    end else if (complete & bundle_iter) begin
+      base_q           <= base_successor_q;
+      base_successor_q <= base_successor_q + 6'd1;
+      iteration_q      <= iteration_q + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loop_active_q <= 1'b0;
+    end else if (end_now) begin
+      loop_active_q <= 1'b0;
+    end else if (start_now) begin
+      loop_active_q <= 1'b1;
+    end
+  end
+
+  // Request stamps and line ages
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle_q <= 16'd0;
+    end else begin
+      cycle_q <= cycle_q + 16'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read-out capture controls
+  // --------------------------------------------------------------------------
+  // The bypass register loads only for a consume that completes with its
+  // line on the return pins, because the macro read at that edge returns the
+  // old word.
+  for (genvar port = 0; port < 2; port++) begin : g_capture
+    assign bypass_load[port] = complete & bundle_consume[port] & ~done_q[port] & return_hit[port];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid_q  <= 2'b00;
+      capture_void_q   <= 2'b00;
+      capture_bypass_q <= 2'b00;
+    end else begin
+      capture_valid_q  <= {2{complete}} & bundle_consume;
+      capture_void_q   <= {2{complete}} & bundle_consume & void_final;
+      capture_bypass_q <= bypass_load;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Outputs
+  // --------------------------------------------------------------------------
+  assign freeze         = freeze_q;
+  assign iteration_step = bundle_iter;
+  assign iteration      = iteration_q;
+  assign generation     = generation_q;
+  assign loop_active    = loop_active_q;
+  assign hold_valid     = hold_valid_q;
+  assign cycle          = cycle_q;
+  assign capture_valid  = capture_valid_q;
+  assign capture_void   = capture_void_q;
+  assign capture_bypass = capture_bypass_q;
+
+  // --------------------------------------------------------------------------
+  // Invariants
+  // --------------------------------------------------------------------------
+  // A bundle with a loop start never completes a consume in the start cycle
+  assert property (@(posedge clk) disable iff (!rst_n) ~(bundle_start & |bundle_consume & complete));
+
+  // A held bundle keeps the core frozen
+  assert property (@(posedge clk) disable iff (!rst_n) ~hold_valid_q | freeze_q);
+
+endmodule

@@ -1,0 +1,85 @@
+// ==========================================================================
+// ldb_ret.sv
+// Return checks, staging writes and bypass registers
+// ==========================================================================
+
+module ldb_ret (
+  input  logic                  clk,
+  input  logic                  clk_ret,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // memory returns
+  input  logic [1:0]            return_valid,
+  input  logic [1:0][6:0]       return_tag,
+  input  logic [1:0][511:0]     return_data,
+  output logic [1:0]            return_ready,
+
+  // slot state
+  input  logic [1:0][63:0]      slot_busy,
+  input  logic [1:0][63:0]      slot_generation,
+  input  logic                  generation,
+
+  // outcome
+  output logic [1:0]            line_write,
+  output logic [1:0][5:0]       line_slot,
+  output logic [1:0][63:0]      return_clear,
+  output logic [1:0]            return_error,
+
+  // bypass
+  input  logic [1:0]            bypass_load,
+  output logic [1:0][511:0]     bypass_line
+);
+
+  // --------------------------------------------------------------------------
+  // Ready, low only in reset
+  // --------------------------------------------------------------------------
+  logic [1:0] ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q <= 2'b00;
+    end else begin
+      ready_q <= 2'b11;
+    end
+  end
+
+  assign return_ready = ready_q;
+
+  // --------------------------------------------------------------------------
+  // Tag check and bypass register of each channel
+  // --------------------------------------------------------------------------
+  for (genvar port = 0; port < 2; port++) begin : g_port
+    logic         taken;
+    logic [5:0]   slot;
+    logic         tag_generation;
+    logic         match;
+    logic         bypass_clk;
+    logic [511:0] bypass_q;
+
+    assign taken          = return_valid[port] & ready_q[port];
+    assign slot           = return_tag[port][5:0];
+    assign tag_generation = return_tag[port][6];
+
+    // Outstanding with the tag's generation; written only if that is current
+    assign match               = taken & slot_busy[port][slot] & (slot_generation[port][slot] == tag_generation);
+    assign line_write[port]    = match & (tag_generation == generation);
+    assign line_slot[port]     = slot;
+    assign return_clear[port]  = {63'd0, match} << slot;
+    assign return_error[port]  = taken & ~match;
+
+    ldb_clkgate u_gate_bypass (
+      .clk         (clk_ret),
+      .enable      (bypass_load[port] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (bypass_clk)
+    );
+
+    always_ff @(posedge bypass_clk) begin
+      bypass_q <= return_data[port];
+    end
+
+    assign bypass_line[port] = bypass_q;
+  end
+
+endmodule
