@@ -146,11 +146,23 @@ in which the loop start takes effect.
 
 A loop start is held, with core_freeze high, while any slot of either port is
 outstanding (or queued, section 3.1) with the generation that the start would
-make current. It takes effect at the end of the first cycle in which no such
-slot remains.
+make current. The hold is decided from the outstanding and queued bits at the
+start of each cycle, and the start takes effect at the end of the first cycle
+that begins with no such slot. A last blocking return in cycle x therefore
+lets the start take effect at the end of cycle x+1.
+
+A return of the current generation in the cycle in which a loop start takes
+effect is written and clears its outstanding bit without error. The loop
+start's clear of presence wins, so its line is not present in the new loop.
 
 Consumes in a bundle with core_loop_start are looked up after the start, so
-they find their lines absent and freeze until the new loop's lines arrive.
+they find their lines absent and freeze until the new loop's lines arrive. A
+return on the pins in that same cycle does not make a line present for them.
+They are classified (section 2.5) from the state after the start, with the
+windows of the newly armed streams at iteration 0.
+
+A stream stays armed from loop start until loop end or reset, also after it
+has requested all of its lines.
 
 core_loop_end unconfigures every stream and ends the loop. Requests already
 queued or outstanding are not cancelled. Their returns are accepted and set
@@ -177,8 +189,9 @@ latency register L, a stream never freezes the core when
 
 and every return arrives L cycles after its request is accepted, provided the
 channel accepts each request in the cycle it is first offered and no other
-stream of the port competes in that cycle. With W one smaller, each line of
-the stream arrives one cycle after its consume.
+stream of the port competes in that cycle. With II = 1 and W one smaller than
+the smallest depth that meets the rule, each line of the stream arrives one
+cycle after its consume.
 
 2.5 Assumed latency and classification of freezes
 -------------------------------------------------
@@ -202,9 +215,13 @@ and no armed stream of the port will request its line       completed (section 2
 =========================================================== ================================
 
 The age is the cycle counter at the lookup minus the recorded value, modulo
-2^16. A stream will request the line for slot s if s lies in its current window
-and the line for s in that window is below the line count and not yet
-requested.
+2^16. The recorded value is the counter of the cycle that ends with the
+accepting edge, so a request accepted at the end of cycle a has age t - a at a
+lookup in cycle t. A return in cycle a+L is therefore EARLY for a consume that
+finds it absent in cycle a+L-1, and a late return for one that finds it absent
+in cycle a+L or later. A stream will request the line for slot s if s lies in
+its current window and the line for s in that window is below the line count
+and not yet requested.
 
 2.6 Void consumes
 -----------------
@@ -225,8 +242,10 @@ it passes, configures its stream at the end of cycle t+1.
 
 A descriptor accepted in the same cycle as a bundle with core_loop_end, or
 before that bundle completes, belongs to the ending loop and is unconfigured
-with it. Descriptors for the next loop are presented from the cycle after the
-loop end's bundle completes.
+with it. A descriptor accepted in the cycle in which that bundle completes, or
+in the cycle before, is checked as usual, and one that fails counts DESC, but
+it never configures a stream. Descriptors for the next loop are presented from
+the cycle after the loop end's bundle completes.
 
 3. Requests and returns
 =======================
@@ -251,7 +270,19 @@ edge on one slot: the consume takes the line that was present, and the request
 counts one OVERWRITE error.
 
 The arbiter of each channel grants the requesting streams of its port in
-round-robin order.
+round-robin order. After a core reset the lowest-numbered stream of the port
+has priority. After a grant to stream j the search starts at stream j+1,
+modulo N_STREAMS. The pointer is not reset at loop start.
+
+In cycle x a stream is eligible from the state at the start of x: the
+iteration count, its next line, and the outstanding and queued bits of that
+line's slot. The arbiter grants in cycle x only when the skid entry is empty
+at the start of x. The granted request enters the output register at the end
+of x, or the skid entry if the output register holds a request that is not
+accepted in x, and it is on the channel from the cycle after it enters the
+output register. A return in cycle x frees its slot for a request from cycle
+x+1. With mem_reqC_ready always high this gives d = 1 and one request per
+cycle on each channel.
 
 3.2 Returns
 -----------
@@ -299,8 +330,8 @@ Bits      Field        Meaning
 Line k's element address is A(k) = start + k·stride, computed modulo 2^48. Its
 request address is A(k) with bits 5:0 cleared, and its byte offset is
 A(k)[5:0]. If computing A(k) from A(k-1) crosses the top or bottom of the
-48-bit space, the line's tag carries an address error: its result has
-resP_err = 1, and the request counts one WRAP error.
+48-bit space, the line's tag carries an address error. Its result has
+resP_err = 1, and its request counts one WRAP error when it is queued.
 
 A descriptor fails the check, counts one DESC error and configures nothing if
 any of these holds: stream >= N_STREAMS, the stream is already configured,
@@ -321,7 +352,9 @@ F = 2 or 4, element e (e = 0 to 64/(E·F) - 1) is taken from R bytes e·E to
 e·E+E-1 and placed in result bytes e·E·F to e·E·F+E·F-1, sign-extended if
 signed is 1 and zero-extended otherwise.
 
-resP_err is 1 for a line with an address error and for a void consume.
+resP_err is 1 for a line with an address error and for a void consume. A line
+with an address error is formatted as usual, whereas a void consume gives
+resP_data = 0.
 
 6. Clocks and resets
 ====================
@@ -372,7 +405,9 @@ low for at least two axil_clk edges after core_rst_n rises.
 
 The registers are listed in the table below. They are 32 bits wide at word
 addresses, and address bits 1:0 are ignored. Writes honour s_axil_wstrb. An
-address not in the table gives DECERR, reads as zero and writes nothing.
+address not in the table gives DECERR, reads as zero and writes nothing. A
+write to ID, STATUS or STREAMS answers OKAY and changes nothing. Bits of CTRL
+above bit 1 and of LATENCY above bit 7 read as zero and ignore writes.
 
 ======= ============== ====== =========== ==========================================
 Address Name           Access Reset       Content
@@ -432,6 +467,7 @@ Return and consume of one slot in one cycle           Line present, result from 
 Request queued and consume of one slot at one edge    Consume takes the present line, OVERWRITE counted
 Two returns to one slot                               First written, second dropped with RETURN
 Return of an old generation                           Dropped, outstanding cleared, no error
+Return of the current generation at loop start        Written, outstanding cleared, no error, not present in the new loop
 Loop start with requests of the other generation out  Start held with core_freeze high until they return
 Loop start with requests of the current generation    Start proceeds, their returns become old and are dropped
 Descriptor for a configured stream                    Rejected with DESC, configuration kept
