@@ -14,10 +14,11 @@ module ldb_clkdiv (
   // --------------------------------------------------------------------------
   // Gate enable and its replica for the port
   // --------------------------------------------------------------------------
-  // Both registers are kept apart: the enable sits beside the gate and the
-  // replica beside the south pin. Both stop low during reset.
-  (* keep *) logic enable_q;
-  (* keep *) logic phase_q;
+  // The enable sits beside the gate and its replica beside the south pin.
+  // Each toggles on its own output, so synthesis cannot merge the two. Both
+  // stop low during reset.
+  logic enable_q;
+  logic phase_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -25,7 +26,7 @@ module ldb_clkdiv (
       phase_q  <= 1'b0;
     end else begin
       enable_q <= ~enable_q;
-      phase_q  <= ~enable_q;
+      phase_q  <= ~phase_q;
     end
   end
 

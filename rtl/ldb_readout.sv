@@ -9,7 +9,7 @@ module ldb_readout
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic         freeze,
+  input  logic         advance,
 
   // completed consume of the previous cycle
   input  logic         capture_valid,
@@ -56,7 +56,7 @@ module ldb_readout
       rotate_valid_q  <= 1'b0;
       extend_valid_q  <= 1'b0;
       result_valid_q  <= 1'b0;
-    end else if (!freeze) begin
+    end else if (advance) begin
       capture_valid_q <= capture_valid;
       rotate_valid_q  <= capture_valid_q;
       extend_valid_q  <= rotate_valid_q;
@@ -76,28 +76,28 @@ module ldb_readout
 
   ldb_clkgate u_gate_capture (
     .clk         (clk),
-    .enable      ((~freeze & capture_valid) | ~rst_n),
+    .enable      ((advance & capture_valid) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );
 
   ldb_clkgate u_gate_rotate (
     .clk         (clk),
-    .enable      ((~freeze & capture_valid_q) | ~rst_n),
+    .enable      ((advance & capture_valid_q) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (rotate_clk)
   );
 
   ldb_clkgate u_gate_extend (
     .clk         (clk),
-    .enable      ((~freeze & rotate_valid_q) | ~rst_n),
+    .enable      ((advance & rotate_valid_q) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (extend_clk)
   );
 
   ldb_clkgate u_gate_result (
     .clk         (clk),
-    .enable      ((~freeze & extend_valid_q) | ~rst_n),
+    .enable      ((advance & extend_valid_q) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );

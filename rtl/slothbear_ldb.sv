@@ -253,16 +253,20 @@ module slothbear_ldb
   // --------------------------------------------------------------------------
   // Freeze replicas beside the read-out root gates
   // --------------------------------------------------------------------------
-  (* keep *) logic freeze_ro0_q;
-  (* keep *) logic freeze_ro1_q;
+  // Each replica holds the inverted freeze decision qualified by its own
+  // port's activity. The qualification changes nothing that the stages see,
+  // and it keeps synthesis from merging the replicas with each other or with
+  // the copy at the west pin.
+  logic advance_ro0_q;
+  logic advance_ro1_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      freeze_ro0_q <= 1'b1;
-      freeze_ro1_q <= 1'b1;
+      advance_ro0_q <= 1'b0;
+      advance_ro1_q <= 1'b0;
     end else begin
-      freeze_ro0_q <= freeze_next;
-      freeze_ro1_q <= freeze_next;
+      advance_ro0_q <= ~freeze_next & (read_enable[0] | capture_valid[0] | readout_busy[0]);
+      advance_ro1_q <= ~freeze_next & (read_enable[1] | capture_valid[1] | readout_busy[1]);
     end
   end
 
@@ -385,7 +389,7 @@ module slothbear_ldb
     .clk            (clk_ro0),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
-    .freeze         (freeze_ro0_q),
+    .advance        (advance_ro0_q),
     .capture_valid  (capture_valid[0]),
     .capture_void   (capture_void[0]),
     .capture_bypass (capture_bypass[0]),
@@ -402,7 +406,7 @@ module slothbear_ldb
     .clk            (clk_ro1),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
-    .freeze         (freeze_ro1_q),
+    .advance        (advance_ro1_q),
     .capture_valid  (capture_valid[1]),
     .capture_void   (capture_void[1]),
     .capture_bypass (capture_bypass[1]),
