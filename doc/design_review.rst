@@ -68,10 +68,10 @@ R10   The chip grid drops 1.3 to 2.7% above the    reported Not adopted. The 3% 
       block's 3%.                                           M8 straps cross its M7 straps. The chip      integration notes
                                                             grid above them is the chip's budget.
 R11   Over a 28 um macro only M6 runs              medium   Columns at most two macros high, in facing   the first global route
-      horizontally, about 280 usable tracks,                pairs around logic channels, with            (congestion map and
-      against about 290 return, address and tag             horizontal channels at the column ends       overflow, runs/)
-      nets for each row of port 1's bank.                   sized for the return bits (specification,
-                                                            section 6.4).
+      horizontally, about 280 usable tracks,                pairs around logic channels, with the rows   (congestion map and
+      against about 290 return, address and tag             above and below the tier sized to carry      overflow, runs/)
+      nets for each row of port 1's bank.                   the return bits (specification, section
+                                                            6.4).
 R12   Four stacked macros took 112 um of a         medium   Each read-out gets about twice its cell      the first global
       140 um core and left port 1's read-out                area between its bank and the north edge,    placement (density map
       1,885 um2 for 1,250 to 1,440 um2 of cells.            and the outline is set from the first        of the read-out

@@ -262,11 +262,12 @@ so a frozen read-out loses nothing.
 =======
 
 The ports are listed in the interface specification, section 1. For the
-floorplan they count as below. Pins are planned on every second track of
-their two layers, which gives 18.2 pins per um of edge on either pair.
+floorplan they count as below. Pins are placed at least two tracks apart on
+their two layers, which gives at most 18.2 pins per um of edge on either
+pair. The last column is the least length of edge that they need.
 
 ===== ============================================= ===== =========== ===========
-Edge  Ports                                         Pins  Layers      Span
+Edge  Ports                                         Pins  Layers      Edge
 ===== ============================================= ===== =========== ===========
 West  core_* issue port, core_freeze, desc_*        149   M4, M6      8 um
 North res0_* (west half), res1_* (east half)        1,028 M5, M7      28 um each
@@ -397,7 +398,7 @@ mem_retC_tag and valid to freeze registers       569 ps    tag compare, crosses 
                                                            core from the east edge
 mem_retC_tag to macro write enable and address   489 ps    outstanding and generation
                                                            lookup, fan-out to 8 macros
-mem_retC_data to macro write data                489 ps    farthest macro about 120 um
+mem_retC_data to macro write data                489 ps    farthest macro about 125 um
                                                            from the east pins
 mem_retC_data to bypass register                 569 ps
 ================================================ ========= ============================
@@ -446,9 +447,12 @@ inputs, and must stay under 8% of cell area.
 
 The outline is a rectangle with an aspect ratio of at most 1.3, sized for 53%
 starting utilization. Utilization counts the synthesized standard-cell area
-with scan flops and the macro area over the core area. The first estimate
-is derived below. The outline is fixed from the first synthesis, and the
-values from that synthesis are entered in the last rows once it has run.
+with scan flops and the macro area over the core area. The core is as wide as
+the larger of the square root of its area and the width of the macro tier
+(section 6.3), and its height follows from its area. A margin of 2.16 um
+surrounds the core. The first estimate is derived below. The outline is fixed
+from the first synthesis, and the values from that synthesis are entered in
+the last rows once it has run.
 
 ==================================== ========================= ======================
 Quantity                             Value                     Basis
@@ -456,9 +460,9 @@ Quantity                             Value                     Basis
 Standard-cell area                   6,500 um2                 first estimate
 Macro area                           4,213 um2                 18 x 234.08 um2
 Core area at 53%                     20,213 um2                (6,500 + 4,213) / 0.53
-Core outline, planned                156 x 130 um              aspect 1.20,
-                                                               utilization 52.8%
-Die, planned                         160 x 134 um              core and a 2 um margin
+Macro tier width                     151.6 um                  section 6.3
+Core outline, planned                151.6 x 133.4 um          tier width, aspect 1.14
+Die, planned                         156.0 x 137.7 um          2.16 um margin
 Core outline, fixed                  from the first synthesis, see runs/
 Die, fixed                           from the first synthesis, see runs/
 ==================================== ========================= ======================
@@ -468,71 +472,91 @@ Die, fixed                           from the first synthesis, see runs/
 
 Pins follow the data flow. The issue port, descriptor port and freeze output
 are on the west edge, the result buses on the north edge, the memory channels
-on the east edge, and AXI4-Lite and scan on the south edge. The two banks sit
-side by side across the middle of the core, with port 1's bank nearest the
-east edge and port 0's west of it. The regions of the planned outline are
-listed below.
+on the east edge, and AXI4-Lite and scan on the south edge. The two banks form
+one tier of macros across the core, with port 1's bank nearest the east edge
+and port 0's west of it. The regions of the planned outline are listed below,
+from north to south.
 
 ======================== ======================= =====================================
-Region                   Size                    Contents
+Region                   Height                  Contents
 ======================== ======================= =====================================
-West strip               20 x 130 um             Issue and descriptor input logic,
-                                                 freeze register at the pin, part of
-                                                 the generators
-Read-out 0, read-out 1   68 x 51 um each         C2 to C4, above the bank of
-                                                 the port, below its half of the
-                                                 north edge
-Bank 0, bank 1           67 x 56 um each         9 macros and their logic channels
-Southern region          136 x 23 um             Generators, request issue, return
+North region             38.9 um                 Read-out 0 in the west half and
+                                                 read-out 1 in the east half, each
+                                                 below its half of the north edge
+Macro tier               56 um                   Both banks, their logic channels,
+                                                 the west logic and an east strip
+South region             38.5 um                 Generators, request issue, return
                                                  checks, presence and freeze logic,
                                                  registers, AXI4-Lite
 ======================== ======================= =====================================
 
-Each read-out region holds about 1,350 um2 of cells (estimate) in 3,470 um2,
-which is about two and a half times its cell area. Four stacked macros would
-have left port 1's read-out too little room, which is why the banks are two
-macros high.
+Each read-out gets twice its cell area between its bank and its half of the
+north edge. The north region's height is therefore twice the larger
+read-out's cell area over half the core width, rounded up to 2.16 um. With
+the planned 1,440 um2 for one read-out (estimate) this gives 38.9 um. The
+first synthesis replaces that figure with the read-out's own area. Four
+stacked macros would have left port 1's read-out too little room, which is
+why the tier is two macros high.
 
-6.3 Banks
----------
+6.3 Macro tier
+--------------
 
 The macro's pins are all on one 28 um side, on M4, so macros are placed only
 in R0, MX, MY or R180, with the pin side facing a logic channel. Each port's
 eight data macros form four columns of two macros (56 um high), arranged as
-two facing pairs around a logic channel. The tag macro stands alone at the
-west end of its bank, where the read address arrives, with its pins towards a
-narrower channel. Columns that stand back to back are 2 um apart, and that gap
-is kept free of cells. The width of a bank, from west to east, is made up as
-follows.
+two facing pairs. In a pair the west column is placed MY and the east column
+R0, so that their pins face a logic channel between them. Columns that stand
+back to back abut. The tag macro stands at the west end of its bank, in the
+upper row next to the read-out, with its pins facing west. The read address
+arrives there from the presence logic. Cells keep 1.08 um from a macro's sides
+and 0.54 um from its ends.
 
-============================== ========== ==================================
-Item                           Width      Note
-============================== ========== ==================================
-Tag macro                      8.36 um
-Tag channel                    5 um       read address and enable buffers,
-                                          tag capture
-First pair                     25.72 um   two columns and a 9 um channel
-Gap                            2 um       back to back
-Second pair                    25.72 um   two columns and a 9 um channel
-Bank                           66.8 um
-============================== ========== ==================================
+The tier is made up from west to east as follows. A column takes 8.424 um,
+the macro's width on the placement site grid.
 
-The two banks and the 2 um gap between them take 135.6 um of the 156 um core
-width.
+============================== ============ ==================================
+Item                           Width        Note
+============================== ============ ==================================
+West logic                     10.4 um or   issue and descriptor logic, freeze
+                               more         register at the pin
+Bank 0                         62.9 um      tag column and two facing pairs
+Tag channel of bank 1          5.2 um       tag channel width
+Bank 1                         62.9 um      tag column and two facing pairs
+East strip                     10.4 um      one pair channel
+Tier                           151.6 um
+============================== ============ ==================================
+
+A bank is one tag column and two pairs, and a pair is two columns and one
+pair channel (27.2 um).
 
 6.4 Channel widths
 ------------------
 
-Over a macro only M5 to M7 are free, and M6 is the one horizontal layer among
-them. A 28 um macro has 437 M6 tracks (pitch 64 nm). Allowing about 15% for
-the M6 straps and the global router's 25% derating, about 280 of them are
-usable, or 560 over a bank. No wide bus may depend on them, so the horizontal
-channels at the ends of the columns are sized to carry the return bits alone.
-Such a channel is made of ordinary cell rows, and each um of its height gives
-about 25 usable tracks on M4 and M6.
+The width of a logic channel comes from the nets on its macros' pins. A net
+leaves a pair channel at its north or its south end, so the section at
+mid-height carries about half of them. Half of the vertical tracks on M3, M5
+and M7 are taken to be free for such nets (32.1 per um), the other half going
+to cell pins, supply straps and vias. Each channel also holds the two 1.08 um
+keep-outs. Tie nets of the write masks are left out.
 
-The horizontal demand is largest where the return bits enter port 1's bank,
-as counted below.
+=================== ================================ ============== ==================
+Channel             Nets                             Width          First synthesis
+=================== ================================ ============== ==================
+Pair channel        4 x 128 data nets and 14 shared  10.4 um        see runs/
+                    address and enable nets, 526,
+                    half of them at mid-height
+Tag channel         about 90, all through one end    5.2 um         see runs/
+                    (estimate)
+=================== ================================ ============== ==================
+
+The horizontal direction is set by the return bits. Over a macro only M5 to
+M7 are free, and M6 is the one horizontal layer among them. A 28 um macro has
+437 M6 tracks (pitch 64 nm). The M6 straps take about 15% of them, and the
+global router derates the rest by 25%, so about 280 are usable, or 560 over
+the tier. No wide bus may depend on them. The rows of the north and south
+regions next to the tier carry the return bits on M4 and M6, and each um of
+such rows gives about 25 usable horizontal tracks. The horizontal demand is
+largest where the return bits enter port 1's bank, as counted below.
 
 ============================================ ========
 Nets crossing the east end of bank 1         Count
@@ -543,21 +567,13 @@ Port 1 tag and valid, to the return checks   8
 Total                                        784
 ============================================ ========
 
-Two horizontal channels of 16 um, one above and one below the banks, give
-about 800 tracks. Together with the M6 tracks over the macros, the crossing
-uses about 58% of the horizontal capacity there. The request nets (114) leave
-from request issue in the southern region and reach the lower part of the east
-edge without crossing a bank. The result buses (1,028 nets) run north from the
-read-out on M5 and M7 and cross no macro.
-
-A logic channel between facing columns carries the pins of four macros (832
-signal pins). It holds the capture and bypass registers and the write-data
-buffers of 256 bits, about 240 um2 of cells (estimate). At its widest point
-about 270 vertical nets pass through it (read data of the lower macros going
-north, write data of the upper macros coming down, read address). A 9 um
-channel gives about 315 usable vertical tracks on M3 and M5 and a cell density
-near 50%. Channel widths are checked against the first global route's
-congestion map and overflow, and the figures are recorded in runs/.
+The 784 nets need about 16 um of rows above the tier and 16 um below it.
+Together with the M6 tracks over the macros, they use about 58% of the
+horizontal capacity there. The request nets (114) leave from request issue in
+the south region and reach the east edge without crossing a bank. The result
+buses (1,028 nets) run north from the read-out on M5 and M7 and cross no
+macro. Channel widths and these margins are checked against the first global
+route's congestion map and overflow, and the figures are recorded in runs/.
 
 7. Power
 ========
