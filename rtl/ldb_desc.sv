@@ -18,7 +18,6 @@ module ldb_desc
 
   // loop state
   input  logic                       freeze,
-  input  logic                       loop_end_in,
   input  logic                       start_now,
   input  logic                       end_now,
 
@@ -49,7 +48,9 @@ module ldb_desc
   assign desc_ready = ready_q & ~freeze;
   assign accept     = desc_valid & desc_ready;
 
-  // A descriptor taken with a loop end belongs to the ending loop
+  // A descriptor taken in the cycle in which a loop end takes effect never
+  // configures. One taken a cycle earlier is unconfigured by the loop end at
+  // the edge where it would configure.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q   <= 1'b0;
@@ -58,7 +59,7 @@ module ldb_desc
     end else begin
       ready_q   <= ~accept;
       pending_q <= accept;
-      discard_q <= accept & loop_end_in;
+      discard_q <= accept & end_now;
     end
   end
 

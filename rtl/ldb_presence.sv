@@ -25,7 +25,8 @@ module ldb_presence (
   input  logic [1:0]            push,
   input  logic [1:0][5:0]       push_slot,
 
-  // accepted returns
+  // returns
+  input  logic [1:0]            line_current,
   input  logic [1:0]            line_write,
   input  logic [1:0][5:0]       line_slot,
 
@@ -134,13 +135,16 @@ module ldb_presence (
   // A bundle that starts a loop looks up after the start, when every
   // presence bit is clear and every return on the pins is of the old
   // generation.
+  // The consume slot, not the late return tag, selects the live bit.
   logic [1:0] present_bit;
+  logic [1:0] slot_live_bit;
   logic [1:0] return_hit;
   logic [1:0] found;
 
   for (genvar port = 0; port < 2; port++) begin : g_found
-    assign present_bit[port] = present_q[port][slot[port]];
-    assign return_hit[port]  = line_write[port] & (line_slot[port] == slot[port]);
+    assign present_bit[port]   = present_q[port][slot[port]];
+    assign slot_live_bit[port] = slot_live[port][slot[port]];
+    assign return_hit[port]    = line_current[port] & slot_live_bit[port] & (line_slot[port] == slot[port]);
     assign found[port]       = ~bundle_start & (present_bit[port] | return_hit[port]);
   end
 
@@ -194,7 +198,7 @@ module ldb_presence (
 
     assign queued[port]         = |queue_match;
     assign first_lookup[port]   = bundle_consume[port] & lookup & (take | hold_start_q);
-    assign class_live_d[port]   = ~start_now & slot_live[port][slot[port]] & ~queued[port];
+    assign class_live_d[port]   = ~start_now & slot_live_bit[port] & ~queued[port];
     assign class_queued_d[port] = ~start_now & queued[port];
   end
 

@@ -18,9 +18,11 @@ module ldb_ret (
   // slot state
   input  logic [1:0][63:0]      slot_busy,
   input  logic [1:0][63:0]      slot_generation,
+  input  logic [1:0][63:0]      slot_live,
   input  logic                  generation,
 
   // outcome
+  output logic [1:0]            line_current,
   output logic [1:0]            line_write,
   output logic [1:0][5:0]       line_slot,
   output logic [1:0][63:0]      return_clear,
@@ -61,9 +63,12 @@ module ldb_ret (
     assign slot           = return_tag[port][5:0];
     assign tag_generation = return_tag[port][6];
 
-    // Outstanding with the tag's generation; written only if that is current
+    // Outstanding with the tag's generation, and written only if that is
+    // current. The write enable looks up the current-generation vector, so
+    // the late tag passes one 64-to-1 select before the macros.
     assign match               = taken & slot_busy[port][slot] & (slot_generation[port][slot] == tag_generation);
-    assign line_write[port]    = match & (tag_generation == generation);
+    assign line_current[port]  = taken & (tag_generation == generation);
+    assign line_write[port]    = line_current[port] & slot_live[port][slot];
     assign line_slot[port]     = slot;
     assign return_clear[port]  = {63'd0, match} << slot;
     assign return_error[port]  = taken & ~match;

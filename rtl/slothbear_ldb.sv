@@ -117,6 +117,7 @@ module slothbear_ldb
   logic [1:0]                     readout_busy;
 
   // returns
+  logic [1:0]                     line_current;
   logic [1:0]                     line_write;
   logic [1:0][5:0]                line_slot;
   logic [1:0][63:0]               return_clear;
@@ -293,6 +294,7 @@ module slothbear_ldb
     .queue_generation  (queue_generation),
     .push              (push),
     .push_slot         (push_slot),
+    .line_current      (line_current),
     .line_write        (line_write),
     .line_slot         (line_slot),
     .will_request      (will_request),
@@ -335,7 +337,9 @@ module slothbear_ldb
     .return_ready    ({mem_ret1_ready, mem_ret0_ready}),
     .slot_busy       (slot_busy),
     .slot_generation (slot_generation),
+    .slot_live       (slot_live),
     .generation      (generation),
+    .line_current    (line_current),
     .line_write      (line_write),
     .line_slot       (line_slot),
     .return_clear    (return_clear),
@@ -431,7 +435,6 @@ module slothbear_ldb
     .desc_data       (desc_data),
     .desc_ready      (desc_ready),
     .freeze          (freeze),
-    .loop_end_in     (core_loop_end),
     .start_now       (start_now),
     .end_now         (end_now),
     .stream_port     (stream_port),
