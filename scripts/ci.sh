@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# ci.sh
+# Steps run on every landing, with a pass count
+# ==========================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+config=signoff/slothbear_ldb.toml
+placed=build/slothbear_ldb/3_3_place_gp.odb
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    if "$@" >"$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name passed"
+    else
+        failed=$((failed + 1))
+        echo "--- $name FAILED"
+    fi
+    tail -n 15 "$logs/$name.log"
+}
+
+# Function and lock
+step signoff_function signoff run "$config" --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants}" --out "$logs/signoff_function" -j 8
+
+# Flow through global placement, with the floorplan and scan checks
+step flow make ci-flow
+
+# Constraints and taps on the placed database
+if [ -f "$placed" ]; then
+    step signoff_early signoff run "$config" --early "$placed" --out "$logs/signoff_early"
+else
+    echo "placed database $placed missing"
+    failed=$((failed + 1))
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
