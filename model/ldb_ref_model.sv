@@ -240,6 +240,15 @@ package ldb_ref_model_pkg;
     logic [31:0]       write_data;
     logic [3:0]        write_strb;
 
+    // Scenario counts, so that a run can show it reached its case
+    int                bypass_consumes;
+    int                early_consumes;
+    int                void_consumes;
+    int                overwrites;
+    int                held_starts;
+    int                format_seen [64];
+    int                offset_seen [64];
+
     // Events of the last stepped cycle, for the bench
     int                ev_requests_granted [2];
     int                ev_returns_written [2];
@@ -684,9 +693,13 @@ package ldb_ref_model_pkg;
         for (int p = 0; p < 2; p++) begin
           case (b_class[p])
             CLASS_STALL: stalls++;
-            CLASS_EARLY: err_events[CAUSE_EARLY]++;
+            CLASS_EARLY: begin
+              err_events[CAUSE_EARLY]++;
+              early_consumes++;
+            end
             CLASS_VOID: begin
               err_events[CAUSE_VOID]++;
+              void_consumes++;
               b_done[p] = 1;
               b_void[p] = 1;
             end
@@ -697,6 +710,7 @@ package ldb_ref_model_pkg;
 
         if (b.start && !b_start_done) begin
           if (!any_reserved_with_gen(!gen)) start_now = 1;
+          else held_starts++;
         end
         lookup_ok = !b.start || b_start_done || start_now;
         base_eff  = b.start ? 0 : ((iteration + int'(b.iter)) % 64);
@@ -736,6 +750,9 @@ package ldb_ref_model_pkg;
                 int    s;
                 s    = b_slot[p];
                 line = (ret_write[p] && ret_slot[p] == s) ? in_ret_data[p] : staged[p][s];
+                if (ret_write[p] && ret_slot[p] == s) bypass_consumes++;
+                format_seen[{tag_entry[p][s].size, tag_entry[p][s].widen, tag_entry[p][s].sgn}]++;
+                offset_seen[tag_entry[p][s].offset]++;
                 r.data           = format_line(line, tag_entry[p][s]);
                 r.err            = tag_entry[p][s].err;
                 consume_clear[p] = 1;
@@ -768,7 +785,10 @@ package ldb_ref_model_pkg;
           grant_request[p].info.sgn    = st_sgn[j];
           grant_request[p].info.widen  = st_widen[j];
           grant_request[p].info.err    = next_wrap[j];
-          if (presence[p][s]) err_events[CAUSE_OVERWRITE]++;
+          if (presence[p][s]) begin
+            err_events[CAUSE_OVERWRITE]++;
+            overwrites++;
+          end
           if (next_wrap[j]) err_events[CAUSE_WRAP]++;
         end
       end

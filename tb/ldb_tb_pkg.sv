@@ -242,6 +242,9 @@ package ldb_tb_pkg;
     logic [11:0] araddr;
     bit          rready;
 
+    // Holds the read data channel back, so that a read stays in progress
+    bit          rready_hold;
+
     // Completion
     int          completed;
     int          aborted;
@@ -252,6 +255,7 @@ package ldb_tb_pkg;
 
     function new();
       busy            = 0;
+      rready_hold     = 0;
       completed       = 0;
       aborted         = 0;
       pushed          = 0;
@@ -339,7 +343,7 @@ package ldb_tb_pkg;
           finished_number = current.number;
           completed++;
         end else begin
-          rready = $urandom_range(3) != 0;
+          rready = !rready_hold && $urandom_range(3) != 0;
         end
       end
 
@@ -360,7 +364,7 @@ package ldb_tb_pkg;
         end else begin
           araddr  = current.addr;
           arvalid = 1;
-          rready  = $urandom_range(1);
+          rready  = !rready_hold && $urandom_range(1) != 0;
         end
       end
     endfunction

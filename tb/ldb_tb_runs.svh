@@ -86,9 +86,9 @@
     mem.bank_busy   = 2;
 
     // Loop 1: two streams on port 0 at II = 2, one on port 1
-    push_desc(make_desc(0, 0, random_addr(), 64, count, 0, 12, 1, 1, 1));
-    push_desc(make_desc(1, 0, random_addr(), 192, count, 12, 12, 3, 0, 0));
-    push_desc(make_desc(2, 1, random_addr() | 48'h0100_0000, -64, count, 5, 12, 0, 1, 2));
+    push_desc(make_desc(11, 0, random_addr(), 64, count, 0, 12, 1, 1, 1));
+    push_desc(make_desc(4, 0, random_addr(), 192, count, 12, 12, 3, 0, 0));
+    push_desc(make_desc(7, 1, random_addr() | 48'h0100_0000, -64, count, 5, 12, 0, 1, 2));
     wait_descs();
     push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
     push_idle(latency + 2);
@@ -96,11 +96,13 @@
     push_bundle(make_bundle(0, 0, 1, 0, 0, 0, 0));
     wait_bundles();
 
-    // Loop 2: II = 1 with request back-pressure on both channels
+    // Loop 2: II = 1 with request back-pressure on both channels, and the
+    // root clock gates kept open
+    axil_write(REG_CTRL, 32'h1);
     mem.ready_percent[0] = 80;
     mem.ready_percent[1] = 85;
-    push_desc(make_desc(0, 0, random_addr(), 64, count, 0, 20, 2, 0, 0));
-    push_desc(make_desc(1, 1, random_addr(), 4160, count, 10, 20, 1, 1, 0));
+    push_desc(make_desc(9, 0, random_addr(), 64, count, 0, 20, 2, 0, 0));
+    push_desc(make_desc(10, 1, random_addr(), 4160, count, 10, 20, 1, 1, 0));
     wait_descs();
     push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
     push_idle(latency + 2);
@@ -109,6 +111,7 @@
     wait_quiet();
     mem.ready_percent[0] = 100;
     mem.ready_percent[1] = 100;
+    axil_write(REG_CTRL, 32'h3);
 
     read_counters();
     if (model.stall_count == 0) fail("no consume was classified as a late return");
@@ -168,6 +171,7 @@
     push_bundle(make_bundle(0, 0, 1, 0, 0, 0, 0));
     wait_quiet();
     read_counters();
+    if (model.bypass_consumes < 2) fail("the same-cycle return and consume cases were not reached");
 
     // Returns spread around the scheduled latency, windows exactly at the rule
     latency = 6;
@@ -207,7 +211,7 @@
 
     // Every legal {size, widen, signed}
     for (int size = 0; size < 4; size++) begin
-      for (int widen = 0; widen + size < 4; widen++) begin
+      for (int widen = 0; widen < 3 && widen + size < 4; widen++) begin
         for (int sgn = 0; sgn < 2; sgn++) formats.push_back(size * 16 + widen * 2 + sgn);
       end
     end
@@ -233,6 +237,16 @@
     end
     wait_quiet();
     read_counters();
+    foreach (formats[k]) begin
+      int f;
+      f = formats[k];
+      if (model.format_seen[(f / 16) * 8 + ((f / 2) % 8) * 2 + f % 2] == 0) begin
+        fail($sformatf("format size %0d widen %0d signed %0d not consumed", f / 16, (f / 2) % 8, f % 2));
+      end
+    end
+    for (int offset = 60; offset < 64; offset++) begin
+      if (model.offset_seen[offset] == 0) fail($sformatf("byte offset %0d not consumed", offset));
+    end
     finish_run();
   endtask
 
@@ -406,6 +420,8 @@
     push_bundle(make_bundle(1, 0, 1, 0, 0, 0, 0));
     wait_quiet();
     read_counters();
+    if (model.overwrites == 0) fail("no overwrite at a slot hand-over");
+    if (model.held_starts == 0) fail("no loop start was held");
     finish_run();
   endtask
 
@@ -484,6 +500,8 @@
     push_bundle(make_bundle(1, 0, 1, 0, 0, 0, 0));
     wait_quiet();
     read_counters();
+    if (model.error_cause != 6'h3F) fail($sformatf("error kinds reached %b, not all six", model.error_cause));
+    if (model.void_consumes < 3) fail("void consumes not reached");
 
     // Every cause bit is cleared by writing ones
     axil_write(REG_ERROR_CAUSE, 32'h0000_0015);
@@ -593,6 +611,8 @@
     read_counters();
     axil_read(REG_CTRL);
     axil_read(REG_LATENCY);
+    if (counter_write_with_update == 0) fail("no counter write met a hardware update");
+    if (cause_clear_with_event == 0) fail("no ERROR_CAUSE clear met an event of its kind");
     finish_run();
   endtask
 
@@ -668,15 +688,20 @@
       while (!s_axil_aresetn) tick();
       axil_read(REG_ERROR_COUNT);
 
-      marker         = mon_ar_accepted_cycle;
-      aborted_before = axil.aborted;
+      marker           = mon_ar_accepted_cycle;
+      axil.rready_hold = 1;
       void'(axil.push(1'b0, REG_STALL_COUNT, 32'd0, 4'h0));
       while (mon_ar_accepted_cycle == marker) tick();
-      aresetn_request = 3;
+      wait_cycles(3);
+      aresetn_request  = 3;
       void'(axil.push(1'b0, REG_ERROR_COUNT, 32'd0, 4'h0));
+      while (s_axil_aresetn) tick();
+      axil.rready_hold = 0;
       while (!s_axil_aresetn) tick();
       while (!axil.idle()) tick();
     end
+    if (lost_responses == 0) fail("no write response was lost to s_axil_aresetn");
+    if (dropped_reads == 0) fail("no read was dropped by s_axil_aresetn");
     wait_quiet();
     read_counters();
     finish_run();

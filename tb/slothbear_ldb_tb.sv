@@ -228,6 +228,7 @@ module slothbear_ldb_tb;
   bit                mon_b_lost;
   bit                mon_b_pending;
   bit                mon_ar_seen;
+  bit                mon_r_pending;
   logic [11:0]       mon_ar_addr;
   bit                mon_rdata_known;
   bit                mon_reset_sampled;
@@ -248,6 +249,14 @@ module slothbear_ldb_tb;
   int                present_latency_max;
   int                present_count;
   int                checks_done;
+
+  // Cases reached by register writes
+  int                counter_write_with_update;
+  int                cause_clear_with_event;
+  int                mismatches;
+  int                dropped_reads;
+  int                lost_responses;
+  bit                failed;
 
   // Debug aids
   bit                trace;
@@ -301,8 +310,11 @@ module slothbear_ldb_tb;
   function void fail(string msg);
     if (keep_going) begin
       $display("mismatch cycle %0d: %s", cyc, msg);
+      mismatches++;
       return;
     end
+    if (failed) return;
+    failed = 1;
     $display("BENCH FAIL cycle %0d (%0t): %s", cyc, $realtime, msg);
     $display("  test %s, model cycle %0d, iteration %0d, generation %0d, held bundle %0d",
              test_name, model.cycle, model.iteration, model.gen, model.b_active);
@@ -462,12 +474,17 @@ module slothbear_ldb_tb;
 
     if (!s_axil_aresetn) begin
       // A transfer in progress is dropped; a write with both halves in still takes effect
+      if (mon_r_pending) dropped_reads++;
+      mon_r_pending     = 0;
       mon_aw_seen       = 0;
       mon_w_seen        = 0;
       mon_ar_seen       = 0;
       mon_rdata_known   = 0;
       mon_reset_sampled = 1;
-      if (mon_b_pending && mon_b_cycle == cyc + 1) mon_b_lost = 1;
+      if (mon_b_pending && mon_b_cycle == cyc + 1) begin
+        mon_b_lost = 1;
+        lost_responses++;
+      end
       return;
     end
     mon_reset_sampled = 0;
@@ -496,8 +513,10 @@ module slothbear_ldb_tb;
       mon_b_pending           = 1;
       mon_both_accepted_cycle = cyc;
     end
+    if (s_rvalid && s_axil_rready) mon_r_pending = 0;
     if (s_axil_arvalid && s_arready) begin
-      if (mon_ar_seen) fail("second read address accepted before the first read completed");
+      if (mon_r_pending) fail("second read address accepted before the first read completed");
+      mon_r_pending         = 1;
       mon_ar_seen           = 1;
       mon_ar_addr           = s_axil_araddr;
       mon_ar_accepted_cycle = cyc;
@@ -509,6 +528,7 @@ module slothbear_ldb_tb;
   // ------------------------------------------------------------------------
 
   function void cycle_step();
+    bit                         effect_now;
     bundle_t                    bd;
     logic [$bits(bundle_t)-1:0] raw_bundle;
 
@@ -643,7 +663,8 @@ module slothbear_ldb_tb;
     end
 
     monitor_axil_edge();
-    if (mon_effect_cycle == cyc) begin
+    effect_now = mon_effect_cycle == cyc;
+    if (effect_now) begin
       model.schedule_write(mon_effect_addr, mon_effect_data, mon_effect_strb);
       mon_effect_cycle = -1;
     end
@@ -660,6 +681,13 @@ module slothbear_ldb_tb;
     model.in_ret_data[0] = mem_ret0_data;
     model.in_ret_data[1] = mem_ret1_data;
     model.step();
+    if (effect_now && {mon_effect_addr[11:2], 2'b00} == REG_FREEZE_CYCLES && s_freeze && model.ctrl[0]) begin
+      counter_write_with_update++;
+    end
+    if (effect_now && {mon_effect_addr[11:2], 2'b00} == REG_ERROR_CAUSE && model.ev_errors != 0 &&
+        (mon_effect_data[5:0] & model.error_cause) != 0) begin
+      cause_clear_with_event++;
+    end
     if (trace && (model.ev_stalls != 0 || model.ev_errors != 0)) begin
       $display("trace cycle %0d: %0d stalls, %0d errors, freeze %0d", cyc, model.ev_stalls, model.ev_errors, s_freeze);
     end
@@ -796,6 +824,10 @@ module slothbear_ldb_tb;
   task automatic finish_run();
     wait_quiet();
     if (checks_done == 0) fail("no output was checked");
+    if (mismatches != 0) begin
+      $display("BENCH FAIL %0d mismatches", mismatches);
+      $finish;
+    end
     if (present_count > 0) $display("FIGURE present_latency_cycles %0d", present_latency_max);
     $display("FIGURE cycles %0d", cyc);
     $display("checks: %0d cycles compared, %0d register reads, %0d register writes",
@@ -830,6 +862,7 @@ module slothbear_ldb_tb;
     mon_aw_seen             = 0;
     mon_w_seen              = 0;
     mon_ar_seen             = 0;
+    mon_r_pending           = 0;
     mon_rdata_known         = 0;
     mon_reset_sampled       = 0;
     mon_reads_checked       = 0;
@@ -838,6 +871,12 @@ module slothbear_ldb_tb;
     present_latency_max     = 0;
     present_count           = 0;
     checks_done             = 0;
+    mismatches              = 0;
+    dropped_reads           = 0;
+    lost_responses          = 0;
+    failed                  = 0;
+    counter_write_with_update = 0;
+    cause_clear_with_event  = 0;
     p_known                 = 0;
     p_phase                 = 0;
     p_rst_n                 = 0;
