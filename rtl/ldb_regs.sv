@@ -185,7 +185,7 @@ module ldb_regs #(
   end
 
   assign error_value   = saturate_add(error_count_q, population(error_pending_q));
-  assign stall_value   = saturate_add(stall_count_q, {2'd0, stall_pending_q});
+  assign stall_value   = saturate_add(stall_count_q, {3'd0, stall_pending_q[0]} + {3'd0, stall_pending_q[1]});
   assign freeze_value  = saturate_add(freeze_count_q, {3'd0, freeze_pending_q});
   assign cause_value   = cause_q | cause_pending_q;
   assign cause_written = {26'd0, cause_value} & ~({26'd0, 6'h3F} & write_data & {{24{1'b0}}, {8{write_strobe[0]}}});
