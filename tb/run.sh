@@ -46,7 +46,7 @@ for run in "${runs[@]}"; do
     "$out/obj/bench" +verilator+seed+1 "+test=$run" +period_ns=1.25 >"$out/$run.log" 2>&1
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     verdict=$(grep -v '^- \|^FIGURE ' "$out/$run.log" | grep -v '^\s*$' | tail -n 1)
-    printf '%-16s %6.1f s  %s\n' "$run" "$seconds" "$verdict"
+    printf '%-16s %6.2f s  %s\n' "$run" "$seconds" "$verdict"
     grep '^FIGURE ' "$out/$run.log" | sed 's/^/                          /'
     if [ "$verdict" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$out/$run.log"; then
         failed=$((failed + 1))

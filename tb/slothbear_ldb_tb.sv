@@ -428,9 +428,7 @@ module slothbear_ldb_tb;
     // Quiet while s_axil_aresetn is low
     if (mon_reset_sampled) begin
       if (s_bvalid || s_rvalid) fail("bvalid or rvalid high while s_axil_aresetn is low");
-      if (!s_axil_aresetn && (s_awready || s_wready || s_arready)) begin
-        fail("AXI4-Lite ready high while s_axil_aresetn is low");
-      end
+      if (s_awready || s_wready || s_arready) fail("AXI4-Lite ready high after an edge that sampled s_axil_aresetn low");
     end
 
     // Write response, exactly at the edge where the write takes effect
@@ -567,9 +565,13 @@ module slothbear_ldb_tb;
     // Register values seen in this cycle
     for (int r = 0; r < 9; r++) reg_history[cyc % 16][r] = model.reg_value(12'(4 * r));
 
-    // Core reset
+    // Core reset; an AXI4-Lite write accepted before it never takes effect
     if (core_reset_left > 0) begin
-      core_rst_n = 1'b0;
+      core_rst_n       = 1'b0;
+      mon_effect_cycle = -1;
+      mon_b_pending    = 0;
+      mon_aw_seen      = 0;
+      mon_w_seen       = 0;
       core_reset_left--;
       if (core_reset_left == 0) begin
         // s_axil_aresetn is held for two axil_clk edges after core_rst_n rises
