@@ -354,10 +354,13 @@ module ldb_presence (
   // --------------------------------------------------------------------------
   // Invariants
   // --------------------------------------------------------------------------
-  // A bundle with a loop start never completes a consume in the start cycle
-  assert property (@(posedge clk) disable iff (!rst_n) ~(bundle_start & |bundle_consume & complete));
-
-  // A held bundle keeps the core frozen
-  assert property (@(posedge clk) disable iff (!rst_n) ~hold_valid_q | freeze_q);
+  always @(posedge clk) begin
+    if (rst_n) begin
+      // A bundle with a loop start never completes a consume in the start cycle
+      assert (~(bundle_start & |bundle_consume & complete));
+      // A held bundle keeps the core frozen
+      assert (~hold_valid_q | freeze_q);
+    end
+  end
 
 endmodule

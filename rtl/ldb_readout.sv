@@ -182,19 +182,36 @@ module ldb_readout
     return (index % (size * factor)) >= size;
   endfunction
 
+  function automatic int mode_size(input int mode);
+    case (mode)
+      MODE_H_TO_W: return 2;
+      MODE_H_TO_D: return 2;
+      MODE_W_TO_D: return 4;
+      default:     return 1;
+    endcase
+  endfunction
+
+  function automatic int mode_factor(input int mode);
+    case (mode)
+      MODE_B_TO_H: return 2;
+      MODE_B_TO_W: return 4;
+      MODE_H_TO_W: return 2;
+      MODE_H_TO_D: return 4;
+      MODE_W_TO_D: return 2;
+      default:     return 1;
+    endcase
+  endfunction
+
   logic [511:0] extend_line;
   logic [511:0] extend_line_q;
   logic         extend_error_q;
 
   for (genvar index = 0; index < 64; index++) begin : g_byte
-    localparam int SIZE[MODES]   = '{1, 1, 1, 2, 2, 4};
-    localparam int FACTOR[MODES] = '{1, 2, 4, 2, 4, 2};
-
     logic [MODES-1:0][7:0] choice;
 
     for (genvar mode = 0; mode < MODES; mode++) begin : g_mode
-      localparam int  SOURCE    = source_byte(index, SIZE[mode], FACTOR[mode]);
-      localparam bit  EXTENSION = extension_byte(index, SIZE[mode], FACTOR[mode]);
+      localparam int SOURCE    = source_byte(index, mode_size(mode), mode_factor(mode));
+      localparam bit EXTENSION = extension_byte(index, mode_size(mode), mode_factor(mode));
 
       logic [7:0] source;
 

@@ -214,7 +214,11 @@ module ldb_req
     assign port_busy[channel]       = |busy_q;
 
     // A generator never requests a slot that is outstanding
-    assert property (@(posedge clk_gen) disable iff (!rst_n) ~|(reserve & busy_q));
+    always @(posedge clk_gen) begin
+      if (rst_n) begin
+        assert (~|(reserve & busy_q));
+      end
+    end
   end
 
   assign grant = channel_grant[0] | channel_grant[1];

@@ -123,10 +123,12 @@ module ldb_sag
   logic [16:0] ahead;
   logic        window_open;
   logic        lines_left;
+  logic [63:0] port_busy;
   logic        busy;
 
   assign slot        = offset_q + line_q[5:0];
-  assign busy        = slot_busy[port_q][slot];
+  assign port_busy   = port_q ? slot_busy[1] : slot_busy[0];
+  assign busy        = port_busy[slot];
   assign ahead       = {1'b0, line_q} - {1'b0, iteration};
   assign window_open = ahead[16] | (ahead[15:0] <= {10'd0, depth_m1_q});
   assign lines_left  = line_q < count_q;
