@@ -134,8 +134,8 @@ module ldb_presence (
   // --------------------------------------------------------------------------
   // A bundle that starts a loop looks up after the start, when every
   // presence bit is clear and every return on the pins is of the old
-  // generation.
-  // The consume slot, not the late return tag, selects the live bit.
+  // generation. The live bit is selected by the consume slot rather than by
+  // the late return tag.
   logic [1:0] present_bit;
   logic [1:0] slot_live_bit;
   logic [1:0] return_hit;
@@ -145,7 +145,7 @@ module ldb_presence (
     assign present_bit[port]   = present_q[port][slot[port]];
     assign slot_live_bit[port] = slot_live[port][slot[port]];
     assign return_hit[port]    = line_current[port] & slot_live_bit[port] & (line_slot[port] == slot[port]);
-    assign found[port]       = ~bundle_start & (present_bit[port] | return_hit[port]);
+    assign found[port]         = ~bundle_start & (present_bit[port] | return_hit[port]);
   end
 
   // --------------------------------------------------------------------------
