@@ -124,7 +124,11 @@ consumed, when a new request for the slot enters the request registers, at
 loop start and at reset.
 
 When a bundle completes in cycle u, each consume of the bundle reads its slot's
-line and tag at the end of cycle u. The read-out pipeline of each port is
+line and tag at the end of cycle u. In a held bundle, a consume that has found
+its line present stays found and is not looked up again. Its presence bit is
+cleared when the bundle completes, and its line is read from the macros at
+that edge, also when it was found on the return pins in an earlier cycle of
+the hold. The read-out pipeline of each port is
 lockstep with the core: it advances at the end of every cycle with core_freeze
 low and holds at the end of every cycle with core_freeze high. The result of a
 consume taken in cycle t (a cycle with core_freeze low) is on the result bus in
@@ -381,7 +385,9 @@ follows such an edge, up to and including the first cycle with core_rst_n high,
 core_freeze is high, desc_ready and both mem_retC_ready are low, and
 mem_reqC_valid and resP_valid are low. The first bundle, descriptor and return
 are taken in the second cycle after core_rst_n rises. The AXI4-Lite interface
-sees no axil_clk edge during the reset, so no transfer completes.
+sees no axil_clk edge during the reset, so no transfer completes. A write
+whose address and data were both accepted before a core reset never takes
+effect.
 
 Requests that were accepted before a core reset are lost to the block. The
 data memory must discard every request it has accepted, and its return
@@ -395,10 +401,11 @@ otherwise match a new request.
 s_axil_aresetn resets only the AXI4-Lite interface, at axil_clk edges. While it
 is low the ready outputs and the valid outputs are low, and a transfer in
 progress is dropped. A write whose address and data were both accepted before
-the reset takes effect, and its response is lost. Registers, counters and the
-loop are not affected. The first transfer after the reset can be accepted at
-the first axil_clk edge with s_axil_aresetn high. s_axil_aresetn must be held
-low for at least two axil_clk edges after core_rst_n rises.
+this reset alone takes effect, and its response is lost. Registers, counters
+and the loop are not affected. The ready outputs rise at the first axil_clk
+edge that samples s_axil_aresetn high, so the first transfer can be accepted
+at the edge after it. s_axil_aresetn must be held low for at least two
+axil_clk edges after core_rst_n rises.
 
 7. Registers
 ============
