@@ -253,10 +253,11 @@ C4     Result register near the north edge, which drives resP_* from C5.
 ====== =======================================================================
 
 A return is written into its macros at the end of the cycle in which it is on
-the pins. A consume in that same cycle reads at the same edge and takes the
-line from the bypass register, which loads only for such a consume and holds
-while the core is frozen. The macros hold their read data until the next read,
-so a frozen read-out loses nothing.
+the pins. A consume whose bundle completes in that same cycle reads at the
+same edge and takes the line from the bypass register, which loads only for
+such a consume and holds while the core is frozen. A held bundle reads its
+lines from the macros at the edge where it completes. The macros hold their
+read data until the next read, so a frozen read-out loses nothing.
 
 3. Pins
 =======
