@@ -248,6 +248,7 @@ package ldb_ref_model_pkg;
     int                held_starts;
     int                format_seen [64];
     int                offset_seen [64];
+    int                cases [string];
 
     // Events of the last stepped cycle, for the bench
     int                ev_requests_granted [2];
@@ -255,6 +256,11 @@ package ldb_ref_model_pkg;
     int                ev_stalls;
     int                ev_errors;
     string             last_note;
+
+    function void saw(string name);
+      if (cases.exists(name)) cases[name]++;
+      else cases[name] = 1;
+    endfunction
 
     function new(int n_streams_value);
       n_streams = n_streams_value;
@@ -711,6 +717,9 @@ package ldb_ref_model_pkg;
         if (b.start && !b_start_done) begin
           if (!any_reserved_with_gen(!gen)) start_now = 1;
           else held_starts++;
+          if (start_now && (ret_write[0] || ret_write[1])) saw("current-generation return in the cycle of a loop start");
+          if (start_now && b.cons_valid != 0) saw("consume in a loop-start bundle");
+          if (start_now && b.finish) saw("loop start and end in one bundle");
         end
         lookup_ok = !b.start || b_start_done || start_now;
         base_eff  = b.start ? 0 : ((iteration + int'(b.iter)) % 64);
@@ -725,6 +734,7 @@ package ldb_ref_model_pkg;
               if (present) begin
                 b_done[p] = 1;
                 if (!b_looked[p]) b_record[p].present = 1;
+                if (!presence[p][s]) saw($sformatf("consume found on the return pins, port %0d", p));
               end else if (!b_looked[p]) begin
                 b_class[p] = classify(p, s, start_now);
               end
@@ -736,6 +746,11 @@ package ldb_ref_model_pkg;
         end
 
         completed = lookup_ok && ((b_done & b.cons_valid) == b.cons_valid);
+        if (!completed) begin
+          for (int p = 0; p < 2; p++) begin
+            if (b_done[p] && ret_write[p] && ret_slot[p] == b_slot[p]) saw("consume found on the pins in a held bundle");
+          end
+        end
         if (completed) begin
           for (int p = 0; p < 2; p++) begin
             if (b.cons_valid[p]) begin
@@ -796,6 +811,16 @@ package ldb_ref_model_pkg;
       // ------------------------------------------------------------------
       // State updates at the end of the cycle
       // ------------------------------------------------------------------
+
+      for (int p = 0; p < 2; p++) begin
+        if (grant_stream[p] >= 0 && consume_clear[p] && consume_slot[p] == int'(grant_request[p].tag[5:0])) begin
+          saw("request queued and consume of one slot at one edge");
+        end
+        if (grant_stream[p] >= 0 && queue[p].size() == 1 && !in_req_ready[p]) saw("request into the skid entry");
+        if (ret_clear[p] && !ret_write[p]) saw("old-generation return dropped");
+      end
+      if (completed && b.finish && b_looked != 0 && !took) saw("loop end in a freezing bundle");
+      if (desc_pending && desc_pending_killed) saw("descriptor accepted with the loop end");
 
       // Acceptance on the channels
       for (int p = 0; p < 2; p++) begin

@@ -37,9 +37,11 @@
     wait_descs();
     axil_read(REG_STREAMS);
 
+    // Two spare prologue cycles let port 0's stream run one line ahead,
+    // so that port 0 reads its lines from the macros and port 1 from the bypass
     first = bundles_taken;
     push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
-    push_idle(latency + 1);
+    push_idle(latency + 3);
     for (int i = 0; i < count; i++) begin
       push_bundle(make_bundle(i > 0, 0, 0, 1, 0, 1, offset1));
     end
@@ -302,10 +304,17 @@
   // ------------------------------------------------------------------------
 
   task automatic run_loop_boundaries();
-    int latency;
-    int accepted_before;
-    int none [$];
+    int    latency;
+    int    accepted_before;
+    int    none [$];
+    string boundary_cases [$];
 
+    boundary_cases = '{"request queued and consume of one slot at one edge",
+                       "descriptor accepted with the loop end",
+                       "loop start and end in one bundle",
+                       "loop end in a freezing bundle",
+                       "old-generation return dropped",
+                       "request into the skid entry"};
     start_run();
     latency = 8;
     set_latency(latency);
@@ -420,8 +429,52 @@
     push_bundle(make_bundle(1, 0, 1, 0, 0, 0, 0));
     wait_quiet();
     read_counters();
+    // A request queued and a consume of the same slot at one edge: X's window
+    // takes slot 2 at iteration 1 while A's unconsumed line 0 is consumed there
+    push_desc(make_desc(0, 0, random_addr(), 64, 6, 0, 2, 0, 0, 0));
+    push_desc(make_desc(1, 0, random_addr(), 64, 2, 2, 2, 1, 1, 1));
+    wait_descs();
+    push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
+    push_idle(latency + 6);
+    push_bundle(make_bundle(0, 0, 0, 1, 0, 0, 0));
+    push_bundle(make_bundle(1, 0, 0, 0, 0, 0, 0));
+    push_bundle(make_bundle(0, 0, 0, 1, 1, 0, 0));
+    push_idle(latency + 4);
+    push_bundle(make_bundle(0, 0, 0, 1, 0, 0, 0));
+    push_bundle(make_bundle(0, 0, 1, 1, 1, 0, 0));
+    wait_quiet();
+
+    // Descriptors accepted in the cycle before a loop end and in its cycle
+    // belong to the ending loop; a start and an end in one bundle leave no
+    // stream configured
+    push_desc(make_desc(2, 1, random_addr(), 64, 6, 0, 4, 0, 0, 0));
+    wait_descs();
+    push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
+    wait_bundles();
+    push_desc(make_desc(3, 1, random_addr(), 64, 6, 8, 4, 0, 0, 0));
+    tick();
+    push_bundle(make_bundle(0, 0, 1, 0, 0, 0, 0));
+    wait_bundles();
+    wait_cycles(3);
+    push_desc(make_desc(4, 0, random_addr(), 64, 6, 0, 4, 0, 0, 0));
+    push_bundle(make_bundle(0, 0, 1, 0, 0, 0, 0));
+    wait_bundles();
+    wait_cycles(3);
+    axil_read(REG_STREAMS);
+    push_desc(make_desc(5, 0, random_addr(), 64, 6, 0, 4, 0, 0, 0));
+    wait_descs();
+    push_bundle(make_bundle(0, 1, 1, 0, 0, 0, 0));
+    wait_bundles();
+    axil_read(REG_STREAMS);
+    axil_read(REG_STATUS);
+    wait_quiet();
+    read_counters();
+
     if (model.overwrites == 0) fail("no overwrite at a slot hand-over");
     if (model.held_starts == 0) fail("no loop start was held");
+    foreach (boundary_cases[k]) begin
+      if (!model.cases.exists(boundary_cases[k])) fail($sformatf("case not reached: %s", boundary_cases[k]));
+    end
     finish_run();
   endtask
 
@@ -477,8 +530,8 @@
     push_desc(make_desc(5, 0, random_addr(), 64, 20, 12, 2, 0, 0, 0));
     wait_descs();
 
-    // Early consume right after the start
-    push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
+    // Early consumes: in the loop-start bundle itself, and right after it
+    push_bundle(make_bundle(0, 1, 0, 0, 0, 1, 0));
     push_bundle(make_bundle(0, 0, 0, 1, 0, 0, 0));
     wait_bundles();
     push_idle(latency);
@@ -501,6 +554,7 @@
     wait_quiet();
     read_counters();
     if (model.error_cause != 6'h3F) fail($sformatf("error kinds reached %b, not all six", model.error_cause));
+    if (!model.cases.exists("consume in a loop-start bundle")) fail("no consume in a loop-start bundle");
     if (model.void_consumes < 3) fail("void consumes not reached");
 
     // Every cause bit is cleared by writing ones

@@ -834,6 +834,7 @@ module slothbear_ldb_tb;
     $display("FIGURE cycles %0d", cyc);
     $display("checks: %0d cycles compared, %0d register reads, %0d register writes",
              checks_done, mon_reads_checked, mon_writes_checked);
+    foreach (model.cases[name]) $display("case reached %0d times: %s", model.cases[name], name);
     $display("BENCH PASS");
     $finish;
   endtask
