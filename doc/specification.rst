@@ -13,7 +13,7 @@ modulo-scheduled loop that consumes them. The lines return out of order from
 eight pseudorandomly interleaved banks and wait in two staging arrays, one for
 each load port, until the core consumes them. The core is frozen only when a
 consumed line is still absent. The block is built in ASAP7 for 800 MHz as one
-flat block of about 48,000 standard cells and 18 SRAM macros.
+flat block of about 65,000 standard cells and 18 SRAM macros.
 
 The slots of each port form a rotating frame whose base advances by one slot
 per iteration, and a latency register holds the memory latency that the
@@ -188,18 +188,22 @@ ldb_sram_64x64           Wrapper of the fakeregfile_64x64 macro
 2.1 Sizing parameter
 --------------------
 
-N_STREAMS sets the number of stream address generators. It is 12 as planned
-and may lie between 8 and 16. The first synthesis checks the planned 48,000
-cells, and N_STREAMS is then set within its range to come nearest. If the
-count is still off, the planned size is corrected. No logic is added or
-removed to reach a count. The values are entered below once that synthesis
-has run.
+N_STREAMS sets the number of stream address generators. It was planned as 12
+and may lie between 8 and 16. The first synthesis checked the planned 48,000
+cells, and N_STREAMS was then set within its range to come nearest. No logic
+is added or removed to reach a count.
+
+The first synthesis gave 74,386 cells at N_STREAMS = 12, with 2,339 cells in
+each generator and 13,271 in each read-out. N_STREAMS is therefore 8, the
+lowest value of its range, and the planned size is corrected to the count at
+8 streams, about 65,000 cells (estimate). The values are listed below.
 
 ==================== ============ ============ ====================================
-Parameter            Planned      Range        From the first synthesis
+Parameter            Planned      Range        After the first synthesis
 ==================== ============ ============ ====================================
-N_STREAMS            12           8 to 16      see runs/
-Standard cells       48,000                    see runs/
+N_STREAMS            12           8 to 16      8
+Standard cells       48,000                    about 65,000 (estimate), corrected
+                                               planned size, see runs/
 Standard-cell area   6,500 um2                 see runs/
 ==================== ============ ============ ====================================
 
@@ -348,8 +352,8 @@ Skew, macro clock pins included     80 ps        30 ps of it taken by the early
                                                  macro clock pins
 Macro clock pins against nearby     about 30 ps  early by design
 flops
-Hold buffer area                    under 8% of  5.5 to 8% (estimate), about
-                                    cell area    520 um2 at 6,500 um2
+Hold buffer area                    under 8% of  5.5 to 8% (estimate)
+                                    cell area
 =================================== ============ ================================
 
 The insertion limit matches the core's own tree, so that the port budgets of
@@ -621,8 +625,9 @@ The block has full scan with 16 chains of about equal length, with scan_in and
 scan_out on the south edge and scan_en as the shift enable. Every flop is a
 scan flop, so no flop has an asynchronous reset. Chains are stitched by
 placement and kept within one clock-gate domain where possible, with a lockup
-latch where a chain changes gated branch. The units of section 2 hold about
-7,000 flops, so a chain is about 440 flops long (estimate). Shift runs at
+latch where a chain changes gated branch. The first synthesis, scaled to 8
+streams, gives about 7,800 flops, so a chain is about 490 flops long
+(estimate). The scan run gives the lengths (see runs/). Shift runs at
 100 MHz. A scan shift simulation pushes a pattern through every chain.
 
 8.2 Testbench runs
