@@ -4,7 +4,7 @@
 // ==========================================================================
 
 module ldb_regs #(
-  parameter int N_STREAMS = 12
+  parameter int N_STREAMS = 8
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

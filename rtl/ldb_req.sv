@@ -6,7 +6,7 @@
 module ldb_req
   import ldb_pkg::*;
 #(
-  parameter int N_STREAMS = 12
+  parameter int N_STREAMS = 8
 ) (
   input  logic                           clk,
   input  logic                           clk_gen,

@@ -6,7 +6,7 @@
 module slothbear_ldb
   import ldb_pkg::*;
 #(
-  parameter int N_STREAMS = 12
+  parameter int N_STREAMS = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
