@@ -249,6 +249,7 @@ package ldb_ref_model_pkg;
     int                format_seen [64];
     int                offset_seen [64];
     int                cases [string];
+    bit                trace;
 
     // Events of the last stepped cycle, for the bench
     int                ev_requests_granted [2];
@@ -746,6 +747,11 @@ package ldb_ref_model_pkg;
         end
 
         completed = lookup_ok && ((b_done & b.cons_valid) == b.cons_valid);
+        if (trace) begin
+          $display("model %0d: bundle iter %0d start %0d end %0d cons %b offsets %0d %0d, slots %0d %0d, done %b, start_now %0d, class %0d %0d, completed %0d, took %0d",
+                   cycle, b.iter, b.start, b.finish, b.cons_valid, b.cons_offset[0], b.cons_offset[1],
+                   b_slot[0], b_slot[1], b_done, start_now, b_class[0], b_class[1], completed, took);
+        end
         if (!completed) begin
           for (int p = 0; p < 2; p++) begin
             if (b_done[p] && ret_write[p] && ret_slot[p] == b_slot[p]) saw("consume found on the pins in a held bundle");
@@ -821,6 +827,14 @@ package ldb_ref_model_pkg;
       end
       if (completed && b.finish && b_looked != 0 && !took) saw("loop end in a freezing bundle");
       if (desc_pending && desc_pending_killed) saw("descriptor accepted with the loop end");
+
+      if (trace) begin
+        for (int p = 0; p < 2; p++) begin
+          if (grant_stream[p] >= 0) $display("model %0d: grant port %0d stream %0d tag %h", cycle, p, grant_stream[p], grant_request[p].tag);
+          if (in_ret_valid[p] && out_ret_ready[p]) $display("model %0d: return port %0d tag %h write %0d clear %0d", cycle, p, in_ret_tag[p], ret_write[p], ret_clear[p]);
+        end
+        if (desc_pending) $display("model %0d: descriptor stream %0d configures %0d: port %0d offset %0d depth %0d count %0d stride %0d", cycle, desc_pending_data[117:114], cfg_now, desc_pending_data[113], desc_pending_data[101:96], desc_pending_data[107:102] + 1, desc_pending_data[95:80], $signed(desc_pending_data[79:48]));
+      end
 
       // Acceptance on the channels
       for (int p = 0; p < 2; p++) begin

@@ -557,6 +557,18 @@
     if (!model.cases.exists("consume in a loop-start bundle")) fail("no consume in a loop-start bundle");
     if (model.void_consumes < 3) fail("void consumes not reached");
 
+    // A consume, in a bundle with core_iter, of the line just past the window
+    // of the iteration not yet advanced: no stream can request it before the
+    // bundle completes, so it is void and must not freeze the core for good
+    push_desc(make_desc(6, 0, random_addr(), 64, 10, 0, 2, 0, 0, 0));
+    wait_descs();
+    push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
+    push_idle(latency + 4);
+    push_bundle(make_bundle(0, 0, 0, 1, 0, 0, 0));
+    push_bundle(make_bundle(1, 0, 0, 1, 1, 0, 0));
+    push_bundle(make_bundle(1, 0, 1, 1, 0, 0, 0));
+    wait_quiet();
+
     // Every cause bit is cleared by writing ones
     axil_write(REG_ERROR_CAUSE, 32'h0000_0015);
     axil_read(REG_ERROR_CAUSE);
@@ -799,6 +811,169 @@
     idle_end = $realtime;
     $display("FIGURE idle_start_ns %0d", longint'(idle_start / 1ns));
     $display("FIGURE idle_end_ns %0d", longint'(idle_end / 1ns));
+    read_counters();
+    finish_run();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // random_loops: short loops over every stream, format and window place
+  // ------------------------------------------------------------------------
+
+  function automatic int random_count();
+    int pick;
+    pick = $urandom_range(9);
+    if (pick < 6) return $urandom_range(1, 20);
+    if (pick < 9) return (1 << $urandom_range(5, 15)) + $urandom_range(1, 6);
+    return 65535;
+  endfunction
+
+  function automatic int random_stride();
+    int strides [10];
+    strides = '{64, -64, 65, 63, 128, 1, -1, 4160, -4096, 0};
+    if ($urandom_range(9) == 0) return int'($urandom_range(0, 32'h000F_FFFF)) - 32'h0008_0000;
+    return strides[$urandom_range(9)];
+  endfunction
+
+  task automatic run_random_loops();
+    int latency;
+    int loops;
+
+    start_run();
+    loops   = 30;
+    latency = 8;
+    for (int loop = 0; loop < loops; loop++) begin
+      int          order [$];
+      int          port_of [12];
+      int          offset_of [12];
+      int          depth_of [12];
+      int          count_of [12];
+      int          used [$];
+      int          per_port [2];
+      int          ii;
+      int          iterations;
+      int          ending;
+      logic [127:0] descs [$];
+
+      // Latency, memory and channels
+      if (loop % 5 == 0) begin
+        latency = $urandom_range(4, 24);
+        set_latency(latency);
+      end
+      mem.banked[0]        = $urandom_range(1);
+      mem.banked[1]        = $urandom_range(1);
+      mem.bank_base        = latency - 2 + $urandom_range(3);
+      mem.bank_jitter      = $urandom_range(6);
+      mem.bank_busy        = $urandom_range(2);
+      mem.latency[0]       = latency - 1 + $urandom_range(3);
+      mem.latency[1]       = latency - 1 + $urandom_range(3);
+      mem.ready_percent[0] = $urandom_range(3) == 0 ? 70 + $urandom_range(25) : 100;
+      mem.ready_percent[1] = $urandom_range(3) == 0 ? 70 + $urandom_range(25) : 100;
+
+      // Streams, windows and formats
+      for (int j = 0; j < N_STREAMS; j++) order.push_back(j);
+      order.shuffle();
+      per_port = '{$urandom_range(1, 3), $urandom_range(3)};
+      if ($urandom_range(1)) per_port = '{per_port[1], per_port[0]};
+      if (per_port[0] + per_port[1] == 0) per_port[0] = 1;
+      for (int p = 0; p < 2; p++) begin
+        int position;
+        position = $urandom_range(40);
+        for (int k = 0; k < per_port[p]; k++) begin
+          int j;
+          int depth;
+          int size;
+          int widen;
+          logic [47:0] start;
+          depth = $urandom_range(1, 12);
+          if (position + depth > 64) break;
+          j = order.pop_front();
+          port_of[j]   = p;
+          offset_of[j] = position;
+          depth_of[j]  = depth;
+          count_of[j]  = random_count();
+          size         = $urandom_range(3);
+          widen        = $urandom_range(0, 3 - size > 2 ? 2 : 3 - size);
+          start        = random_addr() | 48'h0000_0100_0000;
+          start[5:0]   = 6'($urandom());
+          if ($urandom_range(15) == 0) start = 48'hFFFF_FFFF_FFC0 | 48'($urandom_range(63));
+          used.push_back(j);
+          descs.push_back(make_desc(j, p, start, random_stride(), count_of[j], position, depth,
+                                    size, $urandom_range(1), widen));
+          position += depth + $urandom_range(4);
+        end
+      end
+      if ($urandom_range(7) == 0) begin
+        // One descriptor that breaks a rule
+        logic [127:0] bad;
+        bad = make_desc($urandom_range(15), $urandom_range(1), random_addr(), 64,
+                        $urandom_range(3), $urandom_range(63), $urandom_range(1, 64), $urandom_range(3), 0, $urandom_range(3));
+        bad[127:118] = $urandom_range(1) ? 10'($urandom()) : 10'd0;
+        descs.push_back(bad);
+      end
+      descs.shuffle();
+      foreach (descs[k]) push_desc(descs[k]);
+      wait_descs();
+      if (used.size() == 0) continue;
+
+      // Schedule: one consume per stream and iteration, mostly of its oldest line
+      ii         = (per_port[0] > per_port[1] ? per_port[0] : per_port[1]) + $urandom_range(1);
+      if (ii == 0) ii = 1;
+      iterations = 0;
+      foreach (used[k]) iterations = count_of[used[k]] > iterations ? count_of[used[k]] : iterations;
+      iterations = (iterations > 20 ? 20 : iterations) + $urandom_range(2);
+      ending     = $urandom_range(9);
+      push_bundle(make_bundle(0, 1, 0, $urandom_range(9) == 0, offset_of[used[0]], 0, 0));
+      push_idle($urandom_range(latency + 4));
+      for (int i = 0; i < iterations; i++) begin
+        int offsets0 [$];
+        int offsets1 [$];
+        foreach (used[k]) begin
+          int j;
+          int offset;
+          j      = used[k];
+          offset = offset_of[j];
+          case ($urandom_range(19))
+            0:       continue;
+            1:       offset = offset_of[j] + $urandom_range(depth_of[j] - 1);
+            2:       offset = $urandom_range(63);
+            default: ;
+          endcase
+          if (port_of[j] == 0) offsets0.push_back(offset % 64);
+          else offsets1.push_back(offset % 64);
+        end
+        if (i == iterations - 1 && ending < 3) begin
+          // Loop end in the last bundle of the last iteration
+          for (int k = 0; k < ii; k++) begin
+            bundle_t bd;
+            bd      = '0;
+            bd.iter = k == 0 && i > 0;
+            if (k < offsets0.size()) begin
+              bd.cons_valid[0]  = 1'b1;
+              bd.cons_offset[0] = 6'(offsets0[k]);
+            end
+            if (k < offsets1.size()) begin
+              bd.cons_valid[1]  = 1'b1;
+              bd.cons_offset[1] = 6'(offsets1[k]);
+            end
+            bd.finish = k == ii - 1;
+            push_bundle(bd);
+          end
+        end else begin
+          push_iteration(i > 0, ii, offsets0, offsets1);
+        end
+      end
+      if (ending >= 3 && ending < 9) push_bundle(make_bundle($urandom_range(1), 0, 1, 0, 0, 0, 0));
+
+      // Stray returns and register reads while the loop runs
+      while (bundle_queue.size() > ii * 3) begin
+        tick();
+        if ($urandom_range(199) == 0) mem.inject($urandom_range(1), 7'($urandom()), cyc + 2);
+        if ($urandom_range(99) == 0 && axil.idle()) void'(axil.push(1'b0, 12'(4 * $urandom_range(9)), 32'd0, 4'h0));
+      end
+      if ($urandom_range(2) == 0) wait_quiet();
+      else wait_bundles();
+    end
+    wait_quiet();
     read_counters();
     finish_run();
   endtask

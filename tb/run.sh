@@ -7,7 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/tb
-runs=(workload late_returns bypass formats window_rule loop_boundaries errors registers resets idle)
+runs=(workload late_returns bypass formats window_rule loop_boundaries errors registers resets idle random_loops)
 if [ $# -gt 0 ]; then
     runs=("$@")
 fi

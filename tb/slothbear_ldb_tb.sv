@@ -199,6 +199,7 @@ module slothbear_ldb_tb;
 
   // The same, one cycle earlier
   bit                p_phase;
+  bit                p_freeze;
   bit                p_rst_n;
   bit                p_aresetn;
   bit                p_awready;
@@ -550,6 +551,8 @@ module slothbear_ldb_tb;
     s_rdata      = s_axil_rdata;
     s_rresp      = s_axil_rresp;
 
+    if (trace && s_freeze != p_freeze) $display("trace cycle %0d: core_freeze %0d", cyc, s_freeze);
+    p_freeze = s_freeze;
     check_outputs();
     check_axil();
 
@@ -851,6 +854,7 @@ module slothbear_ldb_tb;
 
   initial begin
     model = new(N_STREAMS);
+    model.trace = $test$plusargs("trace_model");
     mem   = new();
     axil  = new();
     cyc                     = 0;
@@ -940,6 +944,7 @@ module slothbear_ldb_tb;
       "registers":       run_registers();
       "resets":          run_resets();
       "idle":            run_idle();
+      "random_loops":    run_random_loops();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
