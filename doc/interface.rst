@@ -101,13 +101,14 @@ A bundle takes effect in this order:
 1. core_loop_start (section 2.3), at the end of the first cycle in which it is
    allowed.
 2. core_iter advances both rotating bases by one, modulo 64, and the iteration
-   count by one. It is ignored in a bundle that also starts a loop.
+   count by one, at the end of the cycle in which the bundle is taken, even if
+   the bundle is then held. It releases the slots that leave the windows
+   (section 2.4). It is ignored in a bundle that also starts a loop.
 3. Each consume looks up its slot, slot = base + offset (modulo 64), using the
    bases after items 1 and 2.
 4. The bundle completes when every consume has found its line present (or has
-   been completed with an error, section 2.6). core_iter's advance of the bases
-   and the iteration count, and core_loop_end, take effect at the end of the
-   cycle in which the bundle completes.
+   been completed with an error, section 2.6). core_loop_end takes effect at
+   the end of the cycle in which the bundle completes.
 
 A bundle with no consume and no held loop start completes in the cycle it is
 taken. If a bundle does not complete in its cycle t, core_freeze is high from
@@ -120,20 +121,21 @@ the cycle after. The freeze decision for cycle t+1 is taken in cycle t.
 Each port has 64 slots. A slot's line is present if its presence bit is set or
 if its return is accepted on the return pins in the same cycle (section 3.2).
 Presence bits are set by accepted returns, and cleared when the line is
-consumed, when a new request for the slot enters the request registers, at
-loop start and at reset.
+consumed, when a new request for the slot enters the request registers, when
+the slot is released (section 2.4), at loop start and at reset. A clear wins
+over a return's set at the same edge.
 
 When a bundle completes in cycle u, each consume of the bundle reads its slot's
 line and tag at the end of cycle u. In a held bundle, a consume that has found
 its line present stays found and is not looked up again. Its presence bit is
-cleared when the bundle completes, and its line is read from the macros at
-that edge, also when it was found on the return pins in an earlier cycle of
-the hold. The read-out pipeline of each port is
-lockstep with the core: it advances at the end of every cycle with core_freeze
-low and holds at the end of every cycle with core_freeze high. The result of a
-consume taken in cycle t (a cycle with core_freeze low) is on the result bus in
-the fifth cycle after t that has core_freeze low. The consume-to-result latency
-of a present line is therefore 5 cycles, not counting frozen cycles.
+cleared when the bundle completes, and its line is read from the macros at that
+edge, also when it was found on the return pins in an earlier cycle of the
+hold. The read-out pipeline of each port is lockstep with the core: it advances
+at the end of every cycle with core_freeze low and holds at the end of every
+cycle with core_freeze high. The result of a consume taken in cycle t (a cycle
+with core_freeze low) is on the result bus in the fifth cycle after t that has
+core_freeze low. The consume-to-result latency of a present line is therefore 5
+cycles, not counting frozen cycles.
 
 resP_valid is high while a result is on the bus. The core takes a result in a
 cycle with resP_valid high and core_freeze low. While core_freeze is high the
@@ -197,6 +199,20 @@ stream of the port competes in that cycle. With II = 1 and W one smaller than
 the smallest depth that meets the rule, each line of the stream arrives one
 cycle after its consume.
 
+When core_iter takes effect at the end of iteration i, the slot that leaves
+each armed stream's window, slot (O + i) modulo 64, is released. Its presence
+bit is cleared. A request of the current generation still queued or
+outstanding on it becomes stale: its return is dropped and clears the
+outstanding bit like a return of an old generation, without a RETURN error.
+One OVERWRITE error is counted for each released slot whose line was present,
+queued or outstanding. A request queued at the same edge as its slot's release
+is queued stale. A consume of the same bundle finds a released slot absent,
+also when a return for it is on the pins.
+
+At the same edge, a stream whose next line to request is line i skips that
+line, so that no line is requested after its slot has left the window. The
+skipped line is not requested and counts no error of its own.
+
 2.5 Assumed latency and classification of freezes
 -------------------------------------------------
 
@@ -206,26 +222,29 @@ lookup of its bundle (in a bundle with a held loop start, at the lookup in the
 cycle in which the start takes effect) is classified once, from the state at
 that lookup, in the following cycle:
 
-=========================================================== ================================
-Slot state at that lookup                                   Classification
-=========================================================== ================================
-Outstanding with the current generation, age >= L           Late return: STALL_COUNT + 1
-Queued with the current generation, not yet accepted        Late return: STALL_COUNT + 1
-Outstanding with the current generation, age < L            Early consume: error EARLY
-Not outstanding with the current generation nor queued,     Early consume: error EARLY
-and an armed stream of the port will request its line
-Not outstanding with the current generation nor queued,     Void consume: error VOID,
-and no armed stream of the port will request its line       completed (section 2.6)
-=========================================================== ================================
+================================================================================================== ================================
+Slot state at that lookup                                                                          Classification
+================================================================================================== ================================
+Outstanding with the current generation, age >= L                                                  Late return: STALL_COUNT + 1
+Queued with the current generation, not yet accepted                                               Late return: STALL_COUNT + 1
+Outstanding with the current generation, age < L                                                   Early consume: error EARLY
+Not outstanding or queued with the current generation, an armed stream of the port will request it Early consume: error EARLY
+Not outstanding or queued with the current generation, no armed stream of the port will request it Void consume: error VOID, completed (section 2.6)
+================================================================================================== ================================
 
 The age is the cycle counter at the lookup minus the recorded value, modulo
 2^16. The recorded value is the counter of the cycle that ends with the
 accepting edge, so a request accepted at the end of cycle a has age t - a at a
 lookup in cycle t. A return in cycle a+L is therefore EARLY for a consume that
 finds it absent in cycle a+L-1, and a late return for one that finds it absent
-in cycle a+L or later. A stream will request the line for slot s if s lies in
-its current window and the line for s in that window is below the line count
-and not yet requested.
+in cycle a+L or later.
+
+A stale request counts as neither queued nor outstanding with the current
+generation, and so does a request on a slot released in the cycle of the
+lookup. A stream will request the line for slot s if s lies in its window at
+the lookup iteration, after the bundle's core_iter, and the line for s in that
+window is below the line count and not yet requested. A line skipped at an
+advance counts as requested.
 
 2.6 Void consumes
 -----------------
@@ -234,6 +253,11 @@ A void consume completes without a line at the end of the cycle in which it is
 classified, and its result has resP_err = 1 and resP_data = 0. It counts one
 VOID error. This keeps an error of the schedule or of a rejected descriptor
 from freezing the core until reset.
+
+A consume while no loop is active, after a loop end or after reset before the
+first loop start, finds its line absent and is void, because no stream will
+request it. It freezes the core for one cycle and gives resP_err = 1,
+resP_data = 0 and one VOID error.
 
 2.7 Descriptors
 ---------------
@@ -295,20 +319,25 @@ mem_retC_ready is high except while the core_clk domain is in reset. A return
 is taken at the end of a cycle with mem_retC_valid high. The outcome of a
 return with tag {g, s} is given in the table below.
 
-=============================================================== ===========================
-Condition                                                        Outcome
-=============================================================== ===========================
-Slot s outstanding with generation g, and g is current           Line written, presence set,
-                                                                 outstanding cleared
-Slot s outstanding with generation g, and g is not current       Dropped, outstanding cleared
-Any other return (not outstanding, other generation, duplicate)  Dropped, error RETURN
-=============================================================== ===========================
+==================================================================== ==============================================
+Condition                                                            Outcome
+==================================================================== ==============================================
+Slot s outstanding with g, g is current, the request is not stale    Line written, presence set, outstanding cleared
+Slot s outstanding with g, g is not current or the request is stale  Dropped, outstanding cleared
+Any other: not outstanding, only queued, other generation, duplicate Dropped, error RETURN, nothing else changes
+==================================================================== ==============================================
 
-A second return to one slot therefore counts an error. Each channel writes only
-its own port's slots, so the two channels never meet on one slot.
+A return for a slot released at the same edge is dropped as stale. A second
+return to one slot therefore counts an error, provided that it arrives before
+the slot's next request is accepted. A duplicate that arrives after a later
+request with the same tag has been accepted cannot be told from that request's
+return, so the data memory must return each accepted request exactly once. Each
+channel writes only its own port's slots, so the two channels never meet on one
+slot.
 
 A return and a consume of one slot in one cycle: the line is present, and the
-consume's result is the returned data (taken from the bypass register).
+consume's result is the returned data (taken from the bypass register). This
+does not hold when the consume's own bundle releases the slot (section 2.4).
 
 4. Descriptor format
 ====================
@@ -473,6 +502,12 @@ Case                                                  Outcome
 Return and consume of one slot in one cycle           Line present, result from the bypass register
 Request queued and consume of one slot at one edge    Consume takes the present line, OVERWRITE counted
 Two returns to one slot                               First written, second dropped with RETURN
+Return to a slot queued but not yet accepted          Dropped with RETURN, nothing else changes
+Return to a released slot (stale request)             Dropped, outstanding cleared, no error
+Set and clear of one presence bit at one edge         The clear wins
+Consume of a slot that its own bundle releases        Absent, also with its return on the pins
+core_iter in a bundle that is held                    Bases and iteration count advance when the bundle is taken
+Consume while no loop is active                       Void, one frozen cycle
 Return of an old generation                           Dropped, outstanding cleared, no error
 Return of the current generation at loop start        Written, outstanding cleared, no error, not present in the new loop
 Loop start with requests of the other generation out  Start held with core_freeze high until they return
