@@ -78,6 +78,9 @@ R12   Four stacked macros took 112 um of a         medium   Each read-out gets a
                                                             synthesis within aspect ratio 1.3.           regions, runs/)
 ===== ============================================ ======== ============================================ ==========================
 
+The protocol models later found five more faults, one of them a new case of
+R1. They are listed with their rules in the specification, section 9.2.
+
 Three items were computed close to their limits but not shown to fail. They
 are the slack of the freeze decision, the hold buffers at the macro inputs
 and on scan paths at the fast corner (5.5 to 8% of cell area against 8%), and

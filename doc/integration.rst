@@ -109,7 +109,9 @@ sections 6.2 and 6.3. The chip must meet the following rules.
 
 Request channel C carries only the requests of load port C, and the data
 memory must return each line on the channel of its request. Returns may come
-in any order and at any latency. A return is taken in every cycle with
+in any order and at any latency, but each accepted request must be returned
+exactly once. The 7-bit tag cannot tell a duplicate from the return of a later
+request to the same slot. A return is taken in every cycle with
 mem_retC_valid high, because mem_retC_ready is low only while the core_clk
 domain is in reset. The latency that the compiler assumes is set in the
 LATENCY register and counts from the edge that accepts a request to the cycle

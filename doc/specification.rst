@@ -38,9 +38,11 @@ specification, sections 2.7 and 4). A descriptor binds a stream to a load port
 and gives its start address, stride, line count, element format and a window
 of consecutive slots in the port's frame. Loop start clears every presence
 bit, sets both bases to zero, inverts the generation bit and arms every
-configured stream. Each core_iter advances both bases by one slot. A stream
-with window offset O and depth W keeps its line k in slot (O + k) modulo 64,
-and requests the line as soon as the window reaches it.
+configured stream. Each core_iter advances both bases by one slot when its
+bundle is taken. A stream with window offset O and depth W keeps its line k in
+slot (O + k) modulo 64, and requests the line as soon as the window reaches
+it. At each advance the slot that leaves a stream's window is released, and a
+line that was never requested by then is skipped.
 
 The core consumes a line by its offset from the port's base, as in a rotating
 register file. A line is present if its presence bit is set or if its return
@@ -57,7 +59,8 @@ request's cycle is recorded when the channel accepts it. A return is written
 only if its slot is outstanding with the tag's generation and that generation
 is current (interface specification, section 3.2). A new loop can therefore
 start while the previous loop's requests are still out, and their returns are
-dropped without error.
+dropped without error. A request on a released slot becomes stale and its
+return is dropped in the same way.
 
 The latency register holds the latency L that the compiler assumed, counted
 from the acceptance of a request to its return on the pins. When a consume
@@ -147,7 +150,7 @@ A loop start is held, with the core frozen, while a slot still holds a request
 of the generation that the start would make current. A consume that no armed
 stream will ever fill completes in the cycle after its lookup, with resP_err
 set, and counts a VOID error. An error of the schedule therefore cannot freeze
-the core until reset. Descriptors are refused while the core is frozen, and a descriptor taken
+the core until reset. A consume while no loop is active is void as well. Descriptors are refused while the core is frozen, and a descriptor taken
 before a pending loop end belongs to the ending loop. The rules are in the
 interface specification, sections 2.3, 2.6 and 2.7. Each reset alone is
 specified in section 6 of that document.
@@ -665,14 +668,112 @@ after reset.
 9. Protocol models
 ==================
 
-The request and return protocol and the read-out pipeline are model-checked
-with two small Murphi models, run by make model outside CI. The message model
-covers one port's requests and returns with slot tags and generations, and
-treats a message that a state does not expect as an error. The pipeline model
-follows presence, the bypass and the read-out cycle by cycle, with the stalls
-and bypass stated here. Both check ownership, data, order and deadlock. What
-they found, what their writer had to decide and what each model leaves out
-are entered here once the models have run.
+9.1 Models
+----------
+
+The request and return protocol and the read-out pipeline were model-checked
+before their RTL, with two Murphi models run by make model outside CI
+(Rumur, four threads, five minutes at most a run). Both are at the smallest
+size at which requests collide: one port, 3 slots, 2 streams in two window
+layouts, a 1-bit generation, an output register with a skid entry, and at
+most 3 iterations a loop. The models are listed below.
+
+================= =========================================== =====================================
+Model             Content                                     Checks
+================= =========================================== =====================================
+Message model     Requests and returns of one port, one       A present slot holds exactly the
+                  message or bundle action a step. The data   line that the window rule gives it.
+                  memory reorders, delays without bound and   Every consume gets that line. A void
+                  duplicates returns. Three loops, core       consume hides no line that is still
+                  reset.                                      to come. A genuine return is never
+                                                              dropped and a duplicate is never
+                                                              written. Requests of a stream leave
+                                                              in line order. Every held bundle
+                                                              completes and every request returns.
+Pipeline model    Presence, requests, freeze and read-out     The same ownership on presence bits,
+                  of one port cycle by cycle, with the        macro read data and bypass register
+                  stalls and bypass of section 2.3. Two       when C1 advances. No read while C1
+                  loops, every input free in each cycle.      holds an entry. core_freeze is high
+                                                              exactly while a bundle is held.
+                                                              Every queued or accepted request is
+                                                              reserved with its generation. The
+                                                              freeze ends and C1 drains.
+================= =========================================== =====================================
+
+The message model's liveness run leaves out the core reset, because a reset
+returns block and memory to the start state. A model with a known fault (the
+slot reserved at acceptance, as before the second review) was seen to fail.
+
+9.2 Findings
+------------
+
+The models found the faults below. Each rule is now part of the interface
+specification, and each counterexample becomes a directed case of the
+testbench.
+
+===== ========================================== ======== ===============================================
+Case  Failing case                               Severity Rule adopted
+===== ========================================== ======== ===============================================
+M1    core_iter acting at bundle completion let  high     core_iter advances the bases and the iteration
+      a depth-1 stream request the line of the            count at the end of the cycle in which its
+      new iteration only after the consume                bundle is taken, even if the bundle is held.
+      that waits for it, so the core froze for            core_loop_end still acts at completion (2.1).
+      good.
+M2    A line whose consume was skipped stayed    high     The slot that leaves each armed stream's window
+      present after its slot changed owner, and           at an advance is released. Presence is cleared,
+      the new owner's consume took it without             a request still queued or outstanding on it
+      error (a new case of R1).                           becomes stale and its return is dropped without
+                                                          error, and OVERWRITE is counted if the line was
+                                                          present, queued or outstanding (2.4).
+M3    A stream that could not request a line     high     At the advance, a stream whose next line is the
+      during its iteration requested it later,            line of the iteration that ends skips it (2.4).
+      and its return filled another stream's
+      slot.
+M4    A duplicate return that arrived while the  medium   A return to a slot that is queued but not yet
+      slot's next request was queued matched              accepted is dropped with RETURN. The data memory
+      the reservation and was written as the              returns each accepted request exactly once
+      new line.                                           (3.2, integration notes).
+M5    A consume in the bundle that released its  high     A slot released in the cycle of the lookup
+      slot saw the stale request as                       counts as not outstanding, so the consume is
+      outstanding and waited for a return that            VOID or EARLY (2.5).
+      is dropped.
+===== ========================================== ======== ===============================================
+
+No fault was found in the reservation of a slot when its request is queued,
+in the bypass of R3 or in the loop end at completion of R4. C1 always
+advances in the cycle after a read, because a bundle that completes leaves
+core_freeze low in the next cycle.
+
+9.3 Decisions
+-------------
+
+The writer of the models had to decide the following, and the interface
+specification now states each point.
+
+* Set and clear of one presence bit at one edge are ordered return set,
+  consume clear, request clear, release clear and loop-start clear, so any
+  clear wins over a return's set. A return for a slot released at that edge
+  is dropped as stale.
+* Whether a stream will request a line (2.5) is decided in the window at the
+  lookup iteration, after the bundle's core_iter, with lines skipped at an
+  advance counted as requested.
+* A consume while no loop is active is void.
+* The arbiter is modelled as any grant that wastes no cycle, which includes
+  the round-robin order of the RTL.
+
+9.4 What the models leave out
+-----------------------------
+
+The message model leaves out port 1 and channel 1, which never meet port 0 on
+a slot, descriptors (two fixed layouts), the counters other than which branch
+counts an error, cycle timing, a loop start while a loop is active, and more
+than 3 slots, 3 iterations or 3 loops. The pipeline model leaves out port 1
+except its freeze, duplicate and unexpected returns, the core reset,
+descriptors, counters, root clock gates, the read-out stages C2 to C4 with
+their formatting, and more than 3 slots or 3 iterations. It also leaves out a
+loop start held for a generation still out, which needs three loops. That
+case passes in about four minutes and was cut to keep the run within its
+limit.
 
 10. Targets measured by the project
 ===================================
