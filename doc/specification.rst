@@ -660,6 +660,8 @@ test=registers              AXI4-Lite accesses on core_clk with axil_clk_phase
 test=resets                 Each reset alone in mid-traffic, and an access in
                             the first cycle after each reset
 test=idle                   Clock running with no loop active, for idle power
+test=random_loops           Short random loops over every stream, format and
+                            window place
 =========================== ===================================================
 
 A four-state simulation (Icarus) checks that no control output is unknown
