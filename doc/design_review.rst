@@ -96,7 +96,7 @@ the interface specification before the RTL was written.
 Case  Failing case                                 Severity Fix and outcome                              Covered by
 ===== ============================================ ======== ============================================ ==========================
 S1    A request still waiting for ready at loop    high     Fixed. The slot and its generation are       test=loop_boundaries,
-      start kept its slot unreserved, so the                reserved when the request is queued, and     the message model
+      start kept its slot unreserved, so the                reserved when the request is queued, and     the pipeline model
       start could reuse the generation while                both the generator and the loop-start check
       {1,5} waited in the output register. The              use that reservation (3.1, 2.3). The
       core could then hang or take the old                  latency stamp is still taken at acceptance.
