@@ -183,6 +183,7 @@ package ldb_ref_model_pkg;
     bit                reserved [2][64];
     bit                reserved_gen [2][64];
     bit                accepted [2][64];
+    bit                stale [2][64];
     int                accept_cycle [2][64];
     tag_entry_t        tag_entry [2][64];
     line_t             staged [2][64];
@@ -220,6 +221,7 @@ package ldb_ref_model_pkg;
     bit   [1:0]        b_looked;
     bit   [1:0]        b_void;
     int                b_slot [2];
+    int                b_base;
     class_t            b_class [2];
     result_record      b_record [2];
 
@@ -484,8 +486,9 @@ package ldb_ref_model_pkg;
       return -1;
     endfunction
 
-    // Will an armed stream of the port request the line of slot s
-    function bit will_request(int p, int s, bit after_start);
+    // Will an armed stream of the port request the line of slot s; the window
+    // is the one at iteration i, and lines below i were skipped at advances
+    function bit will_request(int p, int s, bit after_start, int lookup_iteration);
       for (int j = 0; j < 16; j++) begin
         int i;
         int d;
@@ -497,8 +500,8 @@ package ldb_ref_model_pkg;
           first = 0;
         end else begin
           if (!armed[j]) continue;
-          i     = iteration;
-          first = next_line[j];
+          i     = lookup_iteration;
+          first = next_line[j] > i ? next_line[j] : i;
         end
         if (st_port[j] != p) continue;
         d = ((s - st_offset[j] - i) % 64 + 64) % 64;
@@ -509,14 +512,16 @@ package ldb_ref_model_pkg;
       return 0;
     endfunction
 
-    function class_t classify(int p, int s, bit after_start);
-      if (!after_start && reserved[p][s] && reserved_gen[p][s] == gen) begin
+    // A stale request, or one on a slot released in this cycle, is neither
+    // queued nor outstanding with the current generation
+    function class_t classify(int p, int s, bit after_start, bit released_now, int lookup_iteration);
+      if (!after_start && !released_now && reserved[p][s] && reserved_gen[p][s] == gen && !stale[p][s]) begin
         int age;
         if (!accepted[p][s]) return CLASS_STALL;
         age = (cycle - accept_cycle[p][s]) & 16'hFFFF;
         return (age >= int'(latency[7:0])) ? CLASS_STALL : CLASS_EARLY;
       end
-      return will_request(p, s, after_start) ? CLASS_EARLY : CLASS_VOID;
+      return will_request(p, s, after_start, lookup_iteration) ? CLASS_EARLY : CLASS_VOID;
     endfunction
 
     // ----------------------------------------------------------------------
@@ -535,6 +540,7 @@ package ldb_ref_model_pkg;
           reserved[p][s]     = 0;
           reserved_gen[p][s] = 0;
           accepted[p][s]     = 0;
+          stale[p][s]        = 0;
           accept_cycle[p][s] = 0;
         end
         queue[p].delete();
@@ -593,6 +599,8 @@ package ldb_ref_model_pkg;
       request_t     grant_request [2];
       bit           desc_accept;
       int           total_errors;
+      bit           advance;
+      bit           released [2][64];
 
       for (int p = 0; p < 2; p++) begin
         out_res_new[p]         = 0;
@@ -645,26 +653,6 @@ package ldb_ref_model_pkg;
       // reads it before then except the arming by a loop start, which must see it.
       if (cfg_now) configure(desc_pending_data);
 
-      // Returns
-      for (int p = 0; p < 2; p++) begin
-        ret_clear[p] = 0;
-        ret_write[p] = 0;
-        ret_slot[p]  = -1;
-        if (in_ret_valid[p] && out_ret_ready[p]) begin
-          bit g;
-          int s;
-          g = in_ret_tag[p][6];
-          s = int'(in_ret_tag[p][5:0]);
-          if (reserved[p][s] && reserved_gen[p][s] == g) begin
-            ret_clear[p] = 1;
-            ret_slot[p]  = s;
-            if (g == gen) ret_write[p] = 1;
-          end else begin
-            err_events[CAUSE_RETURN]++;
-          end
-        end
-      end
-
       // Issue bundle
       took          = 0;
       start_now     = 0;
@@ -674,6 +662,7 @@ package ldb_ref_model_pkg;
       if (!cur_freeze) begin
         took         = 1;
         b            = in_bundle;
+        b_base       = b.start ? 0 : ((iteration + int'(b.iter)) % 64);
         b_active     = 1;
         b_start_done = 0;
         b_done       = 2'b00;
@@ -688,6 +677,51 @@ package ldb_ref_model_pkg;
             b_record[p].port          = p;
             b_record[p].take_cycle    = cycle;
             b_record[p].take_unfrozen = unfrozen_cycles;
+          end
+        end
+      end
+
+      // A core_iter advances when its bundle is taken and releases the slot
+      // that leaves each armed stream's window
+      advance = took && b.iter && !b.start;
+      for (int p = 0; p < 2; p++) begin
+        for (int r = 0; r < 64; r++) released[p][r] = 0;
+      end
+      if (advance) begin
+        for (int j = 0; j < 16; j++) begin
+          if (armed[j]) begin
+            int p;
+            int r;
+            p = st_port[j];
+            r = (st_offset[j] + iteration) % 64;
+            released[p][r] = 1;
+            if (presence[p][r] || (reserved[p][r] && reserved_gen[p][r] == gen && !stale[p][r])) begin
+              err_events[CAUSE_OVERWRITE]++;
+              overwrites++;
+              saw("released slot with its line present, queued or outstanding");
+            end
+          end
+        end
+      end
+
+      // Returns
+      for (int p = 0; p < 2; p++) begin
+        ret_clear[p] = 0;
+        ret_write[p] = 0;
+        ret_slot[p]  = -1;
+        if (in_ret_valid[p] && out_ret_ready[p]) begin
+          bit g;
+          int s;
+          g = in_ret_tag[p][6];
+          s = int'(in_ret_tag[p][5:0]);
+          if (reserved[p][s] && accepted[p][s] && reserved_gen[p][s] == g) begin
+            ret_clear[p] = 1;
+            ret_slot[p]  = s;
+            if (g == gen && !stale[p][s] && !released[p][s]) ret_write[p] = 1;
+            else if (g == gen) saw("stale return dropped");
+          end else begin
+            err_events[CAUSE_RETURN]++;
+            if (reserved[p][s] && !accepted[p][s]) saw("return to a slot queued but not accepted");
           end
         end
       end
@@ -723,7 +757,7 @@ package ldb_ref_model_pkg;
           if (start_now && b.finish) saw("loop start and end in one bundle");
         end
         lookup_ok = !b.start || b_start_done || start_now;
-        base_eff  = b.start ? 0 : ((iteration + int'(b.iter)) % 64);
+        base_eff  = b_base;
 
         if (lookup_ok) begin
           for (int p = 0; p < 2; p++) begin
@@ -731,13 +765,19 @@ package ldb_ref_model_pkg;
               int s;
               bit present;
               s       = (base_eff + int'(b.cons_offset[p])) % 64;
-              present = start_now ? 0 : (presence[p][s] || (ret_write[p] && ret_slot[p] == s));
+              // Absent after a start in this cycle, on a slot this bundle
+              // releases, and while no loop is active
+              present = !start_now && loop_active && !(took && released[p][s]) &&
+                        (presence[p][s] || (ret_write[p] && ret_slot[p] == s));
+              if (!loop_active && presence[p][s]) saw("consume of a present line while no loop is active");
+              if (took && released[p][s]) saw("consume of a slot its own bundle releases");
               if (present) begin
                 b_done[p] = 1;
                 if (!b_looked[p]) b_record[p].present = 1;
                 if (!presence[p][s]) saw($sformatf("consume found on the return pins, port %0d", p));
               end else if (!b_looked[p]) begin
-                b_class[p] = classify(p, s, start_now);
+                b_class[p] = classify(p, s, start_now, took && released[p][s],
+                                      took ? iteration + int'(advance) : iteration);
               end
               b_looked[p] = 1;
               b_slot[p]   = s;
@@ -854,6 +894,7 @@ package ldb_ref_model_pkg;
         if (ret_clear[p]) begin
           reserved[p][ret_slot[p]] = 0;
           accepted[p][ret_slot[p]] = 0;
+          stale[p][ret_slot[p]]    = 0;
         end
         if (ret_write[p]) begin
           staged[p][ret_slot[p]]   = in_ret_data[p];
@@ -878,11 +919,31 @@ package ldb_ref_model_pkg;
           reserved[p][s]     = 1;
           reserved_gen[p][s] = gen;
           accepted[p][s]     = 0;
+          stale[p][s]        = 0;
           presence[p][s]     = 0;
           rr_last[p]         = j;
           advance_stream(j);
           ev_requests_granted[p]++;
         end
+      end
+
+      // Releases, skipped lines and the advance of the iteration count
+      if (advance) begin
+        for (int p = 0; p < 2; p++) begin
+          for (int r = 0; r < 64; r++) begin
+            if (released[p][r]) begin
+              presence[p][r] = 0;
+              if (reserved[p][r] && reserved_gen[p][r] == gen) stale[p][r] = 1;
+            end
+          end
+        end
+        for (int j = 0; j < 16; j++) begin
+          if (armed[j] && next_line[j] == iteration) begin
+            advance_stream(j);
+            saw("line skipped at an advance");
+          end
+        end
+        iteration++;
       end
 
       // Loop start
@@ -901,7 +962,6 @@ package ldb_ref_model_pkg;
 
       // Bundle completion
       if (completed) begin
-        if (b.iter && !b.start) iteration++;
         if (b.finish) begin
           for (int j = 0; j < 16; j++) begin
             configured[j] = 0;

@@ -106,6 +106,12 @@ package ldb_tb_pkg;
       end
     endfunction
 
+    function void retime_injected(int c, logic [6:0] tag, int due);
+      foreach (pending[c][k]) begin
+        if (pending[c][k].injected && pending[c][k].tag == tag) pending[c][k].due = due;
+      end
+    endfunction
+
     // A return that the block did not ask for
     function void inject(int c, logic [6:0] tag, int due);
       entry_t e;

@@ -88,9 +88,9 @@
     mem.bank_busy   = 2;
 
     // Loop 1: two streams on port 0 at II = 2, one on port 1
-    push_desc(make_desc(11, 0, random_addr(), 64, count, 0, 12, 1, 1, 1));
+    push_desc(make_desc(7, 0, random_addr(), 64, count, 0, 12, 1, 1, 1));
     push_desc(make_desc(4, 0, random_addr(), 192, count, 12, 12, 3, 0, 0));
-    push_desc(make_desc(7, 1, random_addr() | 48'h0100_0000, -64, count, 5, 12, 0, 1, 2));
+    push_desc(make_desc(6, 1, random_addr() | 48'h0100_0000, -64, count, 5, 12, 0, 1, 2));
     wait_descs();
     push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
     push_idle(latency + 2);
@@ -103,8 +103,8 @@
     axil_write(REG_CTRL, 32'h1);
     mem.ready_percent[0] = 80;
     mem.ready_percent[1] = 85;
-    push_desc(make_desc(9, 0, random_addr(), 64, count, 0, 20, 2, 0, 0));
-    push_desc(make_desc(10, 1, random_addr(), 4160, count, 10, 20, 1, 1, 0));
+    push_desc(make_desc(5, 0, random_addr(), 64, count, 0, 20, 2, 0, 0));
+    push_desc(make_desc(3, 1, random_addr(), 4160, count, 10, 20, 1, 1, 0));
     wait_descs();
     push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
     push_idle(latency + 2);
@@ -309,7 +309,9 @@
     int    none [$];
     string boundary_cases [$];
 
-    boundary_cases = '{"request queued and consume of one slot at one edge",
+    boundary_cases = '{"released slot with its line present, queued or outstanding",
+                       "line skipped at an advance",
+                       "consume of a slot its own bundle releases",
                        "descriptor accepted with the loop end",
                        "loop start and end in one bundle",
                        "loop end in a freezing bundle",
@@ -417,7 +419,7 @@
     push_bundle(make_bundle(1, 0, 1, 0, 0, 0, 0));
     wait_bundles();
     push_desc(make_desc(7, 0, random_addr(), 64, 20, 8, 16, 2, 0, 0));
-    push_desc(make_desc(8, 1, random_addr(), 64, 20, 8, 16, 2, 0, 0));
+    push_desc(make_desc(0, 1, random_addr(), 64, 20, 8, 16, 2, 0, 0));
     wait_descs();
     push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
     wait_cycles(30);
@@ -429,8 +431,8 @@
     push_bundle(make_bundle(1, 0, 1, 0, 0, 0, 0));
     wait_quiet();
     read_counters();
-    // A request queued and a consume of the same slot at one edge: X's window
-    // takes slot 2 at iteration 1 while A's unconsumed line 0 is consumed there
+    // A's unconsumed line 0 in slot 2 is released at iteration 1, when X's
+    // window takes the slot; the consume there then waits for X's own line
     push_desc(make_desc(0, 0, random_addr(), 64, 6, 0, 2, 0, 0, 0));
     push_desc(make_desc(1, 0, random_addr(), 64, 2, 2, 2, 1, 1, 1));
     wait_descs();
@@ -470,6 +472,47 @@
     wait_quiet();
     read_counters();
 
+    // Depth-1 stream on schedule: the line that a held bundle's core_iter
+    // opens is requested during the hold
+    mem.latency[0] = 4;
+    push_desc(make_desc(0, 0, random_addr(), 64, 4, 0, 1, 0, 0, 0));
+    wait_descs();
+    push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
+    push_bundle(make_bundle(0, 0, 0, 1, 0, 0, 0));
+    for (int i = 1; i < 4; i++) push_bundle(make_bundle(1, 0, i == 3, 1, 0, 0, 0));
+    wait_quiet();
+
+    // The next stream's unconsumed line is released when its slot changes
+    // owner, and the new owner's consume in that bundle waits for its own line
+    push_desc(make_desc(0, 0, random_addr(), 64, 4, 0, 1, 0, 0, 0));
+    push_desc(make_desc(1, 0, random_addr(), 64, 4, 1, 2, 0, 0, 0));
+    wait_descs();
+    push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
+    push_bundle(make_bundle(0, 0, 0, 1, 0, 0, 0));
+    wait_bundles();
+    while (!model.presence[0][1]) tick();
+    for (int i = 1; i < 4; i++) push_bundle(make_bundle(1, 0, i == 3, 1, 0, 0, 0));
+    wait_quiet();
+
+    // A stream that cannot request its line while an old-generation request
+    // holds the slot skips that line once the slot leaves its window
+    mem.latency[0]     = latency;
+    mem.override[0][1] = 60;
+    push_desc(make_desc(5, 0, random_addr(), 64, 1, 1, 1, 0, 0, 0));
+    wait_descs();
+    push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
+    push_idle(3);
+    push_bundle(make_bundle(0, 0, 1, 0, 0, 0, 0));
+    wait_bundles();
+    push_desc(make_desc(0, 0, random_addr(), 64, 4, 0, 1, 0, 0, 0));
+    push_desc(make_desc(1, 0, random_addr(), 64, 4, 1, 1, 0, 0, 0));
+    wait_descs();
+    push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
+    push_bundle(make_bundle(0, 0, 0, 1, 0, 0, 0));
+    for (int i = 1; i < 4; i++) push_bundle(make_bundle(1, 0, i == 3, 1, 0, 0, 0));
+    wait_quiet();
+    read_counters();
+
     if (model.overwrites == 0) fail("no overwrite at a slot hand-over");
     if (model.held_starts == 0) fail("no loop start was held");
     foreach (boundary_cases[k]) begin
@@ -490,6 +533,10 @@
     set_latency(latency);
     mem.latency[0] = latency;
     mem.latency[1] = latency;
+
+    // A consume before the first loop start is void
+    push_bundle(make_bundle(0, 0, 0, 1, 3, 1, 0));
+    wait_bundles();
 
     // Descriptor check, one rule at a time
     push_desc(make_desc(0, 0, random_addr(), 64, 20, 0, 8, 0, 0, 0));
@@ -552,6 +599,12 @@
     for (int i = 0; i < 6; i++) push_iteration(1, 1, '{0}, '{0});
     push_bundle(make_bundle(1, 0, 1, 0, 0, 0, 0));
     wait_quiet();
+
+    // Lines of the ended loop are still present, but no loop is active
+    push_bundle(make_bundle(1, 0, 0, 1, 0, 1, 0));
+    push_bundle(make_bundle(0, 0, 0, 1, 1, 1, 1));
+    wait_quiet();
+    if (!model.cases.exists("consume of a present line while no loop is active")) fail("no consume of a present line after the loop end");
     read_counters();
     if (model.error_cause != 6'h3F) fail($sformatf("error kinds reached %b, not all six", model.error_cause));
     if (!model.cases.exists("consume in a loop-start bundle")) fail("no consume in a loop-start bundle");
@@ -568,6 +621,41 @@
     push_bundle(make_bundle(1, 0, 0, 1, 1, 0, 0));
     push_bundle(make_bundle(1, 0, 1, 1, 0, 0, 0));
     wait_quiet();
+
+    // A duplicate of line 0's return arrives while line 64 is queued on the
+    // same slot and tag: dropped with RETURN, and line 64 is delivered
+    latency = 4;
+    set_latency(latency);
+    mem.latency[0] = latency;
+    push_desc(make_desc(0, 0, random_addr(), 64, 66, 0, 1, 1, 1, 1));
+    wait_descs();
+    mem.duplicate_delay[0] = 1000000;
+    push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
+    push_bundle(make_bundle(0, 0, 0, 1, 0, 0, 0));
+    for (int i = 1; i < 64; i++) push_bundle(make_bundle(1, 0, 0, 1, 0, 0, 0));
+    wait_bundles();
+    mem.ready_low[0] = 1;
+    push_bundle(make_bundle(1, 0, 0, 1, 0, 0, 0));
+    while (!(model.reserved[0][0] && !model.accepted[0][0])) tick();
+    mem.retime_injected(0, {model.gen, 6'd0}, cyc + 1);
+    wait_cycles(4);
+    mem.ready_low[0] = 0;
+    push_bundle(make_bundle(1, 0, 1, 1, 0, 0, 0));
+    wait_quiet();
+    if (!model.cases.exists("return to a slot queued but not accepted")) fail("duplicate did not meet a queued request");
+
+    // A consume of the slot that its own bundle releases, with the line still
+    // out and no stream owning the slot: void, and the late return is stale
+    mem.latency[0] = 20;
+    push_desc(make_desc(0, 0, random_addr(), 64, 4, 1, 1, 0, 0, 0));
+    wait_descs();
+    push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
+    push_idle(2);
+    push_bundle(make_bundle(1, 0, 0, 1, 0, 0, 0));
+    for (int i = 2; i < 4; i++) push_bundle(make_bundle(1, 0, i == 3, 0, 0, 0, 0));
+    wait_quiet();
+    if (!model.cases.exists("stale return dropped")) fail("no stale return");
+    read_counters();
 
     // Every cause bit is cleared by writing ones
     axil_write(REG_ERROR_CAUSE, 32'h0000_0015);
@@ -932,7 +1020,7 @@
           int offset;
           j      = used[k];
           offset = offset_of[j];
-          case ($urandom_range(19))
+          case ($test$plusargs("no_ahead") ? 3 : $urandom_range(19))
             0:       continue;
             1:       offset = offset_of[j] + $urandom_range(depth_of[j] - 1);
             2:       offset = $urandom_range(63);

@@ -7,6 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/tb
+rtl=${RTL_DIR:-rtl}
 runs=(workload late_returns bypass formats window_rule loop_boundaries errors registers resets idle random_loops)
 if [ $# -gt 0 ]; then
     runs=("$@")
@@ -16,7 +17,7 @@ mkdir -p "$out"
 # Clock-gate cells that the RTL instantiates, as plain models
 cells=$out/cells.sv
 : >"$cells"
-for cell in $(grep -ho '\bICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*\b' rtl/*.sv | sort -u); do
+for cell in $(grep -ho '\bICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*\b' "$rtl"/*.sv | sort -u); do
     cat >>"$cells" <<VERILOG
 module $cell (output GCLK, input ENA, input SE, input CLK);
   logic enable;
@@ -31,8 +32,8 @@ rm -rf "$out/obj"
 if ! verilator --binary --timing --timescale 1ns/1ps -j 4 \
         -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
         --x-initial unique --x-assign unique -O1 \
-        --top-module slothbear_ldb_tb --Mdir "$out/obj" -o bench -I. -Irtl \
-        $(cat rtl/files.f) rtl/sim/fakeregfile_64x64.sv "$cells" $(cat tb/files.f) \
+        --top-module slothbear_ldb_tb --Mdir "$out/obj" -o bench -I. -I"$rtl" \
+        $(sed "s|^rtl/|$rtl/|" rtl/files.f) "$rtl"/sim/fakeregfile_64x64.sv "$cells" $(cat tb/files.f) \
         >"$out/build.log" 2>&1; then
     grep -m 5 '%Error' "$out/build.log"
     echo "build failed, see $out/build.log"

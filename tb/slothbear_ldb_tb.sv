@@ -11,7 +11,7 @@ module slothbear_ldb_tb;
   import ldb_tb_pkg::*;
 
   // Must follow the default of the design's N_STREAMS parameter
-  localparam int N_STREAMS = 12;
+  localparam int N_STREAMS = 8;
 
   localparam int MAX_CYCLES_DEFAULT = 40000;
 
