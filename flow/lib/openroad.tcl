@@ -107,9 +107,9 @@ proc report_stage {name} {
     puts $out [format "core_area_um2    %.1f" $core_area]
     puts $out [format "utilization      %.3f" $utilization]
     if {[sta::network_leaf_instance_count] > 0 && [llength [all_clocks]] > 0} {
-        puts $out [format "setup_wns_ps     %.1f" [sta::worst_slack_cmd max]]
-        puts $out [format "setup_tns_ps     %.1f" [sta::total_negative_slack_cmd max]]
-        puts $out [format "hold_wns_ps      %.1f" [sta::worst_slack_cmd min]]
+        puts $out [format "setup_wns_ps     %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+        puts $out [format "setup_tns_ps     %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+        puts $out [format "hold_wns_ps      %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     }
     close $out
     puts [exec cat $file]

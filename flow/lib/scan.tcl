@@ -135,7 +135,7 @@ proc stitch_scan_chains {chain_file} {
 
     set latch_master [[ord::get_db] findMaster $lockup_latch]
     set out [open $chain_file w]
-    puts $out "# chain position instance cell"
+    puts $out "# chain position instance cell, names as in the written netlist"
     puts $out "# Each SDFH inverts from SI to QN, a lockup latch does not."
     set start 0
     set lockups 0
@@ -173,7 +173,7 @@ proc stitch_scan_chains {chain_file} {
             }
             set previous_net [$output getNet]
             set previous_clock $clock
-            puts $out "$chain $position [$flop getName] [[$flop getMaster] getName]"
+            puts $out "$chain $position [string map {\\ {}} [$flop getName]] [[$flop getMaster] getName]"
             incr position
         }
 

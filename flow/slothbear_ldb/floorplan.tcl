@@ -149,9 +149,10 @@ set core_height [snap [expr {$core_area / $core_width}] $row_height]
 note [format "outline: macro tier needs %.1f um, core %.3f x %.3f um, aspect %.2f" \
     $tier_width $core_width $core_height [expr {$core_width / $core_height}]]
 
-# The outline was fixed at the first synthesis of the full RTL, from
-# 8,696.1 um2 of cells with scan flops and 4,213.4 um2 of macros at 53%
-set fixed_core {156.114 156.060}
+# The outline was fixed at the synthesis that set N_STREAMS to 8, from
+# 7,595.2 um2 of cells with scan flops and 4,213.4 um2 of macros at 53%.
+# Its width is the macro tier's.
+set fixed_core {152.388 146.340}
 lassign $fixed_core core_width core_height
 note [format "outline: fixed core %.3f x %.3f um, starting utilization %.3f" \
     $core_width $core_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
