@@ -458,9 +458,11 @@ starting utilization. Utilization counts the synthesized standard-cell area
 with scan flops and the macro area over the core area. The core is as wide as
 the larger of the square root of its area and the width of the macro tier
 (section 6.3), and its height follows from its area. A margin of 2.16 um
-surrounds the core. The first estimate is derived below. The outline is fixed
-from the first synthesis, and the values from that synthesis are entered in
-the last rows once it has run.
+surrounds the core. The first estimate is derived below. The outline was then
+fixed from the synthesis that set N_STREAMS to 8, with 7,595 um2 of cells
+(scan flops included) and 4,213 um2 of macros at 53%, and with the macro
+tier's width. It is given in the last rows. The starting utilization of each
+run is recorded in runs/.
 
 ==================================== ========================= ======================
 Quantity                             Value                     Basis
@@ -471,8 +473,9 @@ Core area at 53%                     20,213 um2                (6,500 + 4,213) /
 Macro tier width                     151.6 um                  section 6.3
 Core outline, planned                151.6 x 133.4 um          tier width, aspect 1.14
 Die, planned                         156.0 x 137.7 um          2.16 um margin
-Core outline, fixed                  from the first synthesis, see runs/
-Die, fixed                           from the first synthesis, see runs/
+Core outline, fixed                  152.388 x 146.340 um      synthesis at
+                                                               N_STREAMS = 8
+Die, fixed                           156.708 x 150.660 um      2.16 um margin
 ==================================== ========================= ======================
 
 6.2 Regions
@@ -710,36 +713,34 @@ slot reserved at acceptance, as before the second review) was seen to fail.
 ------------
 
 The models found the faults below. Each rule is now part of the interface
-specification, and each counterexample becomes a directed case of the
-testbench.
+specification, and each counterexample is a directed case of the testbench
+run named in the table.
 
-===== ========================================== ======== ===============================================
-Case  Failing case                               Severity Rule adopted
-===== ========================================== ======== ===============================================
-M1    core_iter acting at bundle completion let  high     core_iter advances the bases and the iteration
+===== ========================================== ======== ============================================== ======================
+Case  Failing case                               Severity Rule adopted                                   Covered by
+===== ========================================== ======== ============================================== ======================
+M1    core_iter acting at bundle completion let  high     core_iter advances the bases and the iteration test=loop_boundaries
       a depth-1 stream request the line of the            count at the end of the cycle in which its
-      new iteration only after the consume                bundle is taken, even if the bundle is held.
-      that waits for it, so the core froze for            core_loop_end still acts at completion (2.1).
-      good.
-M2    A line whose consume was skipped stayed    high     The slot that leaves each armed stream's window
-      present after its slot changed owner, and           at an advance is released. Presence is cleared,
-      the new owner's consume took it without             a request still queued or outstanding on it
-      error (a new case of R1).                           becomes stale and its return is dropped without
-                                                          error, and OVERWRITE is counted if the line was
-                                                          present, queued or outstanding (2.4).
-M3    A stream that could not request a line     high     At the advance, a stream whose next line is the
-      during its iteration requested it later,            line of the iteration that ends skips it (2.4).
-      and its return filled another stream's
+      new iteration only after the consume that           bundle is taken, even if the bundle is held.
+      waits for it, so the core froze for good.           core_loop_end still acts at completion (2.1).
+M2    A line whose consume was skipped stayed    high     The slot that leaves each armed stream's       test=loop_boundaries
+      present after its slot changed owner, and           window at an advance is released. Presence is
+      the new owner's consume took it without             cleared, a request still queued or outstanding
+      error (a new case of R1).                           on it becomes stale and its return is dropped
+                                                          without error, and OVERWRITE is counted if the
+                                                          line was present, queued or outstanding (2.4).
+M3    A stream that could not request a line     high     At the advance, a stream whose next line is    test=loop_boundaries
+      during its iteration requested it later,            the line of the iteration that ends skips it
+      and its return filled another stream's              (2.4).
       slot.
-M4    A duplicate return that arrived while the  medium   A return to a slot that is queued but not yet
-      slot's next request was queued matched              accepted is dropped with RETURN. The data memory
-      the reservation and was written as the              returns each accepted request exactly once
-      new line.                                           (3.2, integration notes).
-M5    A consume in the bundle that released its  high     A slot released in the cycle of the lookup
-      slot saw the stale request as                       counts as not outstanding, so the consume is
-      outstanding and waited for a return that            VOID or EARLY (2.5).
-      is dropped.
-===== ========================================== ======== ===============================================
+M4    A duplicate return that arrived while the  medium   A return to a slot that is queued but not yet  test=errors
+      slot's next request was queued matched the          accepted is dropped with RETURN. The data
+      reservation and was written as the new              memory returns each accepted request exactly
+      line.                                               once (3.2, integration notes).
+M5    A consume in the bundle that released its  high     A slot released in the cycle of the lookup     test=errors
+      slot saw the stale request as outstanding           counts as not outstanding, so the consume is
+      and waited for a return that is dropped.            VOID or EARLY (2.5).
+===== ========================================== ======== ============================================== ======================
 
 No fault was found in the reservation of a slot when its request is queued,
 in the bypass of R3 or in the loop end at completion of R4. C1 always
