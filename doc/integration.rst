@@ -127,7 +127,8 @@ and routes no signal above M7. The feed is described by the figures below.
 =================================== ================================================
 Figure                              Value
 =================================== ================================================
-Pitch of the block's M7 straps      from the power-grid script, see runs/
+Pitch of the block's M7 straps      10.8 um, one VDD and one VSS strap of 0.544 um
+                                    (power-grid script)
 Pitch of the feed points            pitch of the chip's M8 straps over the block,
                                     as used in the block's IR-drop check, see runs/
 Static IR drop of the block         from sign-off, see runs/

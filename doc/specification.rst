@@ -470,7 +470,7 @@ Quantity                             Value                     Basis
 Standard-cell area                   6,500 um2                 first estimate
 Macro area                           4,213 um2                 18 x 234.08 um2
 Core area at 53%                     20,213 um2                (6,500 + 4,213) / 0.53
-Macro tier width                     151.6 um                  section 6.3
+Macro tier width, planned            151.6 um                  section 6.3
 Core outline, planned                151.6 x 133.4 um          tier width, aspect 1.14
 Die, planned                         156.0 x 137.7 um          2.16 um margin
 Core outline, fixed                  152.388 x 146.340 um      synthesis at
