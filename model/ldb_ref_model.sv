@@ -244,7 +244,6 @@ package ldb_ref_model_pkg;
 
     // Scenario counts, so that a run can show it reached its case
     int                bypass_consumes;
-    int                early_consumes;
     int                void_consumes;
     int                overwrites;
     int                held_starts;
@@ -254,11 +253,8 @@ package ldb_ref_model_pkg;
     bit                trace;
 
     // Events of the last stepped cycle, for the bench
-    int                ev_requests_granted [2];
-    int                ev_returns_written [2];
     int                ev_stalls;
     int                ev_errors;
-    string             last_note;
 
     function void saw(string name);
       if (cases.exists(name)) cases[name]++;
@@ -572,8 +568,6 @@ package ldb_ref_model_pkg;
       out_res_valid       = 2'b00;
       out_res_known       = 2'b00;
       out_phase           = 0;
-      ev_requests_granted = '{0, 0};
-      ev_returns_written  = '{0, 0};
       ev_stalls           = 0;
       ev_errors           = 0;
     endfunction
@@ -602,14 +596,9 @@ package ldb_ref_model_pkg;
       bit           advance;
       bit           released [2][64];
 
-      for (int p = 0; p < 2; p++) begin
-        out_res_new[p]         = 0;
-        ev_requests_granted[p] = 0;
-        ev_returns_written[p]  = 0;
-      end
-      ev_stalls = 0;
+      out_res_new = '{0, 0};
+      ev_stalls   = 0;
       ev_errors = 0;
-      last_note = "";
 
       if (!in_rst_n) begin
         reset_state();
@@ -734,10 +723,7 @@ package ldb_ref_model_pkg;
         for (int p = 0; p < 2; p++) begin
           case (b_class[p])
             CLASS_STALL: stalls++;
-            CLASS_EARLY: begin
-              err_events[CAUSE_EARLY]++;
-              early_consumes++;
-            end
+            CLASS_EARLY: err_events[CAUSE_EARLY]++;
             CLASS_VOID: begin
               err_events[CAUSE_VOID]++;
               void_consumes++;
@@ -771,6 +757,7 @@ package ldb_ref_model_pkg;
                         (presence[p][s] || (ret_write[p] && ret_slot[p] == s));
               if (!loop_active && presence[p][s]) saw("consume of a present line while no loop is active");
               if (took && released[p][s]) saw("consume of a slot its own bundle releases");
+              if (took && released[p][s] && ret_clear[p] && ret_slot[p] == s) saw($sformatf("return on the pins at a consume of its released slot, port %0d", p));
               if (present) begin
                 b_done[p] = 1;
                 if (!b_looked[p]) b_record[p].present = 1;
@@ -899,7 +886,6 @@ package ldb_ref_model_pkg;
         if (ret_write[p]) begin
           staged[p][ret_slot[p]]   = in_ret_data[p];
           presence[p][ret_slot[p]] = 1;
-          ev_returns_written[p]++;
         end
       end
 
@@ -923,7 +909,6 @@ package ldb_ref_model_pkg;
           presence[p][s]     = 0;
           rr_last[p]         = j;
           advance_stream(j);
-          ev_requests_granted[p]++;
         end
       end
 

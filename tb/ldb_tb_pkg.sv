@@ -50,9 +50,7 @@ package ldb_tb_pkg;
     logic [6:0]  ret_tag [2];
     line_t       ret_data [2];
 
-    // Statistics
-    int          accepted_total [2];
-    int          returned_total [2];
+    // Requests dropped at core resets
     int          discarded_total;
 
     function new();
@@ -62,8 +60,6 @@ package ldb_tb_pkg;
         ready_percent[c]   = 100;
         ready_low[c]       = 0;
         duplicate_delay[c] = 0;
-        accepted_total[c]  = 0;
-        returned_total[c]  = 0;
         ret_valid[c]       = 0;
         ready[c]           = 0;
         for (int s = 0; s < 64; s++) override[c][s] = -1;
@@ -173,7 +169,6 @@ package ldb_tb_pkg;
           ret_tag[c]   = e.tag;
           ret_data[c]  = e.data;
           pending[c].delete(pick);
-          returned_total[c]++;
           if (duplicate_delay[c] > 0 && !e.injected) begin
             e.due      = cycle + duplicate_delay[c];
             e.order    = order_counter++;
@@ -210,7 +205,6 @@ package ldb_tb_pkg;
         e.due = cycle + latency[c];
       end
       pending[c].push_back(e);
-      accepted_total[c]++;
     endfunction
 
   endclass

@@ -95,6 +95,9 @@
     push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
     push_idle(latency + 2);
     for (int i = 0; i < count; i++) push_iteration(i > 0, 2, '{0, 12}, '{5});
+
+    // One iteration past the line count: every consume is void
+    push_iteration(1, 2, '{0, 12}, '{5});
     push_bundle(make_bundle(0, 0, 1, 0, 0, 0, 0));
     wait_bundles();
 
@@ -511,6 +514,71 @@
     push_bundle(make_bundle(0, 0, 0, 1, 0, 0, 0));
     for (int i = 1; i < 4; i++) push_bundle(make_bundle(1, 0, i == 3, 1, 0, 0, 0));
     wait_quiet();
+    read_counters();
+
+    // Consumes in loop-start bundles, for every stream on both ports: one in
+    // the new window (early), one just past it or past the line count (void)
+    for (int j = 0; j < N_STREAMS; j++) begin
+      for (int p = 0; p < 2; p++) begin
+        int offset;
+        int depth;
+        int count;
+        int in_window;
+        offset = $urandom_range(40);
+        depth  = $urandom_range(1, 8);
+        count  = $urandom_range(1, depth + 1);
+        in_window = offset + $urandom_range((count < depth ? count : depth) - 1);
+        push_desc(make_desc(j, p, random_addr(), 64, count, offset, depth, 0, 0, 0));
+        wait_descs();
+        push_bundle(make_bundle(0, 1, 0, p == 0, in_window, p == 1, in_window));
+        push_bundle(make_bundle(0, 0, 1, 0, 0, 0, 0));
+        wait_bundles();
+        push_desc(make_desc(j, p, random_addr(), 64, count, offset, depth, 0, 0, 0));
+        wait_descs();
+        push_bundle(make_bundle(0, 1, 1, p == 0, offset + (count < depth ? count : depth),
+                                p == 1, offset + (count < depth ? count : depth)));
+        wait_bundles();
+      end
+    end
+    wait_quiet();
+
+    // A loop start with every slot of both ports outstanding in the current
+    // generation proceeds at once; the next start waits for all of them
+    mem.latency[0] = 100;
+    mem.latency[1] = 100;
+    for (int round = 0; round < 3; round++) begin
+      for (int j = 0; j < 4; j++) push_desc(make_desc(j, j / 2, random_addr(), 64, 32, 32 * (j % 2), 32, 0, 0, 0));
+      wait_descs();
+      push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
+      if (round == 0) begin
+        wait_cycles(70);
+        if (!model.any_reserved_with_gen(model.gen)) fail("slots not outstanding before the loop start");
+      end
+      push_bundle(make_bundle(0, 0, 1, 0, 0, 0, 0));
+      wait_bundles();
+    end
+    mem.latency[0] = latency;
+    mem.latency[1] = latency;
+    push_idle(1);
+    wait_quiet();
+
+    // A stale return on the pins in the cycle of a consume of its released slot
+    for (int p = 0; p < 2; p++) begin
+      int due;
+      mem.latency[p] = 12;
+      push_desc(make_desc(0, p, random_addr(), 64, 4, 1, 1, 0, 0, 0));
+      wait_descs();
+      push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
+      while (mem.due_of(p, 1) < 0) tick();
+      due = mem.due_of(p, 1);
+      issue_at(due, make_bundle(1, 0, 0, p == 0, 0, p == 1, 0));
+      for (int i = 2; i < 4; i++) push_bundle(make_bundle(1, 0, i == 3, 0, 0, 0, 0));
+      wait_quiet();
+      mem.latency[p] = latency;
+      if (!model.cases.exists($sformatf("return on the pins at a consume of its released slot, port %0d", p))) begin
+        fail($sformatf("no return on the pins at a consume of its released slot on port %0d", p));
+      end
+    end
     read_counters();
 
     if (model.overwrites == 0) fail("no overwrite at a slot hand-over");

@@ -169,7 +169,6 @@ module slothbear_ldb_tb;
   logic [127:0]      desc_queue [$];
   int                bundles_taken;
   int                descs_accepted;
-  int                last_desc_accept_cycle;
 
   // Reset requests
   int                core_reset_left;
@@ -641,7 +640,6 @@ module slothbear_ldb_tb;
       if (s_desc_ready) begin
         void'(desc_queue.pop_front());
         descs_accepted++;
-        last_desc_accept_cycle = cyc;
       end
     end else begin
       desc_valid = 1'b0;
