@@ -262,9 +262,19 @@ package ldb_ref_model_pkg;
     endfunction
 
     function new(int n_streams_value);
-      n_streams = n_streams_value;
-      known     = 0;
-      cycle     = 0;
+      n_streams       = n_streams_value;
+      known           = 0;
+      cycle           = 0;
+      unfrozen_cycles = 0;
+      bypass_consumes = 0;
+      void_consumes   = 0;
+      overwrites      = 0;
+      held_starts     = 0;
+      trace           = 0;
+      for (int k = 0; k < 64; k++) begin
+        format_seen[k] = 0;
+        offset_seen[k] = 0;
+      end
       for (int p = 0; p < 2; p++) begin
         out_res_record[p] = null;
         out_res_new[p]    = 0;

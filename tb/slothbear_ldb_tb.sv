@@ -405,6 +405,12 @@ module slothbear_ldb_tb;
   // AXI4-Lite checks, from the values of the current cycle
   // ------------------------------------------------------------------------
 
+  // The cycles in which the slave raises its ready outputs are free, so they
+  // are not predicted. The checks are that outputs move only at axil_clk
+  // edges, that nothing is ready or valid after an edge that sampled the
+  // reset, that bvalid rises exactly where the write takes effect, and that
+  // read data is the register's value at the edge where rvalid rises.
+
   function void check_axil();
     logic [1:0] expected_resp;
 
@@ -873,6 +879,13 @@ module slothbear_ldb_tb;
     mon_reads_checked       = 0;
     mon_writes_checked      = 0;
     meas_active             = 0;
+    meas_cycles             = 0;
+    meas_reads              = 0;
+    meas_writes             = 0;
+    meas_freezes            = 0;
+    mon_both_accepted_cycle = -1;
+    mon_ar_accepted_cycle   = -1;
+    mon_b_lost              = 0;
     present_latency_max     = 0;
     present_count           = 0;
     checks_done             = 0;
