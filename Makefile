@@ -14,7 +14,7 @@ RTL       := rtl/files.f $(shell cat rtl/files.f 2>/dev/null)
 SDC       := constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
 OPENROAD  := $(SETUP) flow/lib/openroad.tcl
 
-.PHONY: synth floorplan global-place place ci-flow ci model bench
+.PHONY: synth floorplan global-place place congestion ci-flow ci model bench
 
 # ==========================================================================
 # Flow stages
@@ -51,6 +51,10 @@ place: global-place
 	FLOW_STAGE=3_5_place_dp FLOW_MODE=shift $(STAGE) 3_5_timing_shift openroad flow/stages/report_timing.tcl \
 	    $(OPENROAD) $(SDC) $(BUILD)/3_5_place_dp.odb && wait $$func
 
+# A trial global route of the placed design, for its congestion
+congestion: place
+	$(STAGE) 3_5_congestion openroad flow/stages/report_congestion.tcl $(OPENROAD) $(BUILD)/3_5_place_dp.odb
+
 # ==========================================================================
 # Checks
 # ==========================================================================
@@ -62,7 +66,7 @@ ci-flow: global-place
 	FLOW_MODE=shift $(STAGE) check_constraints_shift openroad flow/checks/check_constraints.tcl \
 	    $(OPENROAD) $(SDC) $(BUILD)/3_3_place_gp.odb
 	$(STAGE) check_floorplan openroad flow/checks/check_floorplan.tcl $(OPENROAD) $(BLOCK)/floorplan.tcl \
-	    $(BUILD)/3_3_place_gp.odb $(BUILD)/scan_chains.txt $(BUILD)/reports/2_2_floorplan.rpt
+	    $(BUILD)/3_3_place_gp.odb $(BUILD)/scan_chains.txt $(BUILD)/reports/floorplan_derivation.txt
 
 ci:
 	scripts/ci.sh

@@ -26,7 +26,19 @@ set die_width [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron
 set half [expr {$die_width / 2}]
 set middle [expr {round($half / 0.432) * 0.432}]
 
-set_io_pin_constraint -region left:* -pin_names [ports_like {core_* desc_*} core_clk]
+# The issue and descriptor pins stay level with the presence, descriptor and
+# generator logic in the south, up to the middle of the macro tier
+set tier_middle 0.0
+set macro_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set tier_middle [expr {$tier_middle + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr macro_count
+    }
+}
+set tier_middle [expr {$tier_middle / $macro_count / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set_io_pin_constraint -region left:0-$tier_middle -pin_names [ports_like {core_* desc_*} core_clk]
 set_io_pin_constraint -region top:0-$half -pin_names [ports_like res0_*]
 set_io_pin_constraint -region top:$half-$die_width -pin_names [ports_like res1_*]
 set_io_pin_constraint -region right:* -pin_names [ports_like mem_*]
