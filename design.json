@@ -61,7 +61,8 @@
       "+test=errors",
       "+test=registers",
       "+test=resets",
-      "+test=idle"
+      "+test=idle",
+      "+test=random_loops"
     ]
   },
   "spec": "doc/specification.rst",
