@@ -205,8 +205,12 @@ bit is cleared. A request of the current generation still queued or
 outstanding on it becomes stale: its return is dropped and clears the
 outstanding bit like a return of an old generation, without a RETURN error.
 One OVERWRITE error is counted for each released slot whose line was present,
-queued or outstanding. A request queued at the same edge as its slot's release
-is queued stale. A consume of the same bundle finds a released slot absent,
+queued or outstanding, judged from the slot's state at the start of the cycle.
+A request queued at the same edge as its slot's release is queued stale and
+counts no OVERWRITE. A request of an old generation on a released slot is
+neither marked stale nor counted. A stale request blocks new requests to its
+slot until its return clears it, and it holds back a loop start that would
+make its generation current. A consume of the same bundle finds a released slot absent,
 also when a return for it is on the pins.
 
 At the same edge, a stream whose next line to request is line i skips that
