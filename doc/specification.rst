@@ -782,22 +782,26 @@ limit.
 ===================================
 
 The sign-off command does not measure the targets below. The project's own
-scripts measure each of them, and CI runs those that need no routed layout.
+checks measure each of them, as listed, and CI runs those that need no routed
+layout. Their figures are recorded in runs/.
 
-=================================== ======================================== ============
-Target                              Limit                                    Measured
-=================================== ======================================== ============
-Starting utilization                53%                                      see runs/
-Aspect ratio                        at most 1.3                              see runs/
-Insertion delay                     350 ps, 420 ps behind the divider        see runs/
-Skew, macro clock pins included     80 ps                                    see runs/
-Hold buffer area                    under 8% of cell area                    see runs/
-SLVT share                          at most 35% of cells                     see runs/
-Idle standard-cell power            at most 15% of the workload's            see runs/
-Freeze decision                     one cycle                                see runs/
-Scan chains                         every chain shifts a pattern end to end  see runs/
-Four-state reset                    no control output unknown after reset    see runs/
-=================================== ======================================== ============
+=================================== ======================================== ==================================
+Target                              Limit                                    Check
+=================================== ======================================== ==================================
+Starting utilization                53%                                      flow/checks/check_floorplan.tcl
+Aspect ratio                        at most 1.3                              flow/checks/check_floorplan.tcl,
+                                                                             checks/layout
+Insertion delay                     350 ps, 420 ps behind the divider        checks/clock_tree
+Skew, macro clock pins included     80 ps                                    checks/clock_tree
+Hold buffer area                    under 8% of cell area                    checks/hold_buffers
+SLVT share                          at most 35% of cells                     checks/slvt_share
+Idle standard-cell power            at most 15% of the workload's            no check yet
+Consume to result, line present     at most 6 cycles                         checks/latency, and the sign-off
+                                                                             goal
+Freeze decision                     one cycle, core_freeze from registers    checks/freeze_path, testbench
+Scan chains                         every chain shifts a pattern end to end  checks/scan_shift
+Four-state reset                    no control output unknown after reset    checks/reset_x
+=================================== ======================================== ==================================
 
 The watch items are the slack of the freeze decision and of the return tags,
 the hold buffers at the macro inputs and on scan paths at the fast corner, and
