@@ -72,7 +72,8 @@ is synchronous and needs no synchronizer. The AXI4-Lite signals have
 
 The block's tree has at most 350 ps insertion to every flop and macro clock
 pin (420 ps behind the divider) to match the core's own tree, and at most
-80 ps skew. The measured insertion and skew of each group are given below.
+80 ps skew. The measured insertion and skew of each group are given below,
+at the slow and the fast corner, from the clock-tree run and checks/clock_tree.
 
 ============================== ================ ================ ============
 Group                          Insertion, min   Insertion, max   Skew
