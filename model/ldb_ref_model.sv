@@ -911,6 +911,7 @@ package ldb_ref_model_pkg;
           int s;
           j = grant_stream[p];
           s = int'(grant_request[p].tag[5:0]);
+          if (released[p][s]) saw("request queued at the edge that releases its slot");
           queue[p].push_back(grant_request[p]);
           reserved[p][s]     = 1;
           reserved_gen[p][s] = gen;

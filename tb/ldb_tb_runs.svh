@@ -516,6 +516,30 @@
     wait_quiet();
     read_counters();
 
+    // A request queued at the edge that releases its slot is queued stale: the
+    // slot is freed by an old-generation return just before the core_iter
+    mem.override[0][1] = 40;
+    push_desc(make_desc(5, 0, random_addr(), 64, 1, 1, 1, 0, 0, 0));
+    wait_descs();
+    push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
+    push_idle(3);
+    push_bundle(make_bundle(0, 0, 1, 0, 0, 0, 0));
+    wait_bundles();
+    push_desc(make_desc(1, 0, random_addr(), 64, 4, 1, 1, 0, 0, 0));
+    wait_descs();
+    push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
+    wait_bundles();
+    begin
+      int due;
+      due = mem.due_of(0, 1);
+      if (due < 0) fail("old-generation request on slot 1 not in the data memory");
+      issue_at(due + 1, make_bundle(1, 0, 0, 0, 0, 0, 0));
+    end
+    for (int i = 2; i < 4; i++) push_bundle(make_bundle(1, 0, i == 3, 0, 0, 0, 0));
+    wait_quiet();
+    if (!model.cases.exists("request queued at the edge that releases its slot")) fail("no request queued at the edge that releases its slot");
+    read_counters();
+
     // Consumes in loop-start bundles, for every stream on both ports: one in
     // the new window (early), one just past it or past the line count (void)
     for (int j = 0; j < N_STREAMS; j++) begin
