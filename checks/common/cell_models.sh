@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# cell_models.sh
+# Zero-delay kit cell models from Liberty
+# ==========================================================================
+# Yosys builds each cell from its Liberty function, flip-flop or latch
+# group. It leaves out the clock gates, whose Liberty has a state table, so
+# they are written here as a latch and an AND.
+set -euo pipefail
+
+models=$1
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+
+libs=()
+for vt in LVT SLVT RVT; do
+    libs+=($lib_dir/asap7sc7p5t_{AO,OA,SIMPLE}_${vt}_TT_nldm_211120.lib.gz
+           $lib_dir/asap7sc7p5t_INVBUF_${vt}_TT_nldm_220122.lib.gz
+           $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib)
+done
+for lib in "${libs[@]}"; do
+    [ -f "$lib" ] || { echo "cell_models: missing $lib" >&2; exit 1; }
+done
+
+commands=""
+for lib in "${libs[@]}"; do
+    commands+="read_liberty -ignore_miss_func $lib; "
+done
+yosys -q -l "$models.log" -p "$commands write_verilog -noattr $models.tmp"
+
+for cell in $(zcat -f "${libs[@]}" | grep -o 'cell *( *"\?ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' | grep -o 'ICG.*' | sort -u); do
+    cat >>"$models.tmp" <<VERILOG
+module $cell (output GCLK, input ENA, input SE, input CLK);
+  reg enable;
+  always @(CLK or ENA or SE) if (!CLK) enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+VERILOG
+done
+mv "$models.tmp" "$models"
