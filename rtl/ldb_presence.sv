@@ -4,61 +4,67 @@
 // ==========================================================================
 
 module ldb_presence (
-  input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                       clk,
+  input  logic                       rst_n,
 
   // issue port
-  input  logic                  iter_in,
-  input  logic                  loop_start_in,
-  input  logic                  loop_end_in,
-  input  logic [1:0]            consume_valid_in,
-  input  logic [1:0][5:0]       consume_offset_in,
-  output logic                  freeze,
-  output logic                  freeze_next,
+  input  logic                       iter_in,
+  input  logic                       loop_start_in,
+  input  logic                       loop_end_in,
+  input  logic [1:0]                 consume_valid_in,
+  input  logic [1:0][5:0]            consume_offset_in,
+  output logic                       freeze,
+  output logic                       freeze_next,
 
-  // slot state from request issue
-  input  logic [1:0][63:0]      slot_live,
-  input  logic                  start_blocked,
-  input  logic [1:0][1:0]       queue_valid,
-  input  logic [1:0][1:0][5:0]  queue_slot,
-  input  logic [1:0][1:0]       queue_generation,
-  input  logic [1:0]            push,
-  input  logic [1:0][5:0]       push_slot,
+  // slot state from request issue, current generation and not stale
+  input  logic [1:0][63:0]           slot_reserved,
+  input  logic [1:0][63:0]           slot_accepted,
+  input  logic                       start_blocked,
+  input  logic [1:0]                 push,
+  input  logic [1:0][5:0]            push_slot,
 
   // returns
-  input  logic [1:0]            line_current,
-  input  logic [1:0]            line_write,
-  input  logic [1:0][5:0]       line_slot,
+  input  logic [1:0]                 line_current,
+  input  logic [1:0]                 line_write,
+  input  logic [1:0][5:0]            line_slot,
+  output logic [1:0][63:0]           write_live,
+
+  // window of a stream being configured
+  input  logic                       window_load,
+  input  logic                       window_port,
+  input  logic [5:0]                 window_offset,
+  output logic [1:0][63:0]           release_slots,
 
   // loop state for the generators
-  input  logic [1:0]            will_request,
-  output logic [1:0][5:0]       lookup_offset,
-  output logic                  iteration_step,
-  output logic                  start_now,
-  output logic                  end_now,
-  output logic [15:0]           iteration,
-  output logic                  generation,
-  output logic                  loop_active,
-  output logic                  hold_valid,
-  output logic [15:0]           cycle,
+  input  logic [1:0]                 will_request,
+  output logic [1:0][5:0]            lookup_offset,
+  output logic                       iteration_step,
+  output logic                       start_now,
+  output logic                       end_now,
+  output logic [15:0]                iteration,
+  output logic                       generation,
+  output logic                       loop_active,
+  output logic                       hold_valid,
+  output logic [15:0]                cycle,
 
   // staging arrays
-  output logic [1:0]            read_enable,
-  output logic [1:0][5:0]       read_slot,
-  input  logic [1:0][15:0]      read_stamp,
-  input  logic [7:0]            latency,
+  output logic [1:0]                 read_enable,
+  output logic [1:0][5:0]            read_slot,
+  input  logic [1:0][15:0]           read_stamp,
+  input  logic [7:0]                 latency,
 
   // read-out
-  output logic [1:0]            capture_valid,
-  output logic [1:0]            capture_void,
-  output logic [1:0]            capture_bypass,
-  output logic [1:0]            bypass_load,
+  output logic [1:0]                 capture_valid,
+  output logic [1:0]                 capture_void,
+  output logic [1:0]                 capture_bypass,
+  output logic [1:0]                 bypass_load,
 
   // events
-  output logic [1:0]            stall_event,
-  output logic [1:0]            early_event,
-  output logic [1:0]            void_event,
-  output logic [1:0]            overwrite_event
+  output logic [1:0]                 stall_event,
+  output logic [1:0]                 early_event,
+  output logic [1:0]                 void_event,
+  output logic [1:0]                 overwrite_event,
+  output logic [1:0][4:0]            release_overwrites
 );
 
   // --------------------------------------------------------------------------
@@ -67,7 +73,6 @@ module ldb_presence (
   logic             freeze_q;
   logic             hold_valid_q;
   logic             hold_start_q;
-  logic             hold_iter_q;
   logic             hold_end_q;
   logic [1:0]       hold_consume_q;
   logic [1:0][5:0]  hold_slot_q;
@@ -75,7 +80,7 @@ module ldb_presence (
   logic [1:0]       done_q;
   logic [1:0]       void_q;
   logic [1:0]       classify_q;
-  logic [1:0]       class_live_q;
+  logic [1:0]       class_accepted_q;
   logic [1:0]       class_queued_q;
   logic [1:0]       class_will_q;
   logic [15:0]      class_cycle_q;
@@ -94,6 +99,8 @@ module ldb_presence (
   // --------------------------------------------------------------------------
   // Bundle of this cycle: the issue inputs, or the held bundle while frozen
   // --------------------------------------------------------------------------
+  // core_iter acts in the cycle in which its bundle is taken, so a held
+  // bundle carries no iteration.
   logic       take;
   logic       bundle_start;
   logic       bundle_iter;
@@ -103,7 +110,7 @@ module ldb_presence (
 
   assign take           = ~freeze_q;
   assign bundle_start   = take ? loop_start_in : hold_start_q;
-  assign bundle_iter    = take ? (iter_in & ~loop_start_in) : hold_iter_q;
+  assign bundle_iter    = take & iter_in & ~loop_start_in;
   assign bundle_end     = take ? loop_end_in : hold_end_q;
   assign bundle_consume = take ? consume_valid_in : hold_consume_q;
   assign start_now      = bundle_start & ~start_blocked;
@@ -130,22 +137,67 @@ module ldb_presence (
   assign read_slot   = slot;
 
   // --------------------------------------------------------------------------
+  // Slots released by this cycle's iteration advance
+  // --------------------------------------------------------------------------
+  // Each armed stream releases the slot of its oldest line, at its window
+  // offset from the base. The window offsets of the configured streams are
+  // collected one descriptor at a time, copied at loop start, and rotated
+  // with the base, so the release mask is a register that only the
+  // iteration input gates.
+  logic [1:0][63:0] window_mask_q;
+  logic [1:0][63:0] window_mask_d;
+  logic [1:0][63:0] release_mask_q;
+  logic [1:0][63:0] release_now;
+
+  for (genvar port = 0; port < 2; port++) begin : g_window
+    logic [63:0] window_new;
+
+    assign window_new          = {63'd0, window_load & (window_port == 1'(port))} << window_offset;
+    assign window_mask_d[port] = window_mask_q[port] | window_new;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        window_mask_q[port]  <= '0;
+        release_mask_q[port] <= '0;
+      end else if (end_now) begin
+        window_mask_q[port]  <= '0;
+        release_mask_q[port] <= '0;
+      end else begin
+        window_mask_q[port] <= window_mask_d[port];
+        if (start_now) begin
+          release_mask_q[port] <= window_mask_d[port];
+        end else if (bundle_iter) begin
+          release_mask_q[port] <= {release_mask_q[port][62:0], release_mask_q[port][63]};
+        end
+      end
+    end
+  end
+
+  for (genvar port = 0; port < 2; port++) begin : g_release
+    assign release_now[port] = release_mask_q[port] & {64{bundle_iter}};
+    assign write_live[port]  = slot_accepted[port] & ~release_now[port];
+  end
+
+  assign release_slots = release_now;
+
+  // --------------------------------------------------------------------------
   // Present lines: presence bit or a return on the pins in this cycle
   // --------------------------------------------------------------------------
   // A bundle that starts a loop looks up after the start, when every
   // presence bit is clear and every return on the pins is of the old
-  // generation. The live bit is selected by the consume slot rather than by
-  // the late return tag.
+  // generation. A released slot is absent, and no line is present while no
+  // loop is active. The live bit is selected by the consume slot rather than
+  // by the late return tag.
   logic [1:0] present_bit;
-  logic [1:0] slot_live_bit;
+  logic [1:0] write_live_bit;
   logic [1:0] return_hit;
   logic [1:0] found;
 
   for (genvar port = 0; port < 2; port++) begin : g_found
-    assign present_bit[port]   = present_q[port][slot[port]];
-    assign slot_live_bit[port] = slot_live[port][slot[port]];
-    assign return_hit[port]    = line_current[port] & slot_live_bit[port] & (line_slot[port] == slot[port]);
-    assign found[port]         = ~bundle_start & (present_bit[port] | return_hit[port]);
+    assign present_bit[port]    = present_q[port][slot[port]] & ~release_now[port][slot[port]];
+    assign write_live_bit[port] = write_live[port][slot[port]];
+    assign return_hit[port]     = line_current[port] & write_live_bit[port] & (line_slot[port] == slot[port]);
+    assign found[port]          = ~bundle_start & loop_active_q & (present_bit[port] | return_hit[port]);
   end
 
   // --------------------------------------------------------------------------
@@ -157,10 +209,10 @@ module ldb_presence (
 
   for (genvar port = 0; port < 2; port++) begin : g_classify
     assign age[port]         = class_cycle_q - read_stamp[port];
-    assign late[port]        = class_queued_q[port] | (class_live_q[port] & (age[port] >= {8'd0, class_latency_q}));
+    assign late[port]        = class_queued_q[port] | (class_accepted_q[port] & (age[port] >= {8'd0, class_latency_q}));
     assign stall_event[port] = classify_q[port] & late[port];
-    assign early_event[port] = classify_q[port] & ~late[port] & (class_live_q[port] | class_will_q[port]);
-    assign void_now[port]    = classify_q[port] & ~class_live_q[port] & ~class_queued_q[port] & ~class_will_q[port];
+    assign early_event[port] = classify_q[port] & ~late[port] & (class_accepted_q[port] | class_will_q[port]);
+    assign void_now[port]    = classify_q[port] & ~class_accepted_q[port] & ~class_queued_q[port] & ~class_will_q[port];
   end
 
   assign void_event = void_now;
@@ -184,30 +236,30 @@ module ldb_presence (
   // --------------------------------------------------------------------------
   // Snapshot of the slot state at the first lookup
   // --------------------------------------------------------------------------
+  // A slot released in this cycle counts as not outstanding, and so does
+  // every slot while no loop is active.
   logic [1:0] first_lookup;
-  logic [1:0] queued;
-  logic [1:0] class_live_d;
+  logic [1:0] class_accepted_d;
   logic [1:0] class_queued_d;
+  logic       class_open;
+
+  assign class_open = ~start_now & loop_active_q;
 
   for (genvar port = 0; port < 2; port++) begin : g_snapshot
-    logic [1:0] queue_match;
+    logic reserved_bit;
 
-    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-      assign queue_match[entry] = queue_valid[port][entry] & (queue_slot[port][entry] == slot[port]) & (queue_generation[port][entry] == generation_q);
-    end
-
-    assign queued[port]         = |queue_match;
-    assign first_lookup[port]   = bundle_consume[port] & lookup & (take | hold_start_q);
-    assign class_live_d[port]   = ~start_now & slot_live_bit[port] & ~queued[port];
-    assign class_queued_d[port] = ~start_now & queued[port];
+    assign reserved_bit           = slot_reserved[port][slot[port]] & ~release_now[port][slot[port]];
+    assign first_lookup[port]     = bundle_consume[port] & lookup & (take | hold_start_q);
+    assign class_accepted_d[port] = class_open & write_live_bit[port];
+    assign class_queued_d[port]   = class_open & reserved_bit & ~write_live_bit[port];
   end
 
   always_ff @(posedge clk) begin
-    class_live_q    <= class_live_d;
-    class_queued_q  <= class_queued_d;
-    class_will_q    <= will_request;
-    class_cycle_q   <= cycle_q;
-    class_latency_q <= latency;
+    class_accepted_q <= class_accepted_d;
+    class_queued_q   <= class_queued_d;
+    class_will_q     <= will_request;
+    class_cycle_q    <= cycle_q;
+    class_latency_q  <= latency;
   end
 
   // --------------------------------------------------------------------------
@@ -218,7 +270,6 @@ module ldb_presence (
       freeze_q       <= 1'b1;
       hold_valid_q   <= 1'b0;
       hold_start_q   <= 1'b0;
-      hold_iter_q    <= 1'b0;
       hold_end_q     <= 1'b0;
       hold_consume_q <= 2'b00;
       done_q         <= 2'b00;
@@ -228,7 +279,6 @@ module ldb_presence (
       freeze_q       <= freeze_next;
       hold_valid_q   <= ~complete;
       hold_start_q   <= ~complete & bundle_start & ~start_now;
-      hold_iter_q    <= ~complete & bundle_iter;
       hold_end_q     <= ~complete & bundle_end;
       hold_consume_q <= complete ? 2'b00 : bundle_consume;
       done_q         <= complete ? 2'b00 : (bundle_consume & settled);
@@ -253,6 +303,7 @@ module ldb_presence (
   // --------------------------------------------------------------------------
   // Presence bits
   // --------------------------------------------------------------------------
+  // Clears win over a return's set at one edge
   logic [1:0][63:0] present_set;
   logic [1:0][63:0] consume_clear;
   logic [1:0][63:0] request_clear;
@@ -262,7 +313,26 @@ module ldb_presence (
     assign consume_clear[port] = {63'd0, complete & bundle_consume[port]} << slot[port];
     assign request_clear[port] = {63'd0, push[port]} << push_slot[port];
 
+    // Released slots whose line was present, queued or outstanding, counted
+    // by an adder tree
+    logic [6:0][63:0][6:0] count_step;
+
     assign overwrite_event[port] = push[port] & present_q[port][push_slot[port]];
+
+    for (genvar index = 0; index < 64; index++) begin : g_leaf
+      assign count_step[0][index] = {6'd0, release_now[port][index] & (present_q[port][index] | slot_reserved[port][index])};
+    end
+
+    for (genvar level = 1; level < 7; level++) begin : g_sum
+      for (genvar index = 0; index < (64 >> level); index++) begin : g_node
+        assign count_step[level][index] = count_step[level-1][2*index] + count_step[level-1][2*index+1];
+      end
+      for (genvar index = 64 >> level; index < 64; index++) begin : g_unused
+        assign count_step[level][index] = 7'd0;
+      end
+    end
+
+    assign release_overwrites[port] = count_step[6][0][4:0];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -270,7 +340,7 @@ module ldb_presence (
       end else if (start_now) begin
         present_q[port] <= '0;
       end else begin
-        present_q[port] <= (present_q[port] | present_set[port]) & ~consume_clear[port] & ~request_clear[port];
+        present_q[port] <= (present_q[port] | present_set[port]) & ~consume_clear[port] & ~request_clear[port] & ~release_now[port];
       end
     end
   end
@@ -289,7 +359,7 @@ module ldb_presence (
       base_successor_q <= 6'd1;
       iteration_q      <= 16'd0;
       generation_q     <= ~generation_q;
-    end else if (complete & bundle_iter) begin
+    end else if (bundle_iter) begin
       base_q           <= base_successor_q;
       base_successor_q <= base_successor_q + 6'd1;
       iteration_q      <= iteration_q + 16'd1;

@@ -36,6 +36,7 @@ module ldb_regs #(
   input  logic                 desc_error,
   input  logic [1:0]           return_error,
   input  logic [1:0]           overwrite_error,
+  input  logic [1:0][4:0]      release_overwrites,
   input  logic [1:0]           early_error,
   input  logic [1:0]           wrap_error,
   input  logic [1:0]           void_error,
@@ -64,17 +65,17 @@ module ldb_regs #(
     return (current & ~mask) | (data & mask);
   endfunction
 
-  function automatic logic [31:0] saturate_add(input logic [31:0] count, input logic [3:0] increment);
+  function automatic logic [31:0] saturate_add(input logic [31:0] count, input logic [5:0] increment);
     logic [32:0] sum;
-    sum = {1'b0, count} + {29'd0, increment};
+    sum = {1'b0, count} + {27'd0, increment};
     return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
   endfunction
 
-  function automatic logic [3:0] population(input logic [10:0] events);
-    logic [3:0] total;
-    total = 4'd0;
+  function automatic logic [5:0] population(input logic [10:0] events);
+    logic [5:0] total;
+    total = 6'd0;
     for (int index = 0; index < 11; index++) begin
-      total = total + {3'd0, events[index]};
+      total = total + {5'd0, events[index]};
     end
     return total;
   endfunction
@@ -149,44 +150,49 @@ module ldb_regs #(
   // Events are registered first and added one cycle later. The visible value
   // includes the registered events, so a read sees every event up to the
   // previous cycle, as if the counter had been updated at once.
-  logic        count_enable;
-  logic [10:0] error_events;
-  logic [5:0]  cause_events;
-  logic [10:0] error_pending_q;
-  logic [1:0]  stall_pending_q;
-  logic        freeze_pending_q;
-  logic [5:0]  cause_pending_q;
-  logic [31:0] error_count_q;
-  logic [31:0] stall_count_q;
-  logic [31:0] freeze_count_q;
-  logic [5:0]  cause_q;
-  logic [31:0] error_value;
-  logic [31:0] stall_value;
-  logic [31:0] freeze_value;
-  logic [5:0]  cause_value;
-  logic [31:0] cause_written;
+  logic            count_enable;
+  logic [10:0]     error_events;
+  logic            release_any;
+  logic [5:0]      cause_events;
+  logic [10:0]     error_pending_q;
+  logic [1:0][4:0] release_pending_q;
+  logic [1:0]      stall_pending_q;
+  logic            freeze_pending_q;
+  logic [5:0]      cause_pending_q;
+  logic [31:0]     error_count_q;
+  logic [31:0]     stall_count_q;
+  logic [31:0]     freeze_count_q;
+  logic [5:0]      cause_q;
+  logic [31:0]     error_value;
+  logic [31:0]     stall_value;
+  logic [31:0]     freeze_value;
+  logic [5:0]      cause_value;
+  logic [31:0]     cause_written;
 
   assign count_enable = ctrl_q[0];
   assign error_events = {desc_error, return_error, overwrite_error, early_error, wrap_error, void_error};
-  assign cause_events = {|void_error, |wrap_error, |early_error, |overwrite_error, |return_error, desc_error};
+  assign release_any  = |release_overwrites;
+  assign cause_events = {|void_error, |wrap_error, |early_error, |overwrite_error | release_any, |return_error, desc_error};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      error_pending_q  <= '0;
-      stall_pending_q  <= '0;
-      freeze_pending_q <= 1'b0;
-      cause_pending_q  <= '0;
+      error_pending_q   <= '0;
+      release_pending_q <= '0;
+      stall_pending_q   <= '0;
+      freeze_pending_q  <= 1'b0;
+      cause_pending_q   <= '0;
     end else begin
-      error_pending_q  <= (count_enable & ~commit_error) ? error_events : 11'd0;
-      stall_pending_q  <= (count_enable & ~commit_stall) ? stall : 2'd0;
-      freeze_pending_q <= count_enable & ~commit_freeze & freeze_cycle;
-      cause_pending_q  <= cause_events;
+      error_pending_q   <= (count_enable & ~commit_error) ? error_events : 11'd0;
+      release_pending_q <= (count_enable & ~commit_error) ? release_overwrites : 10'd0;
+      stall_pending_q   <= (count_enable & ~commit_stall) ? stall : 2'd0;
+      freeze_pending_q  <= count_enable & ~commit_freeze & freeze_cycle;
+      cause_pending_q   <= cause_events;
     end
   end
 
-  assign error_value   = saturate_add(error_count_q, population(error_pending_q));
-  assign stall_value   = saturate_add(stall_count_q, {3'd0, stall_pending_q[0]} + {3'd0, stall_pending_q[1]});
-  assign freeze_value  = saturate_add(freeze_count_q, {3'd0, freeze_pending_q});
+  assign error_value   = saturate_add(error_count_q, population(error_pending_q) + {1'b0, release_pending_q[0]} + {1'b0, release_pending_q[1]});
+  assign stall_value   = saturate_add(stall_count_q, {5'd0, stall_pending_q[0]} + {5'd0, stall_pending_q[1]});
+  assign freeze_value  = saturate_add(freeze_count_q, {5'd0, freeze_pending_q});
   assign cause_value   = cause_q | cause_pending_q;
   assign cause_written = {26'd0, cause_value} & ~({26'd0, 6'h3F} & write_data & {{24{1'b0}}, {8{write_strobe[0]}}});
 

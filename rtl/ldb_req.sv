@@ -38,19 +38,19 @@ module ldb_req
   output logic [1:0][5:0]                tag_slot,
   output logic [1:0][63:0]               tag_data,
 
-  // returns
+  // returns and released slots
   input  logic [1:0][63:0]               return_clear,
+  input  logic [1:0][63:0]               release_slots,
 
   // slot state
   output logic [1:0][63:0]               slot_busy,
   output logic [1:0][63:0]               slot_generation,
-  output logic [1:0][63:0]               slot_live,
+  output logic [1:0][63:0]               slot_returnable,
+  output logic [1:0][63:0]               slot_reserved,
+  output logic [1:0][63:0]               slot_accepted,
   output logic                           start_blocked,
   output logic [1:0]                     port_busy,
-  output logic                           queue_busy,
-  output logic [1:0][1:0]                queue_valid,
-  output logic [1:0][1:0][5:0]           queue_slot,
-  output logic [1:0][1:0]                queue_generation
+  output logic                           queue_busy
 );
 
   localparam int INDEX_BITS = $clog2(N_STREAMS);
@@ -80,6 +80,7 @@ module ldb_req
   endfunction
 
   logic [1:0][N_STREAMS-1:0] channel_grant;
+  logic [1:0]                queue_valid;
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_channel
     logic [INDEX_BITS-1:0] last_q;
@@ -177,26 +178,40 @@ module ldb_req
     assign tag_slot[channel]  = out_entry_q.slot;
     assign tag_data[channel]  = {16'd0, cycle, out_entry_q.info};
 
-    assign queue_valid[channel]         = {skid_valid_q, out_valid_q};
-    assign queue_slot[channel][0]       = out_entry_q.slot;
-    assign queue_slot[channel][1]       = skid_entry_q.slot;
-    assign queue_generation[channel][0] = out_entry_q.generation;
-    assign queue_generation[channel][1] = skid_entry_q.generation;
+    assign queue_valid[channel] = out_valid_q | skid_valid_q;
 
     // ------------------------------------------------------------------------
     // Outstanding slots, reserved when the request is queued
     // ------------------------------------------------------------------------
+    // A slot is accepted once its request has left on the channel, and only
+    // then can a return match it. A slot released while its request of the
+    // current generation is out turns stale, and its return is then dropped
+    // like one of an old generation.
     logic [63:0] busy_q;
     logic [63:0] generation_q;
+    logic [63:0] accepted_q;
+    logic [63:0] stale_q;
     logic [63:0] reserve;
+    logic [63:0] accept;
+    logic [63:0] busy_d;
+    logic [63:0] same_generation_d;
+    logic [63:0] current;
 
-    assign reserve = {63'd0, push[channel]} << entry.slot;
+    assign reserve           = {63'd0, push[channel]} << entry.slot;
+    assign accept            = {63'd0, pop} << out_entry_q.slot;
+    assign busy_d            = (busy_q & ~return_clear[channel]) | reserve;
+    assign same_generation_d = reserve | ~(generation_q ^ {64{generation}});
+    assign current           = busy_q & ~(generation_q ^ {64{generation}}) & ~stale_q;
 
     always_ff @(posedge clk_gen) begin
       if (!rst_n) begin
-        busy_q <= '0;
+        busy_q     <= '0;
+        accepted_q <= '0;
+        stale_q    <= '0;
       end else begin
-        busy_q <= (busy_q & ~return_clear[channel]) | reserve;
+        busy_q     <= busy_d;
+        accepted_q <= busy_d & ~reserve & (accepted_q | accept);
+        stale_q    <= busy_d & (stale_q | (release_slots[channel] & same_generation_d));
       end
     end
 
@@ -210,7 +225,9 @@ module ldb_req
 
     assign slot_busy[channel]       = busy_q;
     assign slot_generation[channel] = generation_q;
-    assign slot_live[channel]       = busy_q & ~(generation_q ^ {64{generation}});
+    assign slot_returnable[channel] = busy_q & accepted_q;
+    assign slot_reserved[channel]   = current;
+    assign slot_accepted[channel]   = current & accepted_q;
     assign port_busy[channel]       = |busy_q;
 
     // A generator never requests a slot that is outstanding
@@ -227,6 +244,6 @@ module ldb_req
   // Loop start waits for the generation it would make current
   // --------------------------------------------------------------------------
   assign start_blocked = |((slot_busy[0] & (slot_generation[0] ^ {64{generation}})) | (slot_busy[1] & (slot_generation[1] ^ {64{generation}})));
-  assign queue_busy    = |queue_valid[0] | |queue_valid[1];
+  assign queue_busy    = |queue_valid;
 
 endmodule

@@ -16,9 +16,9 @@ module ldb_ret (
   output logic [1:0]            return_ready,
 
   // slot state
-  input  logic [1:0][63:0]      slot_busy,
+  input  logic [1:0][63:0]      slot_returnable,
   input  logic [1:0][63:0]      slot_generation,
-  input  logic [1:0][63:0]      slot_live,
+  input  logic [1:0][63:0]      write_live,
   input  logic                  generation,
 
   // outcome
@@ -63,12 +63,13 @@ module ldb_ret (
     assign slot           = return_tag[port][5:0];
     assign tag_generation = return_tag[port][6];
 
-    // Outstanding with the tag's generation, and written only if that is
-    // current. The write enable looks up the current-generation vector, so
-    // the late tag passes one 64-to-1 select before the macros.
-    assign match               = taken & slot_busy[port][slot] & (slot_generation[port][slot] == tag_generation);
+    // Accepted with the tag's generation, and written only if that is current
+    // and the slot is neither stale nor released at this edge. The write
+    // enable looks up one prepared vector, so the late tag passes one 64-to-1
+    // select before the macros.
+    assign match               = taken & slot_returnable[port][slot] & (slot_generation[port][slot] == tag_generation);
     assign line_current[port]  = taken & (tag_generation == generation);
-    assign line_write[port]    = line_current[port] & slot_live[port][slot];
+    assign line_write[port]    = line_current[port] & write_live[port][slot];
     assign line_slot[port]     = slot;
     assign return_clear[port]  = {63'd0, match} << slot;
     assign return_error[port]  = taken & ~match;

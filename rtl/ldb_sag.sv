@@ -45,10 +45,11 @@ module ldb_sag
   // Leaf clock gate
   // --------------------------------------------------------------------------
   logic leaf_clk;
+  logic skip;
 
   ldb_clkgate u_gate (
     .clk         (clk),
-    .enable      (load | start_now | grant | ~rst_n),
+    .enable      (load | start_now | grant | skip | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (leaf_clk)
   );
@@ -94,12 +95,16 @@ module ldb_sag
   assign address_sum = {1'b0, address_q} + {1'b0, {16{stride_q[31]}}, stride_q};
   assign crossing    = stride_q[31] ? ~address_sum[48] : address_sum[48];
 
+  // The line of the iteration that ends is skipped if it was never
+  // requested, since its slot leaves the window
+  assign skip = iteration_step & armed & (line_q == iteration) & (line_q < count_q) & ~grant;
+
   always_ff @(posedge leaf_clk) begin
     if (load) begin
       address_q <= descriptor.start;
     end else if (start_now) begin
       address_q <= start_q;
-    end else if (grant) begin
+    end else if (grant | skip) begin
       address_q <= address_sum[47:0];
     end
   end
@@ -111,7 +116,7 @@ module ldb_sag
     end else if (load | start_now) begin
       line_q  <= 16'd0;
       error_q <= 1'b0;
-    end else if (grant) begin
+    end else if (grant | skip) begin
       line_q  <= line_q + 16'd1;
       error_q <= crossing;
     end

@@ -132,13 +132,14 @@ module slothbear_ldb
   logic [1:0][63:0]               tag_data;
   logic [1:0][63:0]               slot_busy;
   logic [1:0][63:0]               slot_generation;
-  logic [1:0][63:0]               slot_live;
+  logic [1:0][63:0]               slot_returnable;
+  logic [1:0][63:0]               slot_reserved;
+  logic [1:0][63:0]               slot_accepted;
+  logic [1:0][63:0]               write_live;
+  logic [1:0][63:0]               release_slots;
   logic                           start_blocked;
   logic [1:0]                     port_busy;
   logic                           queue_busy;
-  logic [1:0][1:0]                queue_valid;
-  logic [1:0][1:0][5:0]           queue_slot;
-  logic [1:0][1:0]                queue_generation;
   logic [1:0]                     mem_valid;
   logic [1:0][47:0]               mem_addr;
   logic [1:0][6:0]                mem_tag;
@@ -170,6 +171,7 @@ module slothbear_ldb
   logic [1:0]                     early_event;
   logic [1:0]                     void_event;
   logic [1:0]                     overwrite_event;
+  logic [1:0][4:0]                release_overwrites;
   logic                           axil_clk;
   logic                           phase;
   logic                           write_valid;
@@ -278,47 +280,51 @@ module slothbear_ldb
   assign will_request[1] = |(stream_will & {N_STREAMS{2'b10}});
 
   ldb_presence u_presence (
-    .clk               (core_clk),
-    .rst_n             (core_rst_n),
-    .iter_in           (core_iter),
-    .loop_start_in     (core_loop_start),
-    .loop_end_in       (core_loop_end),
-    .consume_valid_in  ({core_cons1_valid, core_cons0_valid}),
-    .consume_offset_in ({core_cons1_slot, core_cons0_slot}),
-    .freeze            (freeze),
-    .freeze_next       (freeze_next),
-    .slot_live         (slot_live),
-    .start_blocked     (start_blocked),
-    .queue_valid       (queue_valid),
-    .queue_slot        (queue_slot),
-    .queue_generation  (queue_generation),
-    .push              (push),
-    .push_slot         (push_slot),
-    .line_current      (line_current),
-    .line_write        (line_write),
-    .line_slot         (line_slot),
-    .will_request      (will_request),
-    .lookup_offset     (lookup_offset),
-    .iteration_step    (iteration_step),
-    .start_now         (start_now),
-    .end_now           (end_now),
-    .iteration         (iteration),
-    .generation        (generation),
-    .loop_active       (loop_active),
-    .hold_valid        (hold_valid),
-    .cycle             (cycle),
-    .read_enable       (read_enable),
-    .read_slot         (read_slot),
-    .read_stamp        (read_stamp),
-    .latency           (latency),
-    .capture_valid     (capture_valid),
-    .capture_void      (capture_void),
-    .capture_bypass    (capture_bypass),
-    .bypass_load       (bypass_load),
-    .stall_event       (stall_event),
-    .early_event       (early_event),
-    .void_event        (void_event),
-    .overwrite_event   (overwrite_event)
+    .clk                (core_clk),
+    .rst_n              (core_rst_n),
+    .iter_in            (core_iter),
+    .loop_start_in      (core_loop_start),
+    .loop_end_in        (core_loop_end),
+    .consume_valid_in   ({core_cons1_valid, core_cons0_valid}),
+    .consume_offset_in  ({core_cons1_slot, core_cons0_slot}),
+    .freeze             (freeze),
+    .freeze_next        (freeze_next),
+    .slot_reserved      (slot_reserved),
+    .slot_accepted      (slot_accepted),
+    .start_blocked      (start_blocked),
+    .push               (push),
+    .push_slot          (push_slot),
+    .line_current       (line_current),
+    .line_write         (line_write),
+    .line_slot          (line_slot),
+    .write_live         (write_live),
+    .window_load        (|load),
+    .window_port        (descriptor.port),
+    .window_offset      (descriptor.offset),
+    .release_slots      (release_slots),
+    .will_request       (will_request),
+    .lookup_offset      (lookup_offset),
+    .iteration_step     (iteration_step),
+    .start_now          (start_now),
+    .end_now            (end_now),
+    .iteration          (iteration),
+    .generation         (generation),
+    .loop_active        (loop_active),
+    .hold_valid         (hold_valid),
+    .cycle              (cycle),
+    .read_enable        (read_enable),
+    .read_slot          (read_slot),
+    .read_stamp         (read_stamp),
+    .latency            (latency),
+    .capture_valid      (capture_valid),
+    .capture_void       (capture_void),
+    .capture_bypass     (capture_bypass),
+    .bypass_load        (bypass_load),
+    .stall_event        (stall_event),
+    .early_event        (early_event),
+    .void_event         (void_event),
+    .overwrite_event    (overwrite_event),
+    .release_overwrites (release_overwrites)
   );
 
   assign core_freeze = freeze;
@@ -335,9 +341,9 @@ module slothbear_ldb
     .return_tag      ({mem_ret1_tag, mem_ret0_tag}),
     .return_data     ({mem_ret1_data, mem_ret0_data}),
     .return_ready    ({mem_ret1_ready, mem_ret0_ready}),
-    .slot_busy       (slot_busy),
+    .slot_returnable (slot_returnable),
     .slot_generation (slot_generation),
-    .slot_live       (slot_live),
+    .write_live      (write_live),
     .generation      (generation),
     .line_current    (line_current),
     .line_write      (line_write),
@@ -509,15 +515,15 @@ module slothbear_ldb
     .tag_slot         (tag_slot),
     .tag_data         (tag_data),
     .return_clear     (return_clear),
+    .release_slots    (release_slots),
     .slot_busy        (slot_busy),
     .slot_generation  (slot_generation),
-    .slot_live        (slot_live),
+    .slot_returnable  (slot_returnable),
+    .slot_reserved    (slot_reserved),
+    .slot_accepted    (slot_accepted),
     .start_blocked    (start_blocked),
     .port_busy        (port_busy),
-    .queue_busy       (queue_busy),
-    .queue_valid      (queue_valid),
-    .queue_slot       (queue_slot),
-    .queue_generation (queue_generation)
+    .queue_busy       (queue_busy)
   );
 
   assign mem_req0_valid = mem_valid[0];
@@ -533,33 +539,34 @@ module slothbear_ldb
   ldb_regs #(
     .N_STREAMS (N_STREAMS)
   ) u_regs (
-    .clk             (core_clk),
-    .rst_n           (core_rst_n),
-    .phase           (phase),
-    .write_valid     (write_valid),
-    .write_index     (write_index),
-    .write_data      (write_data),
-    .write_strobe    (write_strobe),
-    .write_decerr    (write_decerr),
-    .read_index      (read_index),
-    .read_data       (read_data),
-    .read_decerr     (read_decerr),
-    .gate_enable     (gate_enable),
-    .latency         (latency),
-    .loop_active     (loop_active),
-    .generation      (generation),
-    .freeze          (freeze),
-    .port_busy       (port_busy),
-    .configured      (configured),
-    .armed           (armed),
-    .desc_error      (desc_error),
-    .return_error    (return_error),
-    .overwrite_error (overwrite_event),
-    .early_error     (early_event),
-    .wrap_error      (wrap_event),
-    .void_error      (void_event),
-    .stall           (stall_event),
-    .freeze_cycle    (hold_valid)
+    .clk                (core_clk),
+    .rst_n              (core_rst_n),
+    .phase              (phase),
+    .write_valid        (write_valid),
+    .write_index        (write_index),
+    .write_data         (write_data),
+    .write_strobe       (write_strobe),
+    .write_decerr       (write_decerr),
+    .read_index         (read_index),
+    .read_data          (read_data),
+    .read_decerr        (read_decerr),
+    .gate_enable        (gate_enable),
+    .latency            (latency),
+    .loop_active        (loop_active),
+    .generation         (generation),
+    .freeze             (freeze),
+    .port_busy          (port_busy),
+    .configured         (configured),
+    .armed              (armed),
+    .desc_error         (desc_error),
+    .return_error       (return_error),
+    .overwrite_error    (overwrite_event),
+    .release_overwrites (release_overwrites),
+    .early_error        (early_event),
+    .wrap_error         (wrap_event),
+    .void_error         (void_event),
+    .stall              (stall_event),
+    .freeze_cycle       (hold_valid)
   );
 
   ldb_axil u_axil (
