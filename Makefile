@@ -80,3 +80,4 @@ model:
 
 bench:
 	tb/run.sh
+include checks/checks.mk
