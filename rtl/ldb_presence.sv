@@ -317,7 +317,9 @@ module ldb_presence (
     // by an adder tree
     logic [6:0][63:0][6:0] count_step;
 
-    assign overwrite_event[port] = push[port] & present_q[port][push_slot[port]];
+    // A request queued at the edge that releases its slot counts no
+    // OVERWRITE of its own
+    assign overwrite_event[port] = push[port] & present_q[port][push_slot[port]] & ~release_now[port][push_slot[port]];
 
     for (genvar index = 0; index < 64; index++) begin : g_leaf
       assign count_step[0][index] = {6'd0, release_now[port][index] & (present_q[port][index] | slot_reserved[port][index])};
