@@ -749,6 +749,23 @@
     if (!model.cases.exists("stale return dropped")) fail("no stale return");
     read_counters();
 
+    // Every slot of both ports released once with its line outstanding, and
+    // once with its line present and never consumed
+    for (int round = 0; round < 2; round++) begin
+      mem.latency[0] = round == 0 ? 100 : 4;
+      mem.latency[1] = round == 0 ? 100 : 4;
+      push_desc(make_desc(0, 0, random_addr(), 64, 64, 0, 64, 0, 0, 0));
+      push_desc(make_desc(1, 1, random_addr(), 64, 64, 0, 64, 0, 0, 0));
+      wait_descs();
+      push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
+      push_idle(round == 0 ? 70 : 80);
+      for (int i = 1; i <= 64; i++) push_bundle(make_bundle(1, 0, i == 64, 0, 0, 0, 0));
+      wait_quiet();
+      read_counters();
+    end
+    mem.latency[0] = latency;
+    mem.latency[1] = latency;
+
     // Every cause bit is cleared by writing ones
     axil_write(REG_ERROR_CAUSE, 32'h0000_0015);
     axil_read(REG_ERROR_CAUSE);
