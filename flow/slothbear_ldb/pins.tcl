@@ -43,7 +43,7 @@ set_io_pin_constraint -region top:0-$half -pin_names [ports_like res0_*]
 set_io_pin_constraint -region top:$half-$die_width -pin_names [ports_like res1_*]
 set_io_pin_constraint -region right:* -pin_names [ports_like mem_*]
 set_io_pin_constraint -region bottom:* -pin_names [ports_like {s_axil_* axil_clk_phase scan_*}]
-place_pin -pin_name core_clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.5}
+place_pin -pin_name core_clk -layer M5 -location [list $middle 0] -pin_size {0.024 0.5} -force_to_die_boundary
 
 place_pins -hor_layers $pin_layers_ew -ver_layers $pin_layers_ns \
     -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks

@@ -90,7 +90,7 @@ set pin_layers_ew   {M4 M6}
 
 set place_density   0.62
 set setup_margin    0
-set hold_margin     15
+set hold_margin     0
 set max_buffer_pct  20
 set min_route_layer M2
 set max_route_layer M7
