@@ -81,3 +81,4 @@ model:
 bench:
 	tb/run.sh
 include checks/checks.mk
+include flow/backend.mk

@@ -1,0 +1,70 @@
+# ==========================================================================
+# backend.mk
+# Clock tree, routing, final views and sign-off of slothbear_ldb
+# ==========================================================================
+
+BACKEND       := $(OPENROAD) flow/lib/backend.tcl
+CLOCK         := $(BLOCK)/clock.tcl
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_OUT   ?= build/signoff/$(FLOW_BLOCK)
+
+.PHONY: cts route final gds handoff signoff
+
+# ==========================================================================
+# Clock tree and repair
+# ==========================================================================
+
+cts: place
+	$(STAGE) 4_1_cts openroad flow/stages/4_1_cts.tcl $(BACKEND) $(SDC) $(CLOCK) \
+	    $(BUILD)/3_5_place_dp.odb
+	$(STAGE) 4_2_cts_repair openroad flow/stages/4_2_cts_repair.tcl $(BACKEND) $(SDC) $(CLOCK) \
+	    $(BUILD)/4_1_cts.odb
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+route: cts
+	$(STAGE) 5_1_grt openroad flow/stages/5_1_grt.tcl $(BACKEND) $(SDC) \
+	    $(BUILD)/4_2_cts_repair.odb
+	$(STAGE) 5_2_drt openroad flow/stages/5_2_drt.tcl $(BACKEND) \
+	    $(BUILD)/5_1_grt.odb
+
+# ==========================================================================
+# Fill, ECO, final database and GDS
+# ==========================================================================
+
+final: route
+	$(STAGE) 6_1_fill openroad flow/stages/6_1_fill.tcl $(BACKEND) \
+	    $(BUILD)/5_2_drt.odb
+	$(STAGE) 6_2_final openroad flow/stages/6_2_final.tcl $(BACKEND) $(BLOCK)/eco.tcl \
+	    flow/gds_pins.py flow/layout_route_image.py $(BUILD)/6_1_fill.odb
+
+gds: final
+
+# ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+# Each corner's timing model is written in a session of its own
+handoff: final
+	$(STAGE) 7_1_extract openroad flow/stages/7_1_extract.tcl $(OPENROAD) \
+	    $(BUILD)/final.odb
+	for corner in slow fast; do \
+	    FLOW_CORNER=$$corner $(STAGE) 7_2_model_$$corner openroad flow/stages/7_2_model.tcl \
+	        $(BACKEND) $(SDC) $(BUILD)/final.odb $(BUILD)/handoff/$(FLOW_BLOCK)_$$corner.spef || exit 1; \
+	done
+	$(STAGE) 7_3_views openroad flow/stages/7_3_views.tcl $(OPENROAD) $(SDC) \
+	    $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/6_final.v
+
+# ==========================================================================
+# Sign-off
+# ==========================================================================
+
+# The sign-off command and the project's own checks both run; the target
+# fails if either fails
+signoff: final
+	status=0; \
+	signoff run signoff/$(FLOW_BLOCK).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

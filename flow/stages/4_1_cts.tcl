@@ -1,0 +1,55 @@
+# ==========================================================================
+# 4_1_cts.tcl
+# Clock tree from core_clk with macros on the register tree
+# ==========================================================================
+
+source flow/$::env(FLOW_BLOCK)/setup.tcl
+source flow/lib/openroad.tcl
+source flow/lib/backend.tcl
+source /opt/signoff/sdc.tcl
+
+open_stage 3_5_place_dp
+read_flow_constraints
+
+source flow/$::env(FLOW_BLOCK)/clock.tcl
+
+# Macro clock pins off the tree while it is built
+set block [ord::get_db_block]
+set core_clock_net [$block findNet core_clk]
+set macro_connections {}
+foreach inst [macro_insts] {
+    foreach pin $macro_clock_pins {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne $core_clock_net} {
+            error "clock: [$inst getName]/$pin is not on core_clk"
+        }
+        $iterm disconnect
+        dict lappend macro_connections [$inst getName] $pin
+    }
+}
+
+# Tree
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
+    -sink_clustering_enable -repair_clock_nets -apply_ndr $clock_ndr
+
+# Register tree delay, root and divider gates, then macros on the tree
+set_propagated_clock [all_clocks]
+set record [open $report_dir/4_1_cts.hang.txt w]
+trim_register_delay $register_target $record
+hang_gates $root_gates core_clk $clock_target $record
+hang_gates $generator_gates $generator_root $clock_target $record
+hang_divider_gate $divider_gate $divider_delay $clock_target $record
+hang_macro_clocks $macro_connections $clock_buffer $macro_clock_lead \
+    $macro_branch_delay $record
+close $record
+puts [exec cat $report_dir/4_1_cts.hang.txt]
+
+detailed_placement
+check_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+save_stage 4_1_cts
+report_stage 4_1_cts
+report_clock_insertion $report_dir/4_1_cts.clock.rpt
