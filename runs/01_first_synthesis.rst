@@ -40,14 +40,12 @@ the measured one (run 02), which stays below the specification's ceiling of
 Figures
 =======
 
-The before-and-after figures are given in the table below.
+The before-and-after figures are given in the table below. The 8-stream
+figures are from the synthesis of commit 6208d9f. The protocol-model rules
+(commit 84b9389) later took the count to 68,413 (run 03).
 
 ================= ============== ==============
 Figure            12 streams     8 streams
 ================= ============== ==============
-Cells (flat)      74,386         67,044
-Cell area (um2)   8,158          7,340
+Cells (flat)      74,386         63,136
 ================= ============== ==============
-
-The 8-stream figures are from the synthesis of commit 84b9389, which also
-carries the protocol-model rules (run 03).
