@@ -20,6 +20,7 @@ module ldb_desc
   input  logic                       freeze,
   input  logic                       start_now,
   input  logic                       end_now,
+  input  logic                       loop_closing,
 
   // windows of the generators
   input  logic [N_STREAMS-1:0]       stream_port,
@@ -109,25 +110,28 @@ module ldb_desc
   // --------------------------------------------------------------------------
   // Configured and armed streams
   // --------------------------------------------------------------------------
+  // A loop end clears them one edge late, and they read as clear in the
+  // cycle between, so that bundle completion drives few registers
   logic [N_STREAMS-1:0] configured_q;
   logic [N_STREAMS-1:0] armed_q;
+  logic [N_STREAMS-1:0] configured_view;
+  logic [N_STREAMS-1:0] armed_view;
 
-  assign armable = configured_q | load;
+  assign configured_view = configured_q & ~{N_STREAMS{loop_closing}};
+  assign armed_view      = armed_q & ~{N_STREAMS{loop_closing}};
+  assign armable         = configured_view | load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       configured_q <= '0;
       armed_q      <= '0;
-    end else if (end_now) begin
-      configured_q <= '0;
-      armed_q      <= '0;
     end else begin
       configured_q <= armable;
-      armed_q      <= start_now ? armable : armed_q;
+      armed_q      <= start_now ? armable : armed_view;
     end
   end
 
-  assign configured = configured_q;
-  assign armed      = armed_q;
+  assign configured = configured_view;
+  assign armed      = armed_view;
 
 endmodule

@@ -41,6 +41,7 @@ module ldb_presence (
   output logic                       iteration_step,
   output logic                       start_now,
   output logic                       end_now,
+  output logic                       loop_closing,
   output logic [15:0]                iteration,
   output logic                       generation,
   output logic                       loop_active,
@@ -86,6 +87,10 @@ module ldb_presence (
   logic [15:0]      class_cycle_q;
   logic [7:0]       class_latency_q;
   logic [1:0][63:0] present_q;
+  logic [1:0]       consumed_q;
+  logic [1:0][5:0]  consumed_slot_q;
+  logic [1:0][63:0] present_view;
+  logic             loop_closing_q;
   logic [5:0]       base_q;
   logic [5:0]       base_successor_q;
   logic [15:0]      iteration_q;
@@ -95,6 +100,13 @@ module ldb_presence (
   logic [1:0]       capture_valid_q;
   logic [1:0]       capture_void_q;
   logic [1:0]       capture_bypass_q;
+
+  // A consumed line's presence bit clears one edge after the bundle
+  // completes, and the bit reads as clear in the cycle between, so that
+  // completion drives no wide register group
+  for (genvar port = 0; port < 2; port++) begin : g_view
+    assign present_view[port] = present_q[port] & ~({63'd0, consumed_q[port]} << consumed_slot_q[port]);
+  end
 
   // --------------------------------------------------------------------------
   // Bundle of this cycle: the issue inputs, or the held bundle while frozen
@@ -119,16 +131,18 @@ module ldb_presence (
   // --------------------------------------------------------------------------
   // Slot lookup
   // --------------------------------------------------------------------------
-  // The bases after this bundle's loop start and iteration are selected from
-  // registers, so the consume offset passes one adder before the macros.
-  logic [5:0]      view_base;
+  // The consume offset is added to the base and to its successor in
+  // parallel, and the iteration and loop start inputs select late.
   logic [1:0][5:0] input_slot;
   logic [1:0][5:0] slot;
 
-  assign view_base = loop_start_in ? 6'd0 : (iter_in ? base_successor_q : base_q);
-
   for (genvar port = 0; port < 2; port++) begin : g_slot
-    assign input_slot[port]    = view_base + consume_offset_in[port];
+    logic [5:0] slot_same;
+    logic [5:0] slot_next;
+
+    assign slot_same           = base_q + consume_offset_in[port];
+    assign slot_next           = base_successor_q + consume_offset_in[port];
+    assign input_slot[port]    = loop_start_in ? consume_offset_in[port] : (iter_in ? slot_next : slot_same);
     assign slot[port]          = take ? input_slot[port] : hold_slot_q[port];
     assign lookup_offset[port] = take ? consume_offset_in[port] : hold_offset_q[port];
   end
@@ -147,19 +161,22 @@ module ldb_presence (
   logic [1:0][63:0] window_mask_q;
   logic [1:0][63:0] window_mask_d;
   logic [1:0][63:0] release_mask_q;
+  logic [1:0][63:0] release_view;
   logic [1:0][63:0] release_now;
 
+  // A loop end clears the masks one edge late, and they read as clear in
+  // the cycle between, so that bundle completion drives few registers
   for (genvar port = 0; port < 2; port++) begin : g_window
+    logic [63:0] window_view;
     logic [63:0] window_new;
 
+    assign window_view         = window_mask_q[port] & ~{64{loop_closing_q}};
+    assign release_view[port]  = release_mask_q[port] & ~{64{loop_closing_q}};
     assign window_new          = {63'd0, window_load & (window_port == 1'(port))} << window_offset;
-    assign window_mask_d[port] = window_mask_q[port] | window_new;
+    assign window_mask_d[port] = window_view | window_new;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        window_mask_q[port]  <= '0;
-        release_mask_q[port] <= '0;
-      end else if (end_now) begin
         window_mask_q[port]  <= '0;
         release_mask_q[port] <= '0;
       end else begin
@@ -167,14 +184,16 @@ module ldb_presence (
         if (start_now) begin
           release_mask_q[port] <= window_mask_d[port];
         end else if (bundle_iter) begin
-          release_mask_q[port] <= {release_mask_q[port][62:0], release_mask_q[port][63]};
+          release_mask_q[port] <= {release_view[port][62:0], release_view[port][63]};
+        end else begin
+          release_mask_q[port] <= release_view[port];
         end
       end
     end
   end
 
   for (genvar port = 0; port < 2; port++) begin : g_release
-    assign release_now[port] = release_mask_q[port] & {64{bundle_iter}};
+    assign release_now[port] = release_view[port] & {64{bundle_iter}};
     assign write_live[port]  = slot_accepted[port] & ~release_now[port];
   end
 
@@ -194,7 +213,7 @@ module ldb_presence (
   logic [1:0] found;
 
   for (genvar port = 0; port < 2; port++) begin : g_found
-    assign present_bit[port]    = present_q[port][slot[port]] & ~release_now[port][slot[port]];
+    assign present_bit[port]    = present_view[port][slot[port]] & ~release_now[port][slot[port]];
     assign write_live_bit[port] = write_live[port][slot[port]];
     assign return_hit[port]     = line_current[port] & write_live_bit[port] & (line_slot[port] == slot[port]);
     assign found[port]          = ~bundle_start & loop_active_q & (present_bit[port] | return_hit[port]);
@@ -305,24 +324,22 @@ module ldb_presence (
   // --------------------------------------------------------------------------
   // Clears win over a return's set at one edge
   logic [1:0][63:0] present_set;
-  logic [1:0][63:0] consume_clear;
   logic [1:0][63:0] request_clear;
 
   for (genvar port = 0; port < 2; port++) begin : g_present
     assign present_set[port]   = {63'd0, line_write[port]} << line_slot[port];
-    assign consume_clear[port] = {63'd0, complete & bundle_consume[port]} << slot[port];
     assign request_clear[port] = {63'd0, push[port]} << push_slot[port];
-
-    // Released slots whose line was present, queued or outstanding, counted
-    // by an adder tree
-    logic [6:0][63:0][6:0] count_step;
 
     // A request queued at the edge that releases its slot counts no
     // OVERWRITE of its own
-    assign overwrite_event[port] = push[port] & present_q[port][push_slot[port]] & ~release_now[port][push_slot[port]];
+    assign overwrite_event[port] = push[port] & present_view[port][push_slot[port]] & ~release_now[port][push_slot[port]];
+
+    // Released slots whose line was present, queued or outstanding, counted
+    // from registers by an adder tree and gated by the iteration input last
+    logic [6:0][63:0][6:0] count_step;
 
     for (genvar index = 0; index < 64; index++) begin : g_leaf
-      assign count_step[0][index] = {6'd0, release_now[port][index] & (present_q[port][index] | slot_reserved[port][index])};
+      assign count_step[0][index] = {6'd0, release_view[port][index] & (present_view[port][index] | slot_reserved[port][index])};
     end
 
     for (genvar level = 1; level < 7; level++) begin : g_sum
@@ -334,7 +351,7 @@ module ldb_presence (
       end
     end
 
-    assign release_overwrites[port] = count_step[6][0][4:0];
+    assign release_overwrites[port] = count_step[6][0][4:0] & {5{bundle_iter}};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -342,8 +359,20 @@ module ldb_presence (
       end else if (start_now) begin
         present_q[port] <= '0;
       end else begin
-        present_q[port] <= (present_q[port] | present_set[port]) & ~consume_clear[port] & ~request_clear[port] & ~release_now[port];
+        present_q[port] <= (present_view[port] | present_set[port]) & ~request_clear[port] & ~release_now[port];
       end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        consumed_q[port] <= 1'b0;
+      end else begin
+        consumed_q[port] <= complete & bundle_consume[port];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      consumed_slot_q[port] <= slot[port];
     end
   end
 
@@ -365,6 +394,14 @@ module ldb_presence (
       base_q           <= base_successor_q;
       base_successor_q <= base_successor_q + 6'd1;
       iteration_q      <= iteration_q + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loop_closing_q <= 1'b0;
+    end else begin
+      loop_closing_q <= end_now;
     end
   end
 
@@ -418,6 +455,7 @@ module ldb_presence (
   assign generation     = generation_q;
   assign loop_active    = loop_active_q;
   assign hold_valid     = hold_valid_q;
+  assign loop_closing   = loop_closing_q;
   assign cycle          = cycle_q;
   assign capture_valid  = capture_valid_q;
   assign capture_void   = capture_void_q;

@@ -95,6 +95,7 @@ module slothbear_ldb
   logic                           iteration_step;
   logic                           start_now;
   logic                           end_now;
+  logic                           loop_closing;
   logic [15:0]                    iteration;
   logic                           generation;
   logic                           loop_active;
@@ -307,6 +308,7 @@ module slothbear_ldb
     .iteration_step     (iteration_step),
     .start_now          (start_now),
     .end_now            (end_now),
+    .loop_closing       (loop_closing),
     .iteration          (iteration),
     .generation         (generation),
     .loop_active        (loop_active),
@@ -443,6 +445,7 @@ module slothbear_ldb
     .freeze          (freeze),
     .start_now       (start_now),
     .end_now         (end_now),
+    .loop_closing    (loop_closing),
     .stream_port     (stream_port),
     .stream_offset   (stream_offset),
     .stream_depth_m1 (stream_depth_m1),
