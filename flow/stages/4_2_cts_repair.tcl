@@ -14,10 +14,13 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 report_stage_timing 4_2_cts_repair.before
 
-# Setup at the slow corner, then hold at both
+# Setup at the slow corner, then hold at both. Hold is repaired with 10 ps
+# to spare, since hold inside a block reads 4 to 6 ps worse in the
+# integrated design's flat timing.
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_pct
+set tree_hold_margin 10
 set before [instance_names]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_pct
+repair_timing -hold -hold_margin $tree_hold_margin -max_buffer_percent $max_buffer_pct
 mark_hold_buffers $before
 
 detailed_placement
