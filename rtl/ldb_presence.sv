@@ -160,6 +160,8 @@ module ldb_presence (
   // iteration input gates.
   logic [1:0][63:0] window_mask_q;
   logic [1:0][63:0] window_mask_d;
+  logic [1:0][63:0] armed_mask_q;
+  logic [1:0][63:0] armed_view;
   logic [1:0][63:0] release_mask_q;
   logic [1:0][63:0] release_view;
   logic [1:0][63:0] release_now;
@@ -171,16 +173,20 @@ module ldb_presence (
     logic [63:0] window_new;
 
     assign window_view         = window_mask_q[port] & ~{64{loop_closing_q}};
+    assign armed_view[port]    = armed_mask_q[port] & ~{64{loop_closing_q}};
     assign release_view[port]  = release_mask_q[port] & ~{64{loop_closing_q}};
     assign window_new          = {63'd0, window_load & (window_port == 1'(port))} << window_offset;
     assign window_mask_d[port] = window_view | window_new;
 
+    // The armed mask keeps the offsets, the release mask the slots
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         window_mask_q[port]  <= '0;
+        armed_mask_q[port]   <= '0;
         release_mask_q[port] <= '0;
       end else begin
         window_mask_q[port] <= window_mask_d[port];
+        armed_mask_q[port]  <= start_now ? window_mask_d[port] : armed_view[port];
         if (start_now) begin
           release_mask_q[port] <= window_mask_d[port];
         end else if (bundle_iter) begin
@@ -212,8 +218,27 @@ module ldb_presence (
   logic [1:0] return_hit;
   logic [1:0] found;
 
+  // A taken bundle looks its presence bit up by offset in copies rotated by
+  // the base before the inputs arrive, one for each outcome of core_iter,
+  // so that the consume offset reaches the freeze without the slot adder.
   for (genvar port = 0; port < 2; port++) begin : g_found
-    assign present_bit[port]    = present_view[port][slot[port]] & ~release_now[port][slot[port]];
+    logic [6:0][63:0] rotate_step;
+    logic [63:0]      present_same;
+    logic [63:0]      present_next;
+    logic             present_take;
+
+    assign rotate_step[0] = present_view[port];
+
+    for (genvar level = 0; level < 6; level++) begin : g_level
+      localparam int SHIFT = 1 << level;
+      assign rotate_step[level+1] = base_q[level] ? {rotate_step[level][SHIFT-1:0], rotate_step[level][63:SHIFT]} : rotate_step[level];
+    end
+
+    assign present_same = rotate_step[6];
+    assign present_next = {present_same[0] & ~armed_view[port][0], present_same[63:1] & ~armed_view[port][63:1]};
+    assign present_take = iter_in ? present_next[consume_offset_in[port]] : present_same[consume_offset_in[port]];
+
+    assign present_bit[port]    = take ? present_take : present_view[port][hold_slot_q[port]];
     assign write_live_bit[port] = write_live[port][slot[port]];
     assign return_hit[port]     = line_current[port] & write_live_bit[port] & (line_slot[port] == slot[port]);
     assign found[port]          = ~bundle_start & loop_active_q & (present_bit[port] | return_hit[port]);
