@@ -8,7 +8,7 @@ CLOCK         := $(BLOCK)/clock.tcl
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_OUT   ?= build/signoff/$(FLOW_BLOCK)
 
-.PHONY: cts route final gds handoff signoff
+.PHONY: cts route final gds handoff signoff feed-points
 
 # ==========================================================================
 # Clock tree and repair
@@ -68,3 +68,9 @@ signoff: final
 	signoff run signoff/$(FLOW_BLOCK).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# Feed points of the IR-drop check, from the final database's M7 straps;
+# the generated file is committed
+feed-points: final
+	FEED_DATABASE=$(BUILD)/final.odb FEED_OUTPUT=signoff/$(FLOW_BLOCK).sources.toml \
+	    openroad -no_init -no_splash -exit flow/power_sources.tcl

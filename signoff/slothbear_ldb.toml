@@ -3,7 +3,7 @@
 # Sign-off configuration of the flat block
 # ==========================================================================
 
-include = "signoff/slothbear_ldb.limits.toml"
+include = ["signoff/slothbear_ldb.limits.toml", "signoff/slothbear_ldb.sources.toml"]
 design  = "design.json"
 patience = 4
 

@@ -11,11 +11,16 @@ set filler_cells    {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set physical_cells  {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L}
 set cell_gds        [lmap vt $vt_flavours {expr {"$platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds"}}]
 
-# The SDC measures port budgets against the built tree from here on
+# The SDC measures port budgets against the built tree from here on. Scan
+# enable stays free for hold repair of the shift paths, but its setup
+# belongs to the 10 ns shift clock, which sign-off times in shift mode; at
+# the functional period its 8,000 loads would swamp setup repair.
 proc read_tree_constraints {} {
+    global scan_enable
     set ::clock_tree_built 1
     read_flow_constraints
     set_propagated_clock [all_clocks]
+    set_false_path -setup -from [get_ports $scan_enable]
 }
 
 proc macro_insts {} {
