@@ -7,8 +7,10 @@
 # Platform cells and layouts of the back end
 # ==========================================================================
 
-set filler_cells    {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-set physical_cells  {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L}
+# Fillers of every flavour, since the filler placer matches each gap's
+# neighbours' implant
+set filler_cells    [concat {*}[lmap vt $vt_flavours {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+set physical_cells  [concat $filler_cells [list $tap_cell]]
 set cell_gds        [lmap vt $vt_flavours {expr {"$platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds"}}]
 
 # The SDC measures port budgets against the built tree from here on. Scan
