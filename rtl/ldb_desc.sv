@@ -19,7 +19,7 @@ module ldb_desc
   // loop state
   input  logic                       freeze,
   input  logic                       start_now,
-  input  logic                       end_now,
+  input  logic                       loop_end_in,
   input  logic                       loop_closing,
 
   // windows of the generators
@@ -49,9 +49,10 @@ module ldb_desc
   assign desc_ready = ready_q & ~freeze;
   assign accept     = desc_valid & desc_ready;
 
-  // A descriptor taken in the cycle in which a loop end takes effect never
-  // configures. One taken a cycle earlier is unconfigured by the loop end at
-  // the edge where it would configure.
+  // A descriptor taken with a loop-end bundle that completes in that cycle
+  // never configures, which the freeze of the check cycle tells. One taken a
+  // cycle earlier is unconfigured by the loop end at the edge where it would
+  // configure.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q   <= 1'b0;
@@ -60,7 +61,7 @@ module ldb_desc
     end else begin
       ready_q   <= ~accept;
       pending_q <= accept;
-      discard_q <= accept & end_now;
+      discard_q <= accept & loop_end_in;
     end
   end
 
@@ -98,7 +99,7 @@ module ldb_desc
   end
 
   assign fail       = stream_missing | stream_taken | (descriptor_q.count == 16'd0) | window_too_long | format_bad | (|descriptor_q.reserved) | (|overlap);
-  assign pass       = pending_q & ~fail & ~discard_q;
+  assign pass       = pending_q & ~fail & ~(discard_q & ~freeze);
   assign desc_error = pending_q & fail;
   assign descriptor = descriptor_q;
   assign pending    = pending_q;

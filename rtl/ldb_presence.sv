@@ -40,7 +40,6 @@ module ldb_presence (
   output logic [1:0][5:0]            lookup_offset,
   output logic                       iteration_step,
   output logic                       start_now,
-  output logic                       end_now,
   output logic                       loop_closing,
   output logic [15:0]                iteration,
   output logic                       generation,
@@ -87,8 +86,9 @@ module ldb_presence (
   logic [15:0]      class_cycle_q;
   logic [7:0]       class_latency_q;
   logic [1:0][63:0] present_q;
-  logic [1:0]       consumed_q;
   logic [1:0][5:0]  consumed_slot_q;
+  logic [1:0]       held_done;
+  logic [1:0]       held_void;
   logic [1:0][63:0] present_view;
   logic             loop_closing_q;
   logic [5:0]       base_q;
@@ -105,7 +105,7 @@ module ldb_presence (
   // completes, and the bit reads as clear in the cycle between, so that
   // completion drives no wide register group
   for (genvar port = 0; port < 2; port++) begin : g_view
-    assign present_view[port] = present_q[port] & ~({63'd0, consumed_q[port]} << consumed_slot_q[port]);
+    assign present_view[port] = present_q[port] & ~({63'd0, capture_valid_q[port]} << consumed_slot_q[port]);
   end
 
   // --------------------------------------------------------------------------
@@ -127,6 +127,11 @@ module ldb_presence (
   assign bundle_consume = take ? consume_valid_in : hold_consume_q;
   assign start_now      = bundle_start & ~start_blocked;
   assign lookup         = ~bundle_start | ~start_blocked;
+
+  // The held-bundle registers load every cycle and are read only while the
+  // core is frozen, so that bundle completion drives few registers
+  assign held_done = done_q & {2{~take}};
+  assign held_void = void_q & {2{~take}};
 
   // --------------------------------------------------------------------------
   // Slot lookup
@@ -267,10 +272,11 @@ module ldb_presence (
   logic [1:0] settled;
   logic [1:0] void_final;
   logic       complete;
+  logic       end_now;
 
   for (genvar port = 0; port < 2; port++) begin : g_settle
-    assign settled[port]    = done_q[port] | found[port] | void_now[port];
-    assign void_final[port] = void_q[port] | (void_now[port] & ~found[port]);
+    assign settled[port]    = held_done[port] | found[port] | void_now[port];
+    assign void_final[port] = held_void[port] | (void_now[port] & ~found[port]);
   end
 
   assign complete    = lookup & (~bundle_consume[0] | settled[0]) & (~bundle_consume[1] | settled[1]);
@@ -322,11 +328,11 @@ module ldb_presence (
     end else begin
       freeze_q       <= freeze_next;
       hold_valid_q   <= ~complete;
-      hold_start_q   <= ~complete & bundle_start & ~start_now;
-      hold_end_q     <= ~complete & bundle_end;
-      hold_consume_q <= complete ? 2'b00 : bundle_consume;
-      done_q         <= complete ? 2'b00 : (bundle_consume & settled);
-      void_q         <= complete ? 2'b00 : (bundle_consume & void_final);
+      hold_start_q   <= bundle_start & ~start_now;
+      hold_end_q     <= bundle_end;
+      hold_consume_q <= bundle_consume;
+      done_q         <= bundle_consume & settled;
+      void_q         <= bundle_consume & void_final;
       classify_q     <= first_lookup & ~found;
     end
   end
@@ -389,14 +395,6 @@ module ldb_presence (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        consumed_q[port] <= 1'b0;
-      end else begin
-        consumed_q[port] <= complete & bundle_consume[port];
-      end
-    end
-
-    always_ff @(posedge clk) begin
       consumed_slot_q[port] <= slot[port];
     end
   end
@@ -452,11 +450,12 @@ module ldb_presence (
   // --------------------------------------------------------------------------
   // Read-out capture controls
   // --------------------------------------------------------------------------
-  // The bypass register loads only for a consume that completes with its
-  // line on the return pins, because the macro read at that edge returns the
-  // old word.
+  // The bypass register loads for a consume that finds its line on the
+  // return pins, because the macro read at that edge returns the old word.
+  // A load in a cycle that does not complete is never captured, since C1
+  // always captures in the cycle after the completing one.
   for (genvar port = 0; port < 2; port++) begin : g_capture
-    assign bypass_load[port] = complete & bundle_consume[port] & ~done_q[port] & return_hit[port];
+    assign bypass_load[port] = bundle_consume[port] & ~held_done[port] & return_hit[port];
   end
 
   always_ff @(posedge clk) begin
@@ -466,7 +465,7 @@ module ldb_presence (
       capture_bypass_q <= 2'b00;
     end else begin
       capture_valid_q  <= {2{complete}} & bundle_consume;
-      capture_void_q   <= {2{complete}} & bundle_consume & void_final;
+      capture_void_q   <= bundle_consume & void_final;
       capture_bypass_q <= bypass_load;
     end
   end

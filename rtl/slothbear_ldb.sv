@@ -94,7 +94,6 @@ module slothbear_ldb
   logic [1:0][5:0]                lookup_offset;
   logic                           iteration_step;
   logic                           start_now;
-  logic                           end_now;
   logic                           loop_closing;
   logic [15:0]                    iteration;
   logic                           generation;
@@ -307,7 +306,6 @@ module slothbear_ldb
     .lookup_offset      (lookup_offset),
     .iteration_step     (iteration_step),
     .start_now          (start_now),
-    .end_now            (end_now),
     .loop_closing       (loop_closing),
     .iteration          (iteration),
     .generation         (generation),
@@ -444,7 +442,7 @@ module slothbear_ldb
     .desc_ready      (desc_ready),
     .freeze          (freeze),
     .start_now       (start_now),
-    .end_now         (end_now),
+    .loop_end_in     (core_loop_end),
     .loop_closing    (loop_closing),
     .stream_port     (stream_port),
     .stream_offset   (stream_offset),
