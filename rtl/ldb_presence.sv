@@ -27,7 +27,7 @@ module ldb_presence (
   input  logic [1:0]                 line_current,
   input  logic [1:0]                 line_write,
   input  logic [1:0][5:0]            line_slot,
-  output logic [1:0][63:0]           write_live,
+  output logic [1:0][127:0]          write_live,
 
   // window of a stream being configured
   input  logic                       window_load,
@@ -170,6 +170,7 @@ module ldb_presence (
   logic [1:0][63:0] release_mask_q;
   logic [1:0][63:0] release_view;
   logic [1:0][63:0] release_now;
+  logic [1:0][63:0] live_now;
 
   // A loop end clears the masks one edge late, and they read as clear in
   // the cycle between, so that bundle completion drives few registers
@@ -205,7 +206,11 @@ module ldb_presence (
 
   for (genvar port = 0; port < 2; port++) begin : g_release
     assign release_now[port] = release_view[port] & {64{bundle_iter}};
-    assign write_live[port]  = slot_accepted[port] & ~release_now[port];
+    assign live_now[port]    = slot_accepted[port] & ~release_now[port];
+
+    // Indexed by the whole return tag, so that the generation compare is
+    // folded into the lookup
+    assign write_live[port] = generation_q ? {live_now[port], 64'd0} : {64'd0, live_now[port]};
   end
 
   assign release_slots = release_now;
@@ -244,7 +249,7 @@ module ldb_presence (
     assign present_take = iter_in ? present_next[consume_offset_in[port]] : present_same[consume_offset_in[port]];
 
     assign present_bit[port]    = take ? present_take : present_view[port][hold_slot_q[port]];
-    assign write_live_bit[port] = write_live[port][slot[port]];
+    assign write_live_bit[port] = live_now[port][slot[port]];
     assign return_hit[port]     = line_current[port] & write_live_bit[port] & (line_slot[port] == slot[port]);
     assign found[port]          = ~bundle_start & loop_active_q & (present_bit[port] | return_hit[port]);
   end

@@ -18,7 +18,7 @@ module ldb_ret (
   // slot state
   input  logic [1:0][63:0]      slot_returnable,
   input  logic [1:0][63:0]      slot_generation,
-  input  logic [1:0][63:0]      write_live,
+  input  logic [1:0][127:0]     write_live,
   input  logic                  generation,
 
   // outcome
@@ -65,11 +65,11 @@ module ldb_ret (
 
     // Accepted with the tag's generation, and written only if that is current
     // and the slot is neither stale nor released at this edge. The write
-    // enable looks up one prepared vector, so the late tag passes one 64-to-1
-    // select before the macros.
+    // enable looks up one prepared vector indexed by the whole tag, so the
+    // late tag passes one select before the macros.
     assign match               = taken & slot_returnable[port][slot] & (slot_generation[port][slot] == tag_generation);
     assign line_current[port]  = taken & (tag_generation == generation);
-    assign line_write[port]    = line_current[port] & write_live[port][slot];
+    assign line_write[port]    = taken & write_live[port][return_tag[port]];
     assign line_slot[port]     = slot;
     assign return_clear[port]  = {63'd0, match} << slot;
     assign return_error[port]  = taken & ~match;

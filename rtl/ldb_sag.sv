@@ -45,6 +45,7 @@ module ldb_sag
   // Leaf clock gate
   // --------------------------------------------------------------------------
   logic leaf_clk;
+  logic skip_ready;
   logic skip;
 
   ldb_clkgate u_gate (
@@ -96,15 +97,20 @@ module ldb_sag
   assign crossing    = stride_q[31] ? ~address_sum[48] : address_sum[48];
 
   // The line of the iteration that ends is skipped if it was never
-  // requested, since its slot leaves the window
-  assign skip = iteration_step & armed & (line_q == iteration) & (line_q < count_q) & ~grant;
+  // requested, since its slot leaves the window. A grant at the same edge
+  // steps over it as well.
+  assign skip_ready = armed & (line_q == iteration) & (line_q < count_q);
+  assign skip       = iteration_step & skip_ready;
 
+  // The leaf gate opens only for a load, a loop start, a grant or a skip, so
+  // these registers load on every edge of the leaf clock and the late grant
+  // and iteration inputs reach only the gate enable
   always_ff @(posedge leaf_clk) begin
     if (load) begin
       address_q <= descriptor.start;
     end else if (start_now) begin
       address_q <= start_q;
-    end else if (grant | skip) begin
+    end else begin
       address_q <= address_sum[47:0];
     end
   end
@@ -116,7 +122,7 @@ module ldb_sag
     end else if (load | start_now) begin
       line_q  <= 16'd0;
       error_q <= 1'b0;
-    end else if (grant | skip) begin
+    end else begin
       line_q  <= line_q + 16'd1;
       error_q <= crossing;
     end

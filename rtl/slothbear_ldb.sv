@@ -135,7 +135,7 @@ module slothbear_ldb
   logic [1:0][63:0]               slot_returnable;
   logic [1:0][63:0]               slot_reserved;
   logic [1:0][63:0]               slot_accepted;
-  logic [1:0][63:0]               write_live;
+  logic [1:0][127:0]              write_live;
   logic [1:0][63:0]               release_slots;
   logic                           start_blocked;
   logic [1:0]                     port_busy;
