@@ -34,7 +34,7 @@ if {$cell_area <= 0} {
     error "no standard cells in $::env(CHECK_DATABASE)"
 }
 
-puts "hold buffers recognised by instance name $hold_pattern (the resizer's hold repair)"
+puts "hold buffers: instances named $hold_pattern, the resizer's name for every hold repair buffer, at placement and after the tree"
 dict for {name count} $masters {
     puts [format "  %-24s %6d" $name $count]
 }

@@ -1,0 +1,129 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# run.sh
+# Idle standard-cell power against the workload's
+# ==========================================================================
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+source checks/common/common.sh
+
+out=build/checks/idle_power
+mkdir -p "$out"
+rm -f "$out"/*.vcd "$out"/power_*.log "$out"/verdict.txt
+fail() {
+    echo "$1"
+    echo "CHECK idle_power FAIL unread 15%"
+    exit 1
+}
+database=$(pick_database "${1:-}") || fail "no database"
+estimate=""
+if [ "$database" != "$final_database" ]; then
+    estimate=" (estimate: not the final netlist)"
+fi
+
+# Netlist and cell models
+CHECK_DATABASE=$database CHECK_NETLIST=$out/netlist.v \
+    openroad -no_init -no_splash -exit checks/common/netlist.tcl >"$out/netlist.log" 2>&1 \
+    || fail "netlist not written, see $out/netlist.log"
+checks/common/cell_models.sh "$out/cells.v" || fail "cell models not built"
+
+# The bench on the netlist, with the dump module as a second top. Tracing
+# stays off in the bench and the model, because Verilator 5.046 stops with
+# an internal error in V3Localize once a signal of the bench's forks is
+# traced. A scope is traced only where its instance is, so the gates sit
+# one level down in a wrapper of the top's name, and are not inlined. The
+# wrapper passes every port through an XOR with a bit that is 0 at run
+# time, so that no traced port is an alias of a bench signal.
+sed 's/^module slothbear_ldb (/module slothbear_ldb_gates (/' "$out/netlist.v" >"$out/gates.v"
+awk '/^module slothbear_ldb \(/ { header = 1 }
+     header { print; if (/\);$/) { header = 0; body = 1 }; next }
+     body && $1 ~ /^(input|output)$/ {
+         print
+         name = $NF; sub(/;$/, "", name)
+         width = 1
+         if (NF == 3 && match($2, /^\[[0-9]+:0\]$/)) { width = substr($2, 2, index($2, ":") - 2) + 1 }
+         direction[name] = $1; size[name] = width; names[++count] = name
+         next }
+     body && /^ *(wire|[A-Za-z0-9_]+_ASAP7_|fakeregfile)/ { exit }
+     END {
+         print "  reg flip;"
+         print "  initial flip = $test$plusargs(\"power_wrapper_flip\");"
+         for (i = 1; i <= count; i++) {
+             name = names[i]
+             printf "  wire [%d:0] gates_%s;\n", size[name] - 1, name
+             if (direction[name] == "input") printf "  assign gates_%s = %s ^ {%d{flip}};\n", name, name, size[name]
+             else printf "  assign %s = gates_%s ^ {%d{flip}};\n", name, name, size[name]
+         }
+         print "  slothbear_ldb_gates gates ("
+         for (i = 1; i <= count; i++) printf "    .%s(gates_%s)%s\n", names[i], names[i], i < count ? "," : ""
+         print "  );"
+         print "endmodule"
+     }' "$out/netlist.v" >"$out/wrapper.v"
+grep -q 'input core_clk;' "$out/wrapper.v" || fail "no port declarations found in $out/netlist.v"
+cat >"$out/trace.vlt" <<VLT
+\`verilator_config
+no_inline -module "slothbear_ldb"
+no_inline -module "slothbear_ldb_gates"
+tracing_off -file "*tb/*"
+tracing_off -file "*model/*"
+tracing_off -file "*checks/idle_power/power_top.sv"
+VLT
+rm -rf "$out/obj"
+verilator --binary --timing --timescale 1ns/1ps -j 4 --trace-vcd --trace-underscore \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTITOP \
+    --x-initial unique --x-assign unique -O1 --Mdir "$out/obj" -o bench -I. -Itb \
+    "$out/trace.vlt" "$out/wrapper.v" "$out/gates.v" -v "$out/cells.v" rtl/sim/fakeregfile_64x64.sv \
+    $(cat tb/files.f) checks/idle_power/power_top.sv >"$out/build.log" 2>&1 \
+    || { grep -m 5 '%Error' "$out/build.log"; fail "bench build failed, see $out/build.log"; }
+
+# Each run once to pass and to give its window, then again to dump it
+for run in idle workload; do
+    "$out/obj/bench" +verilator+seed+1 "+test=$run" +period_ns=1.25 >"$out/$run.log" 2>&1 || true
+    grep -qx 'BENCH PASS' "$out/$run.log" && ! grep -q 'BENCH FAIL' "$out/$run.log" \
+        || { grep -m 5 'FAIL\|Error' "$out/$run.log"; fail "run $run fails on the netlist, see $out/$run.log"; }
+    from=$(awk -v key="${run}_start_ns" '$1 == "FIGURE" && $2 == key { print $3 }' "$out/$run.log")
+    to=$(awk -v key="${run}_end_ns" '$1 == "FIGURE" && $2 == key { print $3 }' "$out/$run.log")
+    [[ $from =~ ^[0-9]+$ && $to =~ ^[0-9]+$ && $to -gt $from ]] || fail "run $run gives no window ('$from' to '$to')"
+    "$out/obj/bench" +verilator+seed+1 "+test=$run" +period_ns=1.25 \
+        "+power_file=$out/$run.vcd" "+power_from_ns=$from" "+power_to_ns=$to" >"$out/$run.dump.log" 2>&1 || true
+    grep -q '^POWER WINDOW' "$out/$run.dump.log" && [ -s "$out/$run.vcd" ] || fail "run $run wrote no activity"
+    echo "run $run: passes on the netlist, window $from to $to ns"
+done
+
+# Power at the typical corner, one session a run
+scope=slothbear_ldb_tb/dut/gates
+grep -q 'scope module gates ' "$out/idle.vcd" || fail "no gates scope in $out/idle.vcd"
+for run in idle workload; do
+    CHECK_DATABASE=$database CHECK_ACTIVITY=$out/$run.vcd CHECK_REPORT=$out/$run.power.rpt CHECK_SCOPE=$scope \
+        openroad -no_init -no_splash -exit checks/idle_power/power.tcl >"$out/power_$run.log" 2>&1 &
+done
+failed=0
+for job in $(jobs -p); do
+    wait "$job" || failed=1
+done
+for run in idle workload; do
+    grep -E '^(note|parasitics|leaf pins|Annotated|POWER)' "$out/power_$run.log" | sed "s/^/$run: /" || true
+done
+[ "$failed" -eq 0 ] || { tail -n 5 "$out"/power_*.log; fail "power sessions failed"; }
+
+# The dump must give the activity of 95% of the leaf pins, as sign-off asks
+for run in idle workload; do
+    awk '/^Annotated [0-9]+ pin activities/ { annotated = $2 } /^leaf pins / { pins = $3 }
+         END { if (pins > 0 && annotated >= 0.95 * pins) exit 0
+               printf "%s: %d of %d leaf pins annotated from the dump\n", FILENAME, annotated, pins; exit 1 }' \
+        "$out/power_$run.log" || fail "too few pins annotated"
+done
+idle=$(awk '$1 == "POWER" { print $3 }' "$out/power_idle.log")
+workload=$(awk '$1 == "POWER" { print $3 }' "$out/power_workload.log")
+[ -n "$idle" ] && [ -n "$workload" ] || fail "no power figure"
+
+echo "database: $database"
+awk -v idle="$idle" -v workload="$workload" -v note="$estimate" 'BEGIN {
+    if (workload <= 0) { print "workload power is zero"; exit }
+    share = 100 * idle / workload
+    printf "standard cells without the macros: idle %.4f mW, workload %.4f mW%s\n", idle, workload, note
+    printf "CHECK idle_power %s %.1f%% 15%%%s\n", share <= 15 ? "PASS" : "FAIL", share, note
+}' >"$out/verdict.txt"
+grep -v '^CHECK' "$out/verdict.txt" || true
+rm -f "$out"/*.vcd
+verdict idle_power 15% "$out/verdict.txt"
