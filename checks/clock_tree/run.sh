@@ -68,6 +68,8 @@ awk '
     cat "$out/groups.txt"
 } >"$out/summary.txt"
 
+echo "arrival: latest rising edge at each flop, latch and macro clock pin, propagated, with the SDC's derates"
+echo "skew: spread of those arrivals over a group, and over every core_clk sink (all_core_clk)"
 cat "$out/summary.txt"
 grep -v '^CHECK' "$out/verdict.txt" || true
 echo "database: $database"
