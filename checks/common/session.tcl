@@ -44,8 +44,13 @@ proc read_check_parasitics {database corner} {
     source $platform_dir/setRC.tcl
     if {[database_is_routed]} {
         set rules $platform_dir/rcx_patterns.rules
+        set spef build/checks/parasitics/[file rootname [file tail $database]].$corner.[pid].spef
+        file mkdir [file dirname $spef]
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $rules
+        write_spef $spef
+        read_spef $spef
+        file delete $spef
         puts "parasitics: extracted here from the routed wires with $rules"
         return "extracted here"
     }
