@@ -36,3 +36,9 @@ reason = "scan flip-flops and chains are added by the flow after synthesis"
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# Scan lockup latches
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one gated clock branch to another"

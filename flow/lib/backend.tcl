@@ -610,3 +610,11 @@ proc hang_gates {gates root target record} {
             $gate $mean [llength $times] $now $name $time $distance]
     }
 }
+
+# Overflowing global-route cells, as markers in the router's congestion report
+proc congestion_markers {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    return [regexp -all -line {^\s*violation type:} [exec cat $file]]
+}
