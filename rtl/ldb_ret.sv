@@ -58,21 +58,28 @@ module ldb_ret (
     logic         match;
     logic         bypass_clk;
     logic [511:0] bypass_q;
+    logic [63:0]  tag_slot_hit;
+    logic [63:0]  slot_match;
 
     assign taken          = return_valid[port] & ready_q[port];
     assign slot           = return_tag[port][5:0];
     assign tag_generation = return_tag[port][6];
 
-    // Accepted with the tag's generation, and written only if that is current
-    // and the slot is neither stale nor released at this edge. The write
-    // enable looks up one prepared vector indexed by the whole tag, so the
-    // late tag passes one select before the macros.
-    assign match               = taken & slot_returnable[port][slot] & (slot_generation[port][slot] == tag_generation);
-    assign line_current[port]  = taken & (tag_generation == generation);
-    assign line_write[port]    = taken & write_live[port][return_tag[port]];
-    assign line_slot[port]     = slot;
-    assign return_clear[port]  = {63'd0, match} << slot;
-    assign return_error[port]  = taken & ~match;
+    // A return matches a slot accepted with the tag's generation. Each slot
+    // decides its own clear from the decoded tag, so the late tag passes no
+    // 64-to-1 select on its way to the outstanding bits.
+    assign tag_slot_hit       = {63'd0, taken} << slot;
+    assign slot_match         = tag_slot_hit & slot_returnable[port] & ~(slot_generation[port] ^ {64{tag_generation}});
+    assign match              = |slot_match;
+    assign return_clear[port] = slot_match;
+
+    // The line is written only if the generation is current and the slot is
+    // neither stale nor released at this edge. The write enable looks up one
+    // prepared vector indexed by the whole tag.
+    assign line_current[port] = taken & (tag_generation == generation);
+    assign line_write[port]   = taken & write_live[port][return_tag[port]];
+    assign line_slot[port]    = slot;
+    assign return_error[port] = taken & ~match;
 
     ldb_clkgate u_gate_bypass (
       .clk         (clk_ret),
