@@ -10,6 +10,7 @@ module ldb_desc
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // descriptor port
   input  logic                       desc_valid,
@@ -65,10 +66,18 @@ module ldb_desc
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      descriptor_q <= desc_data;
-    end
+  // The descriptor register is clocked only when a descriptor is taken
+  logic descriptor_clk;
+
+  ldb_clkgate u_gate_descriptor (
+    .clk         (clk),
+    .enable      (accept | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
+    descriptor_q <= desc_data;
   end
 
   // --------------------------------------------------------------------------
@@ -117,12 +126,21 @@ module ldb_desc
   logic [N_STREAMS-1:0] armed_q;
   logic [N_STREAMS-1:0] configured_view;
   logic [N_STREAMS-1:0] armed_view;
+  logic                 stream_clk;
 
   assign configured_view = configured_q & ~{N_STREAMS{loop_closing}};
   assign armed_view      = armed_q & ~{N_STREAMS{loop_closing}};
   assign armable         = configured_view | load;
 
-  always_ff @(posedge clk) begin
+  // Clocked only for a load, a loop start or the edge after a loop end
+  ldb_clkgate u_gate_streams (
+    .clk         (clk),
+    .enable      (|load | start_now | loop_closing | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk) begin
     if (!rst_n) begin
       configured_q <= '0;
       armed_q      <= '0;

@@ -6,6 +6,7 @@
 module ldb_presence (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   // issue port
   input  logic                       iter_in,
@@ -45,12 +46,12 @@ module ldb_presence (
   output logic                       generation,
   output logic                       loop_active,
   output logic                       hold_valid,
-  output logic [15:0]                cycle,
 
   // staging arrays
   output logic [1:0]                 read_enable,
   output logic [1:0][5:0]            read_slot,
   input  logic [1:0][15:0]           read_stamp,
+  input  logic [15:0]                cycle,
   input  logic [7:0]                 latency,
 
   // read-out
@@ -68,10 +69,21 @@ module ldb_presence (
 );
 
   // --------------------------------------------------------------------------
-  // Registers
+  // Registers on the free clock
   // --------------------------------------------------------------------------
   logic             freeze_q;
   logic             hold_valid_q;
+  logic [1:0]       classify_q;
+  logic             loop_active_q;
+  logic             loop_closing_q;
+  logic [1:0]       capture_valid_q;
+  logic [1:0]       capture_void_q;
+  logic [1:0]       capture_bypass_q;
+
+  // --------------------------------------------------------------------------
+  // Registers behind leaf clock gates
+  // --------------------------------------------------------------------------
+  // held bundle
   logic             hold_start_q;
   logic             hold_end_q;
   logic [1:0]       hold_consume_q;
@@ -79,34 +91,26 @@ module ldb_presence (
   logic [1:0][5:0]  hold_offset_q;
   logic [1:0]       done_q;
   logic [1:0]       void_q;
-  logic [1:0]       classify_q;
+
+  // slot state at the first lookup
   logic [1:0]       class_accepted_q;
   logic [1:0]       class_queued_q;
   logic [1:0]       class_will_q;
   logic [15:0]      class_cycle_q;
   logic [7:0]       class_latency_q;
+
+  // presence
   logic [1:0][63:0] present_q;
   logic [1:0][5:0]  consumed_slot_q;
-  logic [1:0]       held_done;
-  logic [1:0]       held_void;
-  logic [1:0][63:0] present_view;
-  logic             loop_closing_q;
+
+  // loop
+  logic [1:0][63:0] window_mask_q;
+  logic [1:0][63:0] armed_mask_q;
+  logic [1:0][63:0] release_mask_q;
   logic [5:0]       base_q;
   logic [5:0]       base_successor_q;
   logic [15:0]      iteration_q;
   logic             generation_q;
-  logic             loop_active_q;
-  logic [15:0]      cycle_q;
-  logic [1:0]       capture_valid_q;
-  logic [1:0]       capture_void_q;
-  logic [1:0]       capture_bypass_q;
-
-  // A consumed line's presence bit clears one edge after the bundle
-  // completes, and the bit reads as clear in the cycle between, so that
-  // completion drives no wide register group
-  for (genvar port = 0; port < 2; port++) begin : g_view
-    assign present_view[port] = present_q[port] & ~({63'd0, capture_valid_q[port]} << consumed_slot_q[port]);
-  end
 
   // --------------------------------------------------------------------------
   // Bundle of this cycle: the issue inputs, or the held bundle while frozen
@@ -119,6 +123,8 @@ module ldb_presence (
   logic       bundle_end;
   logic [1:0] bundle_consume;
   logic       lookup;
+  logic [1:0] held_done;
+  logic [1:0] held_void;
 
   assign take           = ~freeze_q;
   assign bundle_start   = take ? loop_start_in : hold_start_q;
@@ -128,8 +134,7 @@ module ldb_presence (
   assign start_now      = bundle_start & ~start_blocked;
   assign lookup         = ~bundle_start | ~start_blocked;
 
-  // The held-bundle registers load every cycle and are read only while the
-  // core is frozen, so that bundle completion drives few registers
+  // The held-bundle registers are read only while the core is frozen
   assign held_done = done_q & {2{~take}};
   assign held_void = void_q & {2{~take}};
 
@@ -160,53 +165,30 @@ module ldb_presence (
   // --------------------------------------------------------------------------
   // Each armed stream releases the slot of its oldest line, at its window
   // offset from the base. The window offsets of the configured streams are
-  // collected one descriptor at a time, copied at loop start, and rotated
-  // with the base, so the release mask is a register that only the
-  // iteration input gates.
-  logic [1:0][63:0] window_mask_q;
+  // collected one descriptor at a time and copied at loop start. The armed
+  // mask keeps the offsets and the release mask the slots, rotated with the
+  // base, so that only the iteration input gates them late. A loop end
+  // clears the masks one edge late, and they read as clear in the cycle
+  // between, so that bundle completion drives few registers.
+  logic [1:0][63:0] window_view;
   logic [1:0][63:0] window_mask_d;
-  logic [1:0][63:0] armed_mask_q;
   logic [1:0][63:0] armed_view;
-  logic [1:0][63:0] release_mask_q;
   logic [1:0][63:0] release_view;
+  logic [1:0][63:0] release_rotated;
   logic [1:0][63:0] release_now;
   logic [1:0][63:0] live_now;
 
-  // A loop end clears the masks one edge late, and they read as clear in
-  // the cycle between, so that bundle completion drives few registers
-  for (genvar port = 0; port < 2; port++) begin : g_window
-    logic [63:0] window_view;
+  for (genvar port = 0; port < 2; port++) begin : g_release
     logic [63:0] window_new;
 
-    assign window_view         = window_mask_q[port] & ~{64{loop_closing_q}};
-    assign armed_view[port]    = armed_mask_q[port] & ~{64{loop_closing_q}};
-    assign release_view[port]  = release_mask_q[port] & ~{64{loop_closing_q}};
-    assign window_new          = {63'd0, window_load & (window_port == 1'(port))} << window_offset;
-    assign window_mask_d[port] = window_view | window_new;
-
-    // The armed mask keeps the offsets, the release mask the slots
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        window_mask_q[port]  <= '0;
-        armed_mask_q[port]   <= '0;
-        release_mask_q[port] <= '0;
-      end else begin
-        window_mask_q[port] <= window_mask_d[port];
-        armed_mask_q[port]  <= start_now ? window_mask_d[port] : armed_view[port];
-        if (start_now) begin
-          release_mask_q[port] <= window_mask_d[port];
-        end else if (bundle_iter) begin
-          release_mask_q[port] <= {release_view[port][62:0], release_view[port][63]};
-        end else begin
-          release_mask_q[port] <= release_view[port];
-        end
-      end
-    end
-  end
-
-  for (genvar port = 0; port < 2; port++) begin : g_release
-    assign release_now[port] = release_view[port] & {64{bundle_iter}};
-    assign live_now[port]    = slot_accepted[port] & ~release_now[port];
+    assign window_view[port]     = window_mask_q[port] & ~{64{loop_closing_q}};
+    assign armed_view[port]      = armed_mask_q[port] & ~{64{loop_closing_q}};
+    assign release_view[port]    = release_mask_q[port] & ~{64{loop_closing_q}};
+    assign release_rotated[port] = {release_view[port][62:0], release_view[port][63]};
+    assign window_new            = {63'd0, window_load & (window_port == 1'(port))} << window_offset;
+    assign window_mask_d[port]   = window_view[port] | window_new;
+    assign release_now[port]     = release_view[port] & {64{bundle_iter}};
+    assign live_now[port]        = slot_accepted[port] & ~release_now[port];
 
     // Indexed by the whole return tag, so that the generation compare is
     // folded into the lookup
@@ -218,15 +200,16 @@ module ldb_presence (
   // --------------------------------------------------------------------------
   // Present lines: presence bit or a return on the pins in this cycle
   // --------------------------------------------------------------------------
-  // A bundle that starts a loop looks up after the start, when every
-  // presence bit is clear and every return on the pins is of the old
-  // generation. A released slot is absent, and no line is present while no
-  // loop is active. The live bit is selected by the consume slot rather than
-  // by the late return tag.
-  logic [1:0] present_bit;
-  logic [1:0] write_live_bit;
-  logic [1:0] return_hit;
-  logic [1:0] found;
+  // A consumed line's presence bit clears one edge after the bundle
+  // completes and reads as clear in the cycle between. A bundle that starts
+  // a loop looks up after the start, when every presence bit is clear and
+  // every return on the pins is of the old generation. A released slot is
+  // absent, and no line is present while no loop is active.
+  logic [1:0][63:0] present_view;
+  logic [1:0]       present_bit;
+  logic [1:0]       write_live_bit;
+  logic [1:0]       return_hit;
+  logic [1:0]       found;
 
   // A taken bundle looks its presence bit up by offset in copies rotated by
   // the base before the inputs arrive, one for each outcome of core_iter,
@@ -237,7 +220,8 @@ module ldb_presence (
     logic [63:0]      present_next;
     logic             present_take;
 
-    assign rotate_step[0] = present_view[port];
+    assign present_view[port] = present_q[port] & ~({63'd0, capture_valid_q[port]} << consumed_slot_q[port]);
+    assign rotate_step[0]     = present_view[port];
 
     for (genvar level = 0; level < 6; level++) begin : g_level
       localparam int SHIFT = 1 << level;
@@ -288,6 +272,58 @@ module ldb_presence (
   assign freeze_next = ~complete;
   assign end_now     = complete & bundle_end;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freeze_q       <= 1'b1;
+      hold_valid_q   <= 1'b0;
+      loop_active_q  <= 1'b0;
+      loop_closing_q <= 1'b0;
+    end else begin
+      freeze_q       <= freeze_next;
+      hold_valid_q   <= ~complete;
+      loop_active_q  <= ~end_now & (loop_active_q | start_now);
+      loop_closing_q <= end_now;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Held bundle
+  // --------------------------------------------------------------------------
+  // Loaded only when the core will be frozen in the next cycle. A held loop
+  // start looks up from base zero, so its slots are the offsets.
+  logic hold_clk;
+
+  ldb_clkgate u_gate_hold (
+    .clk         (clk),
+    .enable      (freeze_next | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    if (!rst_n) begin
+      hold_start_q   <= 1'b0;
+      hold_end_q     <= 1'b0;
+      hold_consume_q <= 2'b00;
+      done_q         <= 2'b00;
+      void_q         <= 2'b00;
+      hold_slot_q    <= '0;
+      hold_offset_q  <= '0;
+    end else begin
+      hold_start_q   <= bundle_start & ~start_now;
+      hold_end_q     <= bundle_end;
+      hold_consume_q <= bundle_consume;
+      done_q         <= bundle_consume & settled;
+      void_q         <= bundle_consume & void_final;
+      if (take) begin
+        for (int port = 0; port < 2; port++) begin
+          hold_slot_q[port]   <= loop_start_in ? consume_offset_in[port] : input_slot[port];
+          hold_offset_q[port] <= consume_offset_in[port];
+        end
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Snapshot of the slot state at the first lookup
   // --------------------------------------------------------------------------
@@ -297,6 +333,7 @@ module ldb_presence (
   logic [1:0] class_accepted_d;
   logic [1:0] class_queued_d;
   logic       class_open;
+  logic       class_clk;
 
   assign class_open = ~start_now & loop_active_q;
 
@@ -310,59 +347,40 @@ module ldb_presence (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      classify_q <= 2'b00;
+    end else begin
+      classify_q <= first_lookup & ~found;
+    end
+  end
+
+  ldb_clkgate u_gate_class (
+    .clk         (clk),
+    .enable      (|first_lookup | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (class_clk)
+  );
+
+  always_ff @(posedge class_clk) begin
     class_accepted_q <= class_accepted_d;
     class_queued_q   <= class_queued_d;
     class_will_q     <= will_request;
-    class_cycle_q    <= cycle_q;
+    class_cycle_q    <= cycle;
     class_latency_q  <= latency;
-  end
-
-  // --------------------------------------------------------------------------
-  // Held bundle
-  // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      freeze_q       <= 1'b1;
-      hold_valid_q   <= 1'b0;
-      hold_start_q   <= 1'b0;
-      hold_end_q     <= 1'b0;
-      hold_consume_q <= 2'b00;
-      done_q         <= 2'b00;
-      void_q         <= 2'b00;
-      classify_q     <= 2'b00;
-    end else begin
-      freeze_q       <= freeze_next;
-      hold_valid_q   <= ~complete;
-      hold_start_q   <= bundle_start & ~start_now;
-      hold_end_q     <= bundle_end;
-      hold_consume_q <= bundle_consume;
-      done_q         <= bundle_consume & settled;
-      void_q         <= bundle_consume & void_final;
-      classify_q     <= first_lookup & ~found;
-    end
-  end
-
-  // A held loop start looks up from base zero, so its slots are the offsets
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold_slot_q   <= '0;
-      hold_offset_q <= '0;
-    end else if (take) begin
-      for (int port = 0; port < 2; port++) begin
-        hold_slot_q[port]   <= loop_start_in ? consume_offset_in[port] : input_slot[port];
-        hold_offset_q[port] <= consume_offset_in[port];
-      end
-    end
   end
 
   // --------------------------------------------------------------------------
   // Presence bits
   // --------------------------------------------------------------------------
-  // Clears win over a return's set at one edge
+  // Each port's bits are clocked only for a change: a return, a request, a
+  // consume, a release or a loop start. Clears win over a return's set at
+  // one edge.
   logic [1:0][63:0] present_set;
   logic [1:0][63:0] request_clear;
 
   for (genvar port = 0; port < 2; port++) begin : g_present
+    logic present_clk;
+
     assign present_set[port]   = {63'd0, line_write[port]} << line_slot[port];
     assign request_clear[port] = {63'd0, push[port]} << push_slot[port];
 
@@ -389,7 +407,14 @@ module ldb_presence (
 
     assign release_overwrites[port] = count_step[6][0][4:0] & {5{bundle_iter}};
 
-    always_ff @(posedge clk) begin
+    ldb_clkgate u_gate_present (
+      .clk         (clk),
+      .enable      (start_now | line_write[port] | push[port] | bundle_iter | capture_valid_q[port] | bundle_consume[port] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (present_clk)
+    );
+
+    always_ff @(posedge present_clk) begin
       if (!rst_n) begin
         present_q[port] <= '0;
       end else if (start_now) begin
@@ -399,15 +424,48 @@ module ldb_presence (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge present_clk) begin
       consumed_slot_q[port] <= slot[port];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Bases, iteration count, generation and loop state
+  // Window masks, bases, iteration count and generation
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  // Clocked only for a descriptor load, a loop start, an iteration or the
+  // edge after a loop end
+  logic loop_clk;
+
+  ldb_clkgate u_gate_loop (
+    .clk         (clk),
+    .enable      (window_load | start_now | bundle_iter | loop_closing_q | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (loop_clk)
+  );
+
+  always_ff @(posedge loop_clk) begin
+    if (!rst_n) begin
+      window_mask_q  <= '0;
+      armed_mask_q   <= '0;
+      release_mask_q <= '0;
+    end else begin
+      for (int port = 0; port < 2; port++) begin
+        window_mask_q[port] <= window_mask_d[port];
+        if (start_now) begin
+          armed_mask_q[port]   <= window_mask_d[port];
+          release_mask_q[port] <= window_mask_d[port];
+        end else if (bundle_iter) begin
+          armed_mask_q[port]   <= armed_view[port];
+          release_mask_q[port] <= release_rotated[port];
+        end else begin
+          armed_mask_q[port]   <= armed_view[port];
+          release_mask_q[port] <= release_view[port];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge loop_clk) begin
     if (!rst_n) begin
       base_q           <= 6'd0;
       base_successor_q <= 6'd1;
@@ -422,33 +480,6 @@ module ldb_presence (
       base_q           <= base_successor_q;
       base_successor_q <= base_successor_q + 6'd1;
       iteration_q      <= iteration_q + 16'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      loop_closing_q <= 1'b0;
-    end else begin
-      loop_closing_q <= end_now;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      loop_active_q <= 1'b0;
-    end else if (end_now) begin
-      loop_active_q <= 1'b0;
-    end else if (start_now) begin
-      loop_active_q <= 1'b1;
-    end
-  end
-
-  // Request stamps and line ages
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cycle_q <= 16'd0;
-    end else begin
-      cycle_q <= cycle_q + 16'd1;
     end
   end
 
@@ -483,9 +514,8 @@ module ldb_presence (
   assign iteration      = iteration_q;
   assign generation     = generation_q;
   assign loop_active    = loop_active_q;
-  assign hold_valid     = hold_valid_q;
   assign loop_closing   = loop_closing_q;
-  assign cycle          = cycle_q;
+  assign hold_valid     = hold_valid_q;
   assign capture_valid  = capture_valid_q;
   assign capture_void   = capture_void_q;
   assign capture_bypass = capture_bypass_q;

@@ -8,6 +8,7 @@ module ldb_regs #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // access from the AXI4-Lite interface
   input  logic                 phase,
@@ -115,19 +116,28 @@ module ldb_regs #(
   // --------------------------------------------------------------------------
   // Control and latency
   // --------------------------------------------------------------------------
-  logic [1:0] ctrl_q;
-  logic [7:0] latency_q;
+  logic [1:0]  ctrl_q;
+  logic [7:0]  latency_q;
   logic [31:0] ctrl_value;
   logic [31:0] latency_value;
   logic [31:0] ctrl_written;
   logic [31:0] latency_written;
+  logic        control_clk;
 
   assign ctrl_value      = {30'd0, ctrl_q};
   assign latency_value   = {24'd0, latency_q};
   assign ctrl_written    = merge(ctrl_value, write_data, write_strobe);
   assign latency_written = merge(latency_value, write_data, write_strobe);
 
-  always_ff @(posedge clk) begin
+  // Clocked only for a register write
+  ldb_clkgate u_gate_control (
+    .clk         (clk),
+    .enable      (commit | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       ctrl_q    <= 2'b11;
       latency_q <= 8'h14;
@@ -168,13 +178,36 @@ module ldb_regs #(
   logic [31:0]     freeze_value;
   logic [5:0]      cause_value;
   logic [31:0]     cause_written;
+  logic            events_now;
+  logic            events_pending;
+  logic            pending_clk;
+  logic            count_clk;
 
   assign count_enable = ctrl_q[0];
   assign error_events = {desc_error, return_error, overwrite_error, early_error, wrap_error, void_error};
   assign release_any  = |release_overwrites;
   assign cause_events = {|void_error, |wrap_error, |early_error, |overwrite_error | release_any, |return_error, desc_error};
 
-  always_ff @(posedge clk) begin
+  // The event registers are clocked while there are events to take or to
+  // clear, and the counters while events are pending or a write commits
+  assign events_now     = |error_events | release_any | |stall | freeze_cycle;
+  assign events_pending = |error_pending_q | |release_pending_q | |stall_pending_q | freeze_pending_q | |cause_pending_q;
+
+  ldb_clkgate u_gate_pending (
+    .clk         (clk),
+    .enable      (events_now | events_pending | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  ldb_clkgate u_gate_count (
+    .clk         (clk),
+    .enable      (events_pending | commit | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     if (!rst_n) begin
       error_pending_q   <= '0;
       release_pending_q <= '0;
@@ -196,7 +229,7 @@ module ldb_regs #(
   assign cause_value   = cause_q | cause_pending_q;
   assign cause_written = {26'd0, cause_value} & ~({26'd0, 6'h3F} & write_data & {{24{1'b0}}, {8{write_strobe[0]}}});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       error_count_q  <= '0;
       stall_count_q  <= '0;

@@ -12,7 +12,7 @@ module ldb_req
   input  logic                           clk_gen,
   input  logic                           rst_n,
   input  logic                           generation,
-  input  logic [15:0]                    cycle,
+  output logic [15:0]                    cycle,
 
   // generators
   input  logic [N_STREAMS-1:0]           request,
@@ -81,6 +81,22 @@ module ldb_req
 
   logic [1:0][N_STREAMS-1:0] channel_grant;
   logic [1:0]                queue_valid;
+  logic [15:0]               cycle_q;
+
+  // --------------------------------------------------------------------------
+  // Request cycle counter
+  // --------------------------------------------------------------------------
+  // Ages are differences over requests that are queued or outstanding, and
+  // the generator clock runs whenever one is, so the counter stops with it
+  always_ff @(posedge clk_gen) begin
+    if (!rst_n) begin
+      cycle_q <= 16'd0;
+    end else begin
+      cycle_q <= cycle_q + 16'd1;
+    end
+  end
+
+  assign cycle = cycle_q;
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_channel
     logic [INDEX_BITS-1:0] last_q;

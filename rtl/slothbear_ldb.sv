@@ -282,6 +282,7 @@ module slothbear_ldb
   ldb_presence u_presence (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .iter_in            (core_iter),
     .loop_start_in      (core_loop_start),
     .loop_end_in        (core_loop_end),
@@ -311,10 +312,10 @@ module slothbear_ldb
     .generation         (generation),
     .loop_active        (loop_active),
     .hold_valid         (hold_valid),
-    .cycle              (cycle),
     .read_enable        (read_enable),
     .read_slot          (read_slot),
     .read_stamp         (read_stamp),
+    .cycle              (cycle),
     .latency            (latency),
     .capture_valid      (capture_valid),
     .capture_void       (capture_void),
@@ -437,6 +438,7 @@ module slothbear_ldb
   ) u_desc (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .desc_valid      (desc_valid),
     .desc_data       (desc_data),
     .desc_ready      (desc_ready),
@@ -542,6 +544,7 @@ module slothbear_ldb
   ) u_regs (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .phase              (phase),
     .write_valid        (write_valid),
     .write_index        (write_index),
