@@ -458,10 +458,9 @@ starting utilization. Utilization counts the synthesized standard-cell area
 with scan flops and the macro area over the core area. The core is as wide as
 the larger of the square root of its area and the width of the macro tier
 (section 6.3), and its height follows from its area. A margin of 2.16 um
-surrounds the core. The first estimate is derived below. The outline was then
-fixed from the synthesis that set N_STREAMS to 8, with 7,595 um2 of cells
-(scan flops included) and 4,213 um2 of macros at 53%, and with the macro
-tier's width. It is given in the last rows. The starting utilization of each
+surrounds the core. The first estimate is derived below. The outline was
+then fixed from the synthesis at RTL freeze, with 8,271 um2 of cells (scan
+flops included) and 4,213 um2 of macros at 53%. It is given in the last rows. The starting utilization of each
 run is recorded in runs/.
 
 ==================================== ========================= ======================
@@ -473,9 +472,9 @@ Core area at 53%                     20,213 um2                (6,500 + 4,213) /
 Macro tier width, planned            151.6 um                  section 6.3
 Core outline, planned                151.6 x 133.4 um          tier width, aspect 1.14
 Die, planned                         156.0 x 137.7 um          2.16 um margin
-Core outline, fixed                  152.388 x 146.340 um      synthesis at
-                                                               N_STREAMS = 8
-Die, fixed                           156.708 x 150.660 um      2.16 um margin
+Core outline, fixed                  153.522 x 153.630 um      synthesis at
+                                                               RTL freeze
+Die, fixed                           157.842 x 157.950 um      2.16 um margin
 ==================================== ========================= ======================
 
 6.2 Regions

@@ -149,10 +149,11 @@ set core_height [snap [expr {$core_area / $core_width}] $row_height]
 note [format "outline: macro tier needs %.1f um, core %.3f x %.3f um, aspect %.2f" \
     $tier_width $core_width $core_height [expr {$core_width / $core_height}]]
 
-# The outline was fixed at the synthesis that set N_STREAMS to 8, from
-# 7,595.2 um2 of cells with scan flops and 4,213.4 um2 of macros at 53%.
-# Its width is the macro tier's.
-set fixed_core {152.388 146.340}
+# The outline is fixed from the synthesis at RTL freeze, from 8,270.9 um2
+# of cells with scan flops and 4,213.4 um2 of macros at 53%. It replaced
+# 152.388 x 146.340 um, set at the synthesis that chose 8 streams, after the
+# protocol rules and the timing and idle-power fixes added about 680 um2.
+set fixed_core {153.522 153.630}
 lassign $fixed_core core_width core_height
 note [format "outline: fixed core %.3f x %.3f um, starting utilization %.3f" \
     $core_width $core_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
