@@ -28,7 +28,7 @@ step() {
 }
 
 # Function and lock
-step signoff_function signoff run "$config" --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,mutants}" --out "$logs/signoff_function" -j 8
+step signoff_function signoff run "$config" --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out "$logs/signoff_function" -j 8
 
 # Flow through global placement, with the floorplan and scan checks
 step flow make ci-flow
