@@ -25,7 +25,6 @@ module ldb_presence (
   input  logic [1:0][5:0]            push_slot,
 
   // returns
-  input  logic [1:0]                 line_current,
   input  logic [1:0]                 line_write,
   input  logic [1:0][5:0]            line_slot,
   output logic [1:0][127:0]          write_live,
@@ -213,7 +212,9 @@ module ldb_presence (
 
   // A taken bundle looks its presence bit up by offset in copies rotated by
   // the base before the inputs arrive, one for each outcome of core_iter,
-  // so that the consume offset reaches the freeze without the slot adder.
+  // so that the consume offset reaches the freeze without the slot adder. A
+  // return hit takes the return's own write enable, which the tag selects in
+  // parallel, since the two slots are then equal.
   for (genvar port = 0; port < 2; port++) begin : g_found
     logic [6:0][63:0] rotate_step;
     logic [63:0]      present_same;
@@ -234,7 +235,7 @@ module ldb_presence (
 
     assign present_bit[port]    = take ? present_take : present_view[port][hold_slot_q[port]];
     assign write_live_bit[port] = live_now[port][slot[port]];
-    assign return_hit[port]     = line_current[port] & write_live_bit[port] & (line_slot[port] == slot[port]);
+    assign return_hit[port]     = line_write[port] & (line_slot[port] == slot[port]);
     assign found[port]          = ~bundle_start & loop_active_q & (present_bit[port] | return_hit[port]);
   end
 

@@ -19,10 +19,8 @@ module ldb_ret (
   input  logic [1:0][63:0]      slot_returnable,
   input  logic [1:0][63:0]      slot_generation,
   input  logic [1:0][127:0]     write_live,
-  input  logic                  generation,
 
   // outcome
-  output logic [1:0]            line_current,
   output logic [1:0]            line_write,
   output logic [1:0][5:0]       line_slot,
   output logic [1:0][63:0]      return_clear,
@@ -76,7 +74,6 @@ module ldb_ret (
     // The line is written only if the generation is current and the slot is
     // neither stale nor released at this edge. The write enable looks up one
     // prepared vector indexed by the whole tag.
-    assign line_current[port] = taken & (tag_generation == generation);
     assign line_write[port]   = taken & write_live[port][return_tag[port]];
     assign line_slot[port]    = slot;
     assign return_error[port] = taken & ~match;

@@ -117,7 +117,6 @@ module slothbear_ldb
   logic [1:0]                     readout_busy;
 
   // returns
-  logic [1:0]                     line_current;
   logic [1:0]                     line_write;
   logic [1:0][5:0]                line_slot;
   logic [1:0][63:0]               return_clear;
@@ -295,7 +294,6 @@ module slothbear_ldb
     .start_blocked      (start_blocked),
     .push               (push),
     .push_slot          (push_slot),
-    .line_current       (line_current),
     .line_write         (line_write),
     .line_slot          (line_slot),
     .write_live         (write_live),
@@ -345,8 +343,6 @@ module slothbear_ldb
     .slot_returnable (slot_returnable),
     .slot_generation (slot_generation),
     .write_live      (write_live),
-    .generation      (generation),
-    .line_current    (line_current),
     .line_write      (line_write),
     .line_slot       (line_slot),
     .return_clear    (return_clear),
