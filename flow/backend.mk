@@ -27,7 +27,7 @@ cts: place
 route: cts
 	$(STAGE) 5_1_grt openroad flow/stages/5_1_grt.tcl $(BACKEND) $(SDC) \
 	    $(BUILD)/4_2_cts_repair.odb
-	$(STAGE) 5_2_drt openroad flow/stages/5_2_drt.tcl $(BACKEND) \
+	$(STAGE) 5_2_drt openroad flow/stages/5_2_drt.tcl $(BACKEND) $(SDC) \
 	    $(BUILD)/5_1_grt.odb
 
 # ==========================================================================

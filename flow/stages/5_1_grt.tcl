@@ -10,6 +10,15 @@ source flow/lib/backend.tcl
 open_stage 4_2_cts_repair
 read_tree_constraints
 
+# The router takes the trunk's non-default rule off one net for each 15
+# rounds that end with overflow, which did not end in 35 minutes. The rule
+# is taken off every clock net beforehand.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 # The platform's flat 0.25 on every layer. Congestion is allowed through
 # so that the report shows where the overflow lies; with 50 rounds and no
 # such exit the router had not ended after 25 minutes.
