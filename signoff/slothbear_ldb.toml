@@ -42,3 +42,15 @@ workload = "test=workload"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one gated clock branch to another"
+
+# Outputs and inputs fixed by the interface
+[[allow]]
+what   = "constant_output"
+names  = ["mem_req0_addr[0]", "mem_req0_addr[1]", "mem_req0_addr[2]", "mem_req0_addr[3]", "mem_req0_addr[4]", "mem_req0_addr[5]",
+          "mem_req1_addr[0]", "mem_req1_addr[1]", "mem_req1_addr[2]", "mem_req1_addr[3]", "mem_req1_addr[4]", "mem_req1_addr[5]"]
+reason = "a request carries a line address, whose bits 5:0 are zero (interface specification, section 3.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are at word addresses and address bits 1:0 are ignored (interface specification, section 7)"
