@@ -146,11 +146,66 @@ Hold WNS, fast    +6.2 ps          -75.2 ps
 Overflow          (not routed)     1,730
 ================= ================ ================
 
+Sign-off run
+============
+
+The full run (signoff run signoff/slothbear_ldb.toml -j 4, 31 minutes) was
+made on the filled, globally routed database and its GDS. Its last line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL slothbear_ldb (not signed off): 14 passed; failed: rtl, structure, routing, power, ir,
+   lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, record
+
+The outcome of each failed check is given below. Every miss stands in
+signoff/pending with its figure.
+
+=================== ========================================================================
+Check               Outcome and cause
+=================== ========================================================================
+parasitics, slack,  could not run: extraction found no routed net, because detailed route
+clocks, electrical, was held; both modes and both corners are therefore not timed on
+sdc, constrained,   extracted parasitics in this run
+exceptions, corners
+power, ir           could not run, same cause
+routing, lvs        83,033 of 83,109 signal nets open, same cause
+rtl                 3 outputs, 4,946 registers and 34 macro inputs differ from the RTL: the
+                    layout is from the synthesis before the RTL's later commits
+structure           12 constant outputs (line-address bits 5:0) and 4 unread inputs
+                    (AXI4-Lite address bits 1:0), both fixed by the interface; now listed,
+                    and the check passed again alone (7 of 7 items)
+record              runs/signoff.csv has no row yet
+=================== ========================================================================
+
+DRC passed on 52 of 256 windows (18,102 markers in 8 rules that stock blocks
+break too), as did lock, design, bench, coverage, mutants, gatesim, size,
+equiv, crossings, placement, macros, grid and goals. Of the project's own
+checks (make own-checks), idle power failed at 23.5% against 15%, and the
+rest passed, among them hold-buffer area at 4.92% (pre-tree and post-tree
+hold buffers), insertion 259 ps (264 ps behind the divider) and skew 47 ps as
+that check measures them.
+
+Stage run times on 4 threads are listed below.
+
+=============== ========= ===============================================
+Stage           Time      Note
+=============== ========= ===============================================
+4_1_cts         429 s
+4_2_cts_repair  1,077 s
+5_1_grt         1,675 s   after two stopped runs (25 and 35 minutes)
+5_2_drt         142 s     detailed route held by its gate
+6_1_fill        54 s
+6_2_final       77 s      GDS by KLayout and the picture
+7_3_views       44 s      LEF abstract, netlist, GDS and SDC
+=============== ========= ===============================================
+
 Not run or not met
 ==================
 
 Detailed route was not run: its gate wants a global route without overflow
 and setup within 62.5 ps (5% of the period). Fill, the GDS and the sign-off
-run were made from the globally routed database, so routing, DRC, LVS and the
-extracted timing of this run fail by construction. The hand-off views were
-not built.
+run were made from the globally routed database, so routing, LVS and every
+check on extracted parasitics fail by construction. The SPEF and the Liberty
+models of the hand-off were not built, since extraction found nothing to
+extract; the LEF abstract, netlist, GDS and SDC were. The RTL has moved on
+since this layout's synthesis, and the flow was not run again on it.
