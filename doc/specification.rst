@@ -13,7 +13,7 @@ modulo-scheduled loop that consumes them. The lines return out of order from
 eight pseudorandomly interleaved banks and wait in two staging arrays, one for
 each load port, until the core consumes them. The core is frozen only when a
 consumed line is still absent. The block is built in ASAP7 for 800 MHz as one
-flat block of about 65,000 standard cells and 18 SRAM macros.
+flat block of about 69,000 standard cells and 18 SRAM macros.
 
 The slots of each port form a rotating frame whose base advances by one slot
 per iteration, and a latency register holds the memory latency that the
@@ -199,15 +199,16 @@ is added or removed to reach a count.
 The first synthesis gave 74,386 cells at N_STREAMS = 12, with 2,339 cells in
 each generator and 13,271 in each read-out. N_STREAMS is therefore 8, the
 lowest value of its range, and the planned size is corrected to the count at
-8 streams, about 65,000 cells (estimate). The values are listed below.
+8 streams. The synthesis at RTL freeze gave 69,427 cells (runs/, run 04). The
+values are listed below.
 
 ==================== ============ ============ ====================================
 Parameter            Planned      Range        After the first synthesis
 ==================== ============ ============ ====================================
 N_STREAMS            12           8 to 16      8
-Standard cells       48,000                    about 65,000 (estimate), corrected
-                                               planned size, see runs/
-Standard-cell area   6,500 um2                 see runs/
+Standard cells       48,000                    69,427 at RTL freeze, the corrected
+                                               planned size (run 04)
+Standard-cell area   6,500 um2                 8,271 um2 with scan flops (run 04)
 ==================== ============ ============ ====================================
 
 2.2 Staging macros
