@@ -130,9 +130,10 @@ Figure                              Value
 =================================== ================================================
 Pitch of the block's M7 straps      10.8 um, one VDD and one VSS strap of 0.544 um
                                     (power-grid script)
-Pitch of the feed points            21.6 um: the chip's M8 straps over the block,
+Pitch of the feed points            10.8 um: the chip's M8 straps over the block,
                                     one VDD and one VSS strap each pitch, VSS half a
                                     pitch from VDD, as the IR-drop check takes them
+                                    (flow/power_sources.tcl)
 Static IR drop of the block         from sign-off, see runs/
 Power at the workload               from sign-off, see runs/
 Macro power in that figure          1.2 mW for each of 18 macros (estimate)
