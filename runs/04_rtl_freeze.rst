@@ -96,6 +96,14 @@ Not run
 =======
 
 The frozen RTL has not been taken through the clock tree, routing or sign-off.
-The idle-power check has not been run on it, so the 23.5% of run 03 still
-stands as its figure. The east-end congestion of run 03's global route is a
+The idle-power check has not been run on the frozen RTL. On a placement of
+commit 557eaa4 (the gating change, one commit before the freeze), without a
+clock tree, it read 4.29 mW idle against 38.8 mW for the workload, 11.1%, an
+estimate on placement parasitics. The 23.5% of run 03 stays the figure of
+record until the check runs on a tree-built database of the frozen RTL.
+
+Some of the leaf gates added for idle power take enables straight from the
+issue and return logic, because a loop start from idle must update presence
+and masks at that same edge. Their setup after the clock tree has not been
+timed. The east-end congestion of run 03's global route is a
 floorplan matter and is not changed by this run.

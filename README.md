@@ -44,7 +44,7 @@ figure and the run that gave it. Runs are described in `runs/`.
 | Clock skew | at most 80 ps | 94.6 ps at SS (pre-freeze RTL) | runs/03 |
 | Hold buffers | under 8% of cell area | 3.89% (pre-freeze RTL) | runs/03 |
 | SLVT share | at most 35% of cells | 4.6% after the tree (pre-freeze RTL), 0.3% placed | checks/slvt_share, runs/04 |
-| Idle standard-cell power | at most 15% of the workload's | 23.5%, estimate (pre-freeze RTL) | checks/idle_power |
+| Idle standard-cell power | at most 15% of the workload's | 23.5% after the tree (pre-freeze RTL); 11.1% placed, no tree (557eaa4); both estimates | checks/idle_power, runs/04 |
 | Static IR drop | at most 3% per rail | not measured: no routed layout | |
 | Scan chains | every chain shifts a pattern | 16 of 16 chains, 521 flops each (pre-freeze RTL) | checks/scan_shift |
 | Four-state reset | no control output unknown | 37 control bits known | checks/reset_x |
