@@ -34,9 +34,9 @@ R2    A duplicated return used up another slot's   high     Outstanding bit and 
                                                             (3.2, 6.2).
 R3    A consume held by a freeze from the other    high     The macros read at the end of C0, a return   test=bypass,
       port took a refilled line of its slot from            is written from the pins in its own cycle,   the pipeline model
-      the bypass, line i+64 for line i.                     the bypass register loads only for a
-                                                            consume in that cycle and holds while
-                                                            frozen, and the macro model holds its read
+      the bypass, line i+64 for line i.                     the bypass register is selected only for a
+                                                            consume that meets its own return there,
+                                                            and the macro model holds its read
                                                             data (specification, section 2.3).
 R4    A loop end closed the read-out root gate     high     The inputs of a bundle act together, so a    test=loop_boundaries
       under a result still in flight, and a loop            loop end takes effect when its bundle

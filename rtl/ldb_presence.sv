@@ -290,18 +290,11 @@ module ldb_presence (
   // --------------------------------------------------------------------------
   // Held bundle
   // --------------------------------------------------------------------------
-  // Loaded only when the core will be frozen in the next cycle. A held loop
-  // start looks up from base zero, so its slots are the offsets.
-  logic hold_clk;
-
-  ldb_clkgate u_gate_hold (
-    .clk         (clk),
-    .enable      (freeze_next | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
+  // Loaded in every cycle and read only while the core is frozen. The clock
+  // is not gated, because freeze_next, the natural enable, is the latest
+  // signal of C0 and left a clock gate no setup time. A held loop start
+  // looks up from base zero, so its slots are the offsets.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_start_q   <= 1'b0;
       hold_end_q     <= 1'b0;
@@ -487,12 +480,17 @@ module ldb_presence (
   // --------------------------------------------------------------------------
   // Read-out capture controls
   // --------------------------------------------------------------------------
-  // The bypass register loads for a consume that finds its line on the
-  // return pins, because the macro read at that edge returns the old word.
-  // A load in a cycle that does not complete is never captured, since C1
-  // always captures in the cycle after the completing one.
+  // The read-out takes the bypass register for a consume that finds its
+  // line on the return pins, because the macro read at that edge returns
+  // the old word. The register itself loads for any consume that meets a
+  // return, so that its clock-gate enable skips the slot compare. A load
+  // that no capture selects is harmless, since C1 always captures in the
+  // cycle after the completing one.
+  logic [1:0] bypass_take;
+
   for (genvar port = 0; port < 2; port++) begin : g_capture
-    assign bypass_load[port] = bundle_consume[port] & ~held_done[port] & return_hit[port];
+    assign bypass_load[port] = bundle_consume[port] & ~held_done[port];
+    assign bypass_take[port] = bypass_load[port] & return_hit[port];
   end
 
   always_ff @(posedge clk) begin
@@ -503,7 +501,7 @@ module ldb_presence (
     end else begin
       capture_valid_q  <= {2{complete}} & bundle_consume;
       capture_void_q   <= bundle_consume & void_final;
-      capture_bypass_q <= bypass_load;
+      capture_bypass_q <= bypass_take;
     end
   end
 

@@ -178,9 +178,7 @@ module ldb_regs #(
   logic [31:0]     freeze_value;
   logic [5:0]      cause_value;
   logic [31:0]     cause_written;
-  logic            events_now;
   logic            events_pending;
-  logic            pending_clk;
   logic            count_clk;
 
   assign count_enable = ctrl_q[0];
@@ -188,17 +186,11 @@ module ldb_regs #(
   assign release_any  = |release_overwrites;
   assign cause_events = {|void_error, |wrap_error, |early_error, |overwrite_error | release_any, |return_error, desc_error};
 
-  // The event registers are clocked while there are events to take or to
-  // clear, and the counters while events are pending or a write commits
-  assign events_now     = |error_events | release_any | |stall | freeze_cycle;
+  // The counters are clocked while events are pending or a write commits.
+  // The event registers take every cycle's events on the ungated clock,
+  // because the events come from the freeze decision and the return checks
+  // and left a clock-gate enable no setup time.
   assign events_pending = |error_pending_q | |release_pending_q | |stall_pending_q | freeze_pending_q | |cause_pending_q;
-
-  ldb_clkgate u_gate_pending (
-    .clk         (clk),
-    .enable      (events_now | events_pending | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (pending_clk)
-  );
 
   ldb_clkgate u_gate_count (
     .clk         (clk),
@@ -207,7 +199,7 @@ module ldb_regs #(
     .gated_clk   (count_clk)
   );
 
-  always_ff @(posedge pending_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_pending_q   <= '0;
       release_pending_q <= '0;

@@ -80,7 +80,7 @@ module ldb_ret (
 
     ldb_clkgate u_gate_bypass (
       .clk         (clk_ret),
-      .enable      (bypass_load[port] | ~rst_n),
+      .enable      ((bypass_load[port] & taken) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (bypass_clk)
     );
