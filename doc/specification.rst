@@ -262,9 +262,12 @@ C4     Result register near the north edge, which drives resP_* from C5.
 
 A return is written into its macros at the end of the cycle in which it is on
 the pins. A consume whose bundle completes in that same cycle reads at the
-same edge and takes the line from the bypass register, which loads only for
-such a consume and holds while the core is frozen. A held bundle reads its
-lines from the macros at the edge where it completes. The macros hold their
+same edge and takes the line from the bypass register. The bypass register
+loads in every cycle in which a taken consume meets a return on its port,
+and the read-out selects it only for the consume whose own line is on the
+pins. C1 captures in the cycle after the completing one, so a later load is
+never selected. A held bundle reads its lines from the macros at the edge
+where it completes. The macros hold their
 read data until the next read, so a frozen read-out loses nothing.
 
 3. Pins
@@ -286,8 +289,12 @@ South s_axil_*, axil_clk_phase, scan_*, core_clk    142   M5, M7      8 um
 ===== ============================================= ===== =========== ===========
 
 The east edge carries the 1,040 return bits (two channels of valid, 7-bit tag
-and 512-bit data) and the 114 request nets. core_clk is at the middle of the
-south edge.
+and 512-bit data) and the 114 request nets. No memory pin faces the macro
+tier, because only M6 runs east to west over the macros. Port 1's 512 return
+data pins are placed above the tier and need 28 um of the 45 um there. The
+other 644 memory pins (port 0's return data, both channels' return valid,
+tag and ready, and the requests) are placed below the tier and need 36 um of
+the 52 um there. core_clk is at the middle of the south edge.
 
 4. Clocks and modes
 ===================
@@ -327,8 +334,11 @@ read-out of each port, the return path, and the generators with request issue
 when no loop is active, which the idle power target needs. A unit's root gate
 stays on while any of its stages holds a valid entry, any slot is outstanding,
 or a descriptor is being loaded. Leaf gates enable each read-out stage's
-register bank and each generator. Every gate's enable is forced on while its
-domain is in reset, so that synchronous resets act. The gates are ASAP7
+register bank and each generator. The held-bundle registers and the
+counters' event registers are not gated, because their enables would come
+from the freeze decision and the return checks, the latest signals of C0.
+Every gate's enable is forced on while its domain is in reset, so that
+synchronous resets act. The gates are ASAP7
 integrated clock gates with the test enable on scan_en.
 
 A root gate sees its clock earliest, so its enable has the least setup time.
@@ -569,18 +579,19 @@ regions next to the tier carry the return bits on M4 and M6, and each um of
 such rows gives about 25 usable horizontal tracks. The horizontal demand is
 largest where the return bits enter port 1's bank, as counted below.
 
-============================================ ========
-Nets crossing the east end of bank 1         Count
-============================================ ========
-Port 0 return (valid, tag, data)             520
-Port 1 data for its western pair             256
-Port 1 tag and valid, to the return checks   8
-Total                                        784
-============================================ ========
+============================================ ======== ===================
+Nets crossing the east end of bank 1         Count    Rows
+============================================ ======== ===================
+Port 0 return data                           512      below the tier
+Port 1 data for its western pair             256      above the tier
+Total                                        768
+============================================ ======== ===================
 
-The 784 nets need about 16 um of rows above the tier and 16 um below it.
-Together with the M6 tracks over the macros, they use about 58% of the
-horizontal capacity there. The request nets (114) leave from request issue in
+The rows above and below the tier each need about 16 um for these nets. The
+return pins face those rows and never the tier, so the M6 tracks over the
+macros carry no return bit. Port 1's data reaches its pair channels from
+their north ends, and port 0's data reaches bank 0's channels from their
+south ends. The request nets (114) leave from request issue in
 the south region and reach the east edge without crossing a bank. The result
 buses (1,028 nets) run north from the read-out on M5 and M7 and cross no
 macro. Channel widths and these margins are checked against the first global

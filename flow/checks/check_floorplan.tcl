@@ -249,6 +249,22 @@ foreach bterm [$block getBTerms] {
 }
 result pin_sides "$pins pin shapes, $pin_faults faults" [expr {$pin_faults == 0 && $pins > 0}] "sides and layers"
 
+# Memory pins stay off the stretch of the east edge that faces the tier
+set tier_bottom [tcl::mathfunc::min {*}[lmap box [dict values $boxes] {lindex $box 1}]]
+set tier_top [tcl::mathfunc::max {*}[lmap box [dict values $boxes] {lindex $box 3}]]
+set facing 0
+foreach bterm [$block getBTerms] {
+    if {![string match mem_* [$bterm getName]]} continue
+    foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        if {[$box yMax] > $tier_bottom && [$box yMin] < $tier_top} {
+            incr facing
+        }
+    }
+}
+result east_pins_off_tier "$facing memory pins facing it" [expr {$facing == 0}] \
+    [format "none at y %.2f to %.2f um" [microns $tier_bottom] [microns $tier_top]]
+
 # ==========================================================================
 # Routing layers
 # ==========================================================================
