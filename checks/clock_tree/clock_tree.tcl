@@ -11,8 +11,10 @@ set table    $::env(CHECK_TABLE)
 
 open_check_session $database $corner
 read_sdc $func_sdc
-set parasitics [read_check_parasitics $database $corner]
+# Clocks are propagated first, since the placement estimate leaves clock
+# nets without wire parasitics otherwise (259 ps read where 374 ps was timed)
 set_propagated_clock [all_clocks]
+set parasitics [read_check_parasitics $database $corner]
 
 # ==========================================================================
 # Tree walk
