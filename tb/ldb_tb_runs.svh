@@ -299,6 +299,32 @@
     window_loop(2, 6, 7, 80, latency);
     if (model.freeze_cycles == frozen) fail("a window one smaller than the rule did not freeze at II = 2");
     read_counters();
+
+    // Windows at every slot offset: each loop puts one window start of each
+    // port in every quarter of the frame, and sixteen loops shift them
+    // through all 64 slots. Eight lines in windows of at most four slots
+    // make every window hand its slots on, and the fourth line of each
+    // stream is left unconsumed, so that its release is counted.
+    for (int shift = 0; shift < 16; shift++) begin
+      for (int j = 0; j < N_STREAMS; j++) begin
+        int offset;
+        int depth;
+        offset = 16 * ((j / 2) % 4) + shift;
+        depth  = 64 - offset < 4 ? 64 - offset : 4;
+        push_desc(make_desc(j, j % 2, random_addr(), 64, 8, offset, depth, 0, 0, 0));
+      end
+      wait_descs();
+      push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
+      push_idle(latency + 1);
+      for (int i = 0; i < 8; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          push_bundle(make_bundle(i > 0 && k == 0, 0, 0, i != 3, 16 * k + shift, i != 3, 16 * k + shift));
+        end
+      end
+      push_bundle(make_bundle(1, 0, 1, 0, 0, 0, 0));
+      wait_quiet();
+      read_counters();
+    end
     finish_run();
   endtask
 
