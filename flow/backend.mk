@@ -17,8 +17,10 @@ SIGNOFF_OUT   ?= build/signoff/$(FLOW_BLOCK)
 cts: place
 	$(STAGE) 4_1_cts openroad flow/stages/4_1_cts.tcl $(BACKEND) $(SDC) $(CLOCK) \
 	    $(BUILD)/3_5_place_dp.odb
-	$(STAGE) 4_2_cts_repair openroad flow/stages/4_2_cts_repair.tcl $(BACKEND) $(SDC) $(CLOCK) \
+	$(STAGE) 4_2_cts_setup openroad flow/stages/4_2_cts_setup.tcl $(BACKEND) $(SDC) $(CLOCK) \
 	    $(BUILD)/4_1_cts.odb
+	$(STAGE) 4_2_cts_repair openroad flow/stages/4_2_cts_repair.tcl $(BACKEND) $(SDC) $(CLOCK) \
+	    $(BUILD)/4_2_cts_setup.odb
 
 # ==========================================================================
 # Routing

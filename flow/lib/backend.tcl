@@ -169,14 +169,15 @@ proc tree_net_arrivals {{root core_clk}} {
 }
 
 # The tree net whose arrival is nearest the target; a distant driver costs
-# 0.3 ps a micron, about what the longer wire adds
+# 1 ps a micron. At 0.3 ps a micron root gates moved 72 um to an earlier
+# net, and the longer wire and the added load made their flops later.
 proc nearest_tree_net {arrivals target x y} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set best {}
     dict for {name entry} $arrivals {
         lassign $entry time dx dy
         set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
-        set cost [expr {abs($time - $target) + 0.3 * $distance}]
+        set cost [expr {abs($time - $target) + 1.0 * $distance}]
         if {![llength $best] || $cost < [lindex $best 0]} {
             set best [list $cost $name $time $distance]
         }
@@ -252,42 +253,101 @@ proc hang_macro_clocks {connections buffer lead branch_delay record} {
         dict set drivers $bank [list $driver $net $x $y]
     }
 
-    # Two passes: the first with the planned branch delay, the second with
-    # the one measured
+    # Up to four passes: the first with the planned branch delay, each later
+    # one with the delay measured in the pass before. The feed is the nearest
+    # tree net that arrives no later than wanted, and a chain of buffers at
+    # the bank makes up the rest, since no net near bank 0 arrives near the
+    # wanted time and a far one adds wire delay that moves with the choice.
+    set step 20.0
     set delays {}
+    set best {}
+    set pads {}
     dict for {bank entry} $drivers {
         dict set delays $bank $branch_delay
+        dict set pads $bank {}
     }
-    foreach pass {1 2} {
+    foreach pass {1 2 3 4} {
         set arrivals [dict filter [tree_net_arrivals] script {name entry} {
-            expr {![string match clknet_bank* $name]}
+            expr {![string match clknet_bank* $name] && ![string match clknet_pad* $name]}
         }]
         dict for {bank entry} $drivers {
             lassign $entry driver net x y
             lassign [flop_arrival_near $x $y 60] mean count
             set target [expr {$mean - $lead - [dict get $delays $bank]}]
-            lassign [nearest_tree_net $arrivals $target $x $y] name time distance
-            set input [$driver findITerm A]
-            if {[$input getNet] ne "NULL"} {
-                $input disconnect
+            set early [dict filter $arrivals script {name entry} {
+                expr {[lindex $entry 0] <= $target}
+            }]
+            if {![dict size $early]} {
+                set early $arrivals
             }
-            $input connect [$block findNet $name]
-            dict set feeds $bank [list $name $time $distance $mean]
+            lassign [nearest_tree_net $early $target $x $y] name time distance
+            set count [expr {max(0, round(($target - $time) / $step))}]
+            set chain [build_clock_pad $bank $driver [$block findNet $name] $count $master $x $y [dict get $pads $bank]]
+            dict set pads $bank $chain
+            dict set feeds $bank [list $name $time $distance $mean $count]
         }
         set arrivals [tree_net_arrivals]
         set macros_now [clock_sink_groups]
+        set settled 1
         dict for {bank entry} $drivers {
-            lassign [dict get $feeds $bank] name time distance mean
+            lassign [dict get $feeds $bank] name time distance mean count
             set values {}
             dict for {pin corners} [dict get $macros_now "bank $bank macros"] {
                 lappend values [dict get $corners slow]
             }
             set macro_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-            dict set delays $bank [expr {$macro_mean - $time}]
-            puts $record [format "pass %d bank %d from %-30s flops %6.1f  feed %6.1f  macros %6.1f  lead %5.1f ps  %5.1f um" \
-                $pass $bank $name $mean $time $macro_mean [expr {$mean - $macro_mean}] $distance]
+            set error [expr {abs($mean - $macro_mean - $lead)}]
+            dict set delays $bank [expr {$macro_mean - $time - $count * $step}]
+            if {![dict exists $best $bank] || $error < [lindex [dict get $best $bank] 0]} {
+                dict set best $bank [list $error $name $count]
+            }
+            if {$error > 10} {
+                set settled 0
+            }
+            puts $record [format "pass %d bank %d from %-30s flops %6.1f  feed %6.1f  pad %d  macros %6.1f  lead %5.1f ps  %5.1f um" \
+                $pass $bank $name $mean $time $count $macro_mean [expr {$mean - $macro_mean}] $distance]
+        }
+        if {$settled} break
+    }
+    dict for {bank entry} $drivers {
+        lassign $entry driver net x y
+        lassign [dict get $best $bank] error name count
+        lassign [dict get $feeds $bank] last_name last_time last_distance last_mean last_count
+        if {$name ne $last_name || $count != $last_count} {
+            build_clock_pad $bank $driver [$block findNet $name] $count $master $x $y [dict get $pads $bank]
+            puts $record [format "bank %d back to %s with %d pad buffers, lead %.1f ps from the plan" $bank $name $count $error]
         }
     }
+}
+
+# A chain of buffers from a tree net to a bank's driver, placed at the bank;
+# the previous chain is removed first. Returns the chain's buffers.
+proc build_clock_pad {bank driver feed count master x y previous} {
+    set block [ord::get_db_block]
+    set input [$driver findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    foreach inst $previous {
+        set out [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+    }
+    set chain {}
+    set net $feed
+    for {set index 0} {$index < $count} {incr index} {
+        set inst [odb::dbInst_create $block $master "clkbuf_pad${bank}_${index}_core_clk"]
+        set out [odb::dbNet_create $block "clknet_pad${bank}_${index}_core_clk"]
+        $out setSigType CLOCK
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $out
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus PLACED
+        lappend chain $inst
+        set net $out
+    }
+    $input connect $net
+    return $chain
 }
 
 # The divider's clock gate is moved to the tree net that puts its flops on
@@ -369,7 +429,7 @@ proc report_stage_timing {name} {
     global report_dir
     set file $report_dir/$name.timing.rpt
     set out [open $file w]
-    foreach corner {slow fast} {
+    foreach corner $::loaded_corners {
         puts $out [format "%-5s setup_wns_ps %8.1f  setup_tns_ps %10.1f  hold_wns_ps %7.1f  hold_tns_ps %9.1f" $corner \
             [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
             [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]] \
@@ -378,8 +438,12 @@ proc report_stage_timing {name} {
     }
     close $out
     puts [exec cat $file]
-    report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} >> $file
-    report_checks -path_delay min -scenes fast -group_path_count 5 >> $file
+    if {"slow" in $::loaded_corners} {
+        report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} >> $file
+    }
+    if {"fast" in $::loaded_corners} {
+        report_checks -path_delay min -scenes fast -group_path_count 5 >> $file
+    }
 }
 
 # ==========================================================================
@@ -603,6 +667,15 @@ proc hang_gates {gates root target record} {
         lassign [iterm_center $clock] x y
         lassign [nearest_tree_net $arrivals $want $x $y] name time distance
         set old [$clock getNet]
+
+        # A gate stays where it is unless the move gains more than its wire
+        # costs; a register-tree gate moved 105 um for 8 ps and its flops
+        # came out 80 ps later
+        if {abs($time - $want) + $distance >= abs($now - $want)} {
+            puts $record [format "%-32s flops %6.1f ps (%4d)  clock pin %6.1f ps  stays on %s" \
+                $gate $mean [llength $times] $now [$old getName]]
+            continue
+        }
         $clock disconnect
         $clock connect [$block findNet $name]
         remove_dangling_delay $old

@@ -13,13 +13,16 @@ proc read_abstracts {} {
     read_lef $macro_lef
 }
 
-# Slow and fast corners, with the macro's typical view in both
-proc read_timing_libraries {} {
+# Slow and fast corners, or one of them, with the macro's typical view in
+# each
+proc read_timing_libraries {{corners {slow fast}}} {
     global vt_flavours macro_lib
     suppress_message STA 1212
     suppress_message STA 1111
-    define_corners slow fast
-    foreach {corner suffix} {slow SS fast FF} {
+    define_corners {*}$corners
+    set ::loaded_corners $corners
+    foreach corner $corners {
+        set suffix [dict get {slow SS fast FF} $corner]
         foreach vt $vt_flavours {
             foreach lib [vt_libs $vt $suffix] {
                 read_liberty -corner $corner $lib
@@ -45,15 +48,25 @@ proc read_flow_constraints {} {
     unset_case_analysis [get_ports $scan_enable]
 }
 
-proc open_stage {name} {
+proc open_stage {name {corners {slow fast}}} {
     global build_dir threads dont_use_cells
     set_thread_count $threads
-    read_timing_libraries
+    read_timing_libraries $corners
     read_db $build_dir/$name.odb
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         set_routing_rules
     }
     set_dont_use $dont_use_cells
+}
+
+# Hold repair with the delay cells allowed, barred again afterwards so
+# that setup repair never picks them
+proc repair_hold {margin max_buffer_pct} {
+    global hold_cells
+    set cells [get_lib_cells $hold_cells]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $max_buffer_pct
+    set_dont_use $cells
 }
 
 # New cells join the supply nets before every save

@@ -92,6 +92,12 @@ set place_density   0.62
 set setup_margin    0
 set hold_margin     0
 set max_buffer_pct  20
+
+# Hold repair may use the delay cells, which the platform's *xp* pattern
+# bars. An HB4xp67 gives about 29 ps at the fast corner where a BUFx2 gives
+# 11, so a return input takes a third as many cells (run 03 put 5,063 hold
+# buffers in, most on the return inputs at the east edge).
+set hold_cells      {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set min_route_layer M2
 set max_route_layer M7
 set min_clock_layer M4

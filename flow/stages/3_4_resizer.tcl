@@ -16,7 +16,7 @@ estimate_parasitics -placement
 
 # Setup at the slow corner first, then hold at the fast corner
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_pct
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $max_buffer_pct
+repair_hold $hold_margin $max_buffer_pct
 
 save_stage 3_4_resizer
 report_stage 3_4_resizer

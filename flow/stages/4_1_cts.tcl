@@ -13,8 +13,20 @@ read_flow_constraints
 
 source flow/$::env(FLOW_BLOCK)/clock.tcl
 
-# Macro clock pins off the tree while it is built
 set block [ord::get_db_block]
+
+# Strong clock gates
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        incr swapped
+    }
+}
+puts "clock gates: $swapped swapped to $clock_gate_cell"
+
+# Macro clock pins off the tree while it is built
 set core_clock_net [$block findNet core_clk]
 set macro_connections {}
 foreach inst [macro_insts] {
@@ -39,6 +51,24 @@ set record [open $report_dir/4_1_cts.hang.txt w]
 trim_register_delay $register_target $record
 hang_gates $root_gates core_clk $clock_target $record
 hang_gates $generator_gates $generator_root $clock_target $record
+
+# Leaf gates on the register tree (presence, descriptor and register file)
+# sit a gate and a subtree below the ungated flops, and came out 40 ps
+# after them. They move up the tree in the same way.
+set tree_nets {}
+foreach entry [ungated_tree_drivers $core_clock_net] {
+    dict set tree_nets [[lindex $entry 1] getName] 1
+}
+set register_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || ![dict exists $tree_nets [$net getName]]} continue
+    set name [$inst getName]
+    if {[string map {\\ {}} $name] in [concat $root_gates [list $divider_gate]]} continue
+    lappend register_gates [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $name]
+}
+hang_gates $register_gates core_clk $clock_target $record
 hang_divider_gate $divider_gate $divider_delay $clock_target $record
 hang_macro_clocks $macro_connections $clock_buffer $macro_clock_lead \
     $macro_branch_delay $record

@@ -7,7 +7,7 @@ source flow/$::env(FLOW_BLOCK)/setup.tcl
 source flow/lib/openroad.tcl
 source flow/lib/backend.tcl
 
-open_stage 4_2_cts_repair
+open_stage 4_2_cts_repair slow
 read_tree_constraints
 
 # The router takes the trunk's non-default rule off one net for each 15

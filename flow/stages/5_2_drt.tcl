@@ -7,7 +7,7 @@ source flow/$::env(FLOW_BLOCK)/setup.tcl
 source flow/lib/openroad.tcl
 source flow/lib/backend.tcl
 
-open_stage 5_1_grt
+open_stage 5_1_grt slow
 read_tree_constraints
 estimate_parasitics -global_routing
 
