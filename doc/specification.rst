@@ -373,6 +373,17 @@ Hold buffer area                    under 8% of  5.5 to 8% (estimate)
 The insertion limit matches the core's own tree, so that the port budgets of
 section 5.1 hold against the core's registers.
 
+The tree is built in four steps. Every clock gate is first replaced by the
+strong SLVT gate (ICGx5), because the RTL's ICGx2 takes about twice as long
+into a root gate's load and the deepest branch passes a root and a leaf
+gate. The tree builder then balances the register tree and every gated
+branch. Each root gate, generator gate and register-tree leaf gate is then
+moved to the tree net that puts the mean of its flops nearest 320 ps (slow
+corner, nominal), where the move gains more than its wire costs. Last, each
+bank's macro clock pins are hung on a branch of their own, fed from an
+earlier tree net through a chain of buffers at the bank that sets the
+planned 30 ps lead.
+
 5. Timing budgets
 =================
 

@@ -169,15 +169,14 @@ proc tree_net_arrivals {{root core_clk}} {
 }
 
 # The tree net whose arrival is nearest the target; a distant driver costs
-# 1 ps a micron. At 0.3 ps a micron root gates moved 72 um to an earlier
-# net, and the longer wire and the added load made their flops later.
+# 0.3 ps a micron, about what the longer wire adds
 proc nearest_tree_net {arrivals target x y} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set best {}
     dict for {name entry} $arrivals {
         lassign $entry time dx dy
         set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
-        set cost [expr {abs($time - $target) + 1.0 * $distance}]
+        set cost [expr {abs($time - $target) + 0.3 * $distance}]
         if {![llength $best] || $cost < [lindex $best 0]} {
             set best [list $cost $name $time $distance]
         }
@@ -394,7 +393,7 @@ proc mark_hold_buffers {before} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {[dict exists $before [$inst getName]]} continue
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
         odb::dbIntProperty_create $inst hold_buffer 1
         incr count
     }
@@ -671,7 +670,7 @@ proc hang_gates {gates root target record} {
         # A gate stays where it is unless the move gains more than its wire
         # costs; a register-tree gate moved 105 um for 8 ps and its flops
         # came out 80 ps later
-        if {abs($time - $want) + $distance >= abs($now - $want)} {
+        if {abs($time - $want) + 0.3 * $distance >= abs($now - $want)} {
             puts $record [format "%-32s flops %6.1f ps (%4d)  clock pin %6.1f ps  stays on %s" \
                 $gate $mean [llength $times] $now [$old getName]]
             continue

@@ -23,8 +23,20 @@ foreach net [[ord::get_db_block] getNets] {
 # so that the report shows where the overflow lies; with 50 rounds and no
 # such exit the router had not ended after 25 minutes.
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+file delete -force $report_dir/5_1_grt.congestion.rpt $report_dir/5_1_grt.incremental.rpt
 global_route -congestion_iterations 15 -allow_congestion -verbose \
     -congestion_report_file $report_dir/5_1_grt.congestion.rpt
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt.before
+
+# Setup repair on the routed estimates, which read 64 ps worse than the
+# placement's (a request arbiter path with BUFx2 driving 20 loads); the
+# nets that it changes are routed again
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_pct
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_grt.incremental.rpt
 estimate_parasitics -global_routing
 
 # ASAP7's technology LEF has no antenna rules, so a repair runs only if the

@@ -15,7 +15,8 @@ estimate_parasitics -global_routing
 # setup within 5% of the period. Otherwise the stage keeps the globally
 # routed database, says so in its report, and sign-off's routing checks
 # fail on it.
-set overflow [congestion_markers $report_dir/5_1_grt.congestion.rpt]
+set overflow [expr {[congestion_markers $report_dir/5_1_grt.congestion.rpt]
+    + [congestion_markers $report_dir/5_1_grt.incremental.rpt]}]
 set setup_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set gate [open $report_dir/5_2_drt.gate.rpt w]
 puts $gate "overflow_gcells   $overflow"
