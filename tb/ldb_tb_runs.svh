@@ -897,6 +897,41 @@
     push_bundle(make_bundle(1, 0, 1, 1, 0, 1, 0));
     wait_quiet();
     axil_write(REG_ERROR_CAUSE, 32'h2);
+
+    // Counter writes around the start of a stall
+    // Each late consume is timed from the write's handshake, to land the write
+    // two, one or zero cycles before the first frozen cycle. At zero the
+    // written counter drops its own update and keeps only the other one.
+    mem.latency[0] = 40;
+    mem.latency[1] = 40;
+    push_desc(make_desc(0, 0, random_addr(), 64, 4, 0, 1));
+    push_desc(make_desc(1, 1, random_addr(), 128, 4, 0, 1));
+    wait_descs();
+    push_bundle(make_bundle(0, 1, 0, 0, 0, 0, 0));
+    for (int k = 0; k < 4; k++) begin
+      logic [11:0] counter;
+      int          lead;
+      int          consume;
+
+      counter = k < 3 ? REG_FREEZE_CYCLES : REG_STALL_COUNT;
+      lead    = k < 3 ? 2 - k : 0;
+      if (k > 0) push_bundle(make_bundle(1, 0, 0, 0, 0, 0, 0));
+      wait_bundles();
+      wait_cycles(12);
+
+      void'(axil.push(1'b1, counter, 32'h100 * (k + 1), 4'hF));
+      while (mon_effect_cycle < 0) tick();
+      consume = mon_effect_cycle - 1 + lead;
+      issue_at(consume, make_bundle(0, 0, 0, 1, 0, 1, 0));
+      while (cyc <= consume + 1) tick();
+      if (model.ev_stalls != 2) fail($sformatf("consume in cycle %0d gave %0d stalls, not 2", consume, model.ev_stalls));
+
+      wait_bundles();
+      axil_read(REG_STALL_COUNT);
+      axil_read(REG_FREEZE_CYCLES);
+    end
+    push_bundle(make_bundle(0, 0, 1, 0, 0, 0, 0));
+    wait_quiet();
     read_counters();
     axil_read(REG_CTRL);
     axil_read(REG_LATENCY);
