@@ -27,8 +27,8 @@ if {$overflow == 0 && $setup_wns > -62.5} {
 
     # Detailed route runs on 8 threads, the other stages on 4
     set_thread_count 8
+    # The layers come from set_routing_layers (M2 to M7 for signals)
     detailed_route -output_drc $report_dir/5_2_drt.drc.rpt \
-        -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
         -drc_report_iter_step 5 -verbose 1
     check_antennas -report_file $report_dir/5_2_drt.antenna.rpt
 } else {
