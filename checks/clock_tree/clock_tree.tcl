@@ -16,6 +16,10 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set parasitics [read_check_parasitics $database $corner]
 
+# The timing graph is built before pin properties are read; without it the
+# property read crashed on the final database with sign-off's SPEF
+sta::worst_slack_cmd max
+
 # ==========================================================================
 # Tree walk
 # ==========================================================================
