@@ -199,8 +199,9 @@ is added or removed to reach a count.
 The first synthesis gave 74,386 cells at N_STREAMS = 12, with 2,339 cells in
 each generator and 13,271 in each read-out. N_STREAMS is therefore 8, the
 lowest value of its range, and the planned size is corrected to the count at
-8 streams. The synthesis at RTL freeze gave 69,427 cells (runs/, run 04). The
-values are listed below.
+8 streams. The synthesis at RTL freeze gave 69,427 cells (runs/, run 04), and
+the synthesis after the clock-gate changes of run 05 gave 69,942. The values
+are listed below.
 
 ==================== ============ ============ ====================================
 Parameter            Planned      Range        After the first synthesis

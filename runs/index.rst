@@ -13,17 +13,23 @@ OCV and 38 ps uncertainty, hold slack at the fast corner. Before the clock
 tree, clocks are ideal and parasitics are estimated from placement, so those
 figures are estimates. Cell area excludes the macros.
 
-==== ============= ====================== ============ ============ ========== ========== ====== ============
-Run  RTL           Stage reached          WNS (ps)     TNS (ps)     Hold (ps)  Overflow   DRC    Cell area
-==== ============= ====================== ============ ============ ========== ========== ====== ============
-01   7b1080d       synthesis, 12 streams  not timed    not timed    not timed  none       none   8,158 um2
-02   6208d9f       detailed placement     -54.0        -6,798       +3.7       0 (trial)  none   about 8,250 um2
-03   c74c632       detailed placement     -118.8       -67,518      -1.5       none       none   8,847 um2
-03   c74c632       tree, repair, global   -211.6       -65,236      +6.2       not ended  not run 9,498 um2
-04   a301ef4       detailed placement     -3.3         -10.1        -2.1       none       none   8,727 um2
-==== ============= ====================== ============ ============ ========== ========== ====== ============
+==== ======= ===================== ========= ========= ========= ========= ======= ===============
+Run  RTL     Stage reached         WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC     Cell area
+==== ======= ===================== ========= ========= ========= ========= ======= ===============
+01   7b1080d synthesis, 12 streams not timed not timed not timed none      none    8,158 um2
+02   6208d9f detailed placement    -54.0     -6,798    +3.7      0 (trial) none    about 8,250 um2
+03   c74c632 detailed placement    -118.8    -67,518   -1.5      none      none    8,847 um2
+03   c74c632 tree, repair, global  -211.6    -65,236   +6.2      not ended not run 9,498 um2
+04   a301ef4 detailed placement    -3.3      -10.1     -2.1      none      none    8,727 um2
+05   2e4de83 detailed placement    +5.7      0         -2.0      none      none    8,895 um2
+05   2e4de83 tree and repair       +1.5      0         +7.9      none      none    9,283 um2
+05   2e4de83 global route, repair  -22.2     -965.2    not read  0         none    9,285 um2
+05   2e4de83 routed, sign-off      -55.7     -1,418    -9.8      0         0       9,285 um2
+==== ======= ===================== ========= ========= ========= ========= ======= ===============
 
-The records are 01_first_synthesis.rst, 02_first_placement.rst,
-03_first_full_pass.rst and 04_rtl_freeze.rst. The first row of run 03 is the
+The routed row of run 05 gives sign-off's figures on extracted parasitics,
+and its DRC column counts violations beyond the markers that stock blocks
+also show. The records are 01_first_synthesis.rst, 02_first_placement.rst,
+03_first_full_pass.rst, 04_rtl_freeze.rst and 05_pins_and_tree.rst. The first row of run 03 is the  
 placement of the RTL with the protocol-model rules, before the timing fixes,
 and its second row the clock tree and global route built on it.

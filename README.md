@@ -15,11 +15,11 @@ standard cells and 18 `fakeregfile_64x64` macros.
 
 ![Placed layout: the macro tier of both banks across the middle, read-out above, generators, request issue and presence below](runs/layout.png)
 
-**Status: not signed off.** The RTL is frozen at commit a301ef4 and its
-placement misses setup by 3.3 ps on estimated parasitics (run 04). The
-clock tree and global route were built only on an earlier RTL, whose global
-route ended with 1,730 overflow at the east end of the macro tier, so there is
-no detailed route, final layout or passing sign-off run yet. Every open item
+**Status: not signed off.** The RTL was frozen at commit a301ef4 and changed
+once after freeze, at 2e4de83, for three clock-gate enables that the first
+tree's timing report showed short (runs/05). The design is placed, has its
+clock tree, is routed and has a GDS (run 05). The sign-off run and the
+project's own checks on that layout are summarized below, and every open item
 stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -32,29 +32,30 @@ figure and the run that gave it. Runs are described in `runs/`.
 | Line reads, workload | at least 2,000 per kcycle | 2,000 | bench test=workload |
 | Line writes, workload | at least 2,000 per kcycle | 2,000 | bench test=workload |
 | Freeze cycles, workload | 0 | 0 | bench test=workload |
-| Consume to result, line present | at most 6 cycles | 5 | all eleven bench runs |
-| Freeze decision | one cycle, from registers | core_freeze driven by one register, no input path | checks/freeze_path |
-| Setup, core_clk, SS 0.63 V 100 C, 5% OCV, 38 ps | slack at least 0 | -3.3 ps func, +4,190 ps shift (placed, ideal clock) | runs/04 |
-| Hold at FF, placed | slack at least 0 | -2.1 ps (placed, ideal clock) | runs/04 |
-| Setup after the clock tree | slack at least 0 | -211.6 ps (pre-freeze RTL) | runs/03 |
-| Hold at FF after the clock tree | slack at least 0 | +6.2 ps (pre-freeze RTL) | runs/03 |
-| Starting utilization | 53% | 52.9% | runs/04 |
-| Aspect ratio | at most 1.3 | 1.00 (core 153.522 x 153.630 um) | runs/04 |
-| Clock insertion | at most 350 ps (420 ps behind the divider) | 374.5 ps at SS (pre-freeze RTL) | runs/03 |
-| Clock skew | at most 80 ps | 94.6 ps at SS (pre-freeze RTL) | runs/03 |
-| Hold buffers | under 8% of cell area | 3.89% (pre-freeze RTL) | runs/03 |
-| SLVT share | at most 35% of cells | 4.6% after the tree (pre-freeze RTL), 0.3% placed | checks/slvt_share, runs/04 |
-| Idle standard-cell power | at most 15% of the workload's | 23.5% after the tree (pre-freeze RTL); 11.1% placed, no tree (557eaa4); both estimates | checks/idle_power, runs/04 |
-| Static IR drop | at most 3% per rail | not measured: no routed layout | |
-| Scan chains | every chain shifts a pattern | 16 of 16 chains, 521 flops each (pre-freeze RTL) | checks/scan_shift |
+| Consume to result, line present | at most 6 cycles | 5 | checks/latency, eleven bench runs |
+| Freeze decision | one cycle, from registers | core_freeze driven by one register | checks/freeze_path |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 38 ps | slack at least 0 | -55.7 ps, 138 endpoints (core_iter into presence) | sign-off, runs/05 |
+| Setup, shift, SS | slack at least 0 | +4,135 ps | sign-off, runs/05 |
+| Hold, FF | slack at least 0 | -9.7 ps func (return inputs to bank 0 macros), -9.8 ps shift | sign-off, runs/05 |
+| Starting utilization | 53% | 53.4% | runs/05 |
+| Aspect ratio | at most 1.3 | 1.00 (core 153.522 x 153.630 um) | checks/layout |
+| Clock insertion | at most 350 ps (420 ps behind the divider) | 381 ps at SS (342 ps behind the divider) | checks/clock_tree, runs/05 |
+| Clock skew, macro pins included | at most 80 ps | 88 ps at SS (own check); sign-off's clock_skew figure 73.1 ps | checks/clock_tree, sign-off |
+| Hold buffers | under 8% of cell area | 1.77% | checks/hold_buffers |
+| SLVT share | at most 35% of cells | 2.27% | checks/slvt_share |
+| Idle standard-cell power | at most 15% of the workload's | 16.2% (5.37 mW idle, 33.10 mW workload) | checks/idle_power |
+| Static IR drop | at most 3% per rail | 1.96% VDD, 1.89% VSS | sign-off ir |
+| Scan chains | every chain shifts a pattern | 16 of 16 chains, 529 or 530 flops each | checks/scan_shift |
 | Four-state reset | no control output unknown | 37 control bits known | checks/reset_x |
-| Cells | at most 96,000 | 69,427 synthesized | runs/04 |
-| DRC, LVS, antennas | clean | not run: no detailed route | |
+| Cells | at most 96,000 | 69,942 synthesized, 76,539 placed | sign-off size |
+| DRC, antennas | clean | 0 violations (24,008 markers in rules that stock blocks break), no antenna rules in the kit | sign-off drc |
+| LVS | no error beyond a stock block's | passed (metal and vias traced to cell pins; the kit has no LVS deck) | sign-off lvs |
+| Routing | no open, no rule violation | 0 opens, 0 router violations, 574,372 um of wire | sign-off routing |
 
-Figures from the clock tree, power and placement rest on parasitics estimated
-from placement, and those that involve the macros rest on their typical-only
-view, so all of them are estimates. "Pre-freeze RTL" marks figures measured on
-the database built from the RTL before its last timing and idle-power changes.
+Figures that involve the macros rest on their typical-only view, and power
+and IR drop on the estimated 1.2 mW of each macro, so those figures are
+estimates. Sign-off figures are from the full run on the routed layout of
+2e4de83 (run 05), with extracted parasitics.
 
 ## Use
 
@@ -77,8 +78,9 @@ Other targets:
 | `make own-checks` | The project's own measurements of the targets that sign-off does not measure |
 | `make signoff` | Rebuilds everything and runs the full sign-off and the own checks |
 
-A CI run of this repository in a fresh clone took 34 minutes, over the
-20 minutes aimed at; global placement takes about 18 of them.
+A CI run of this repository in a fresh clone took 30 minutes (commit
+7c084e8, beside a detailed route on 8 threads), over the 20 minutes aimed at;
+global placement takes about 18 of them.
 
 Every stage saves its database in `build/slothbear_ldb/` and runs again only
 when the content of its inputs changes.
@@ -107,23 +109,17 @@ KLayout with its Python module, the ASAP7 platform of OpenROAD-flow-scripts at
 ## State as of this commit
 
 Closed: the specification and interface specification, the design review
-table, both protocol models, the RTL at full size (frozen at a301ef4), the
-testbench with all eleven runs passing, coverage and mutants, the constraints
-of both modes, and the flow through detailed placement within the aim for the
-trial netlist. Built but not meeting their targets: the clock tree (insertion
-and skew at the slow corner) and its repair (setup), on the pre-freeze RTL.
-Open: the rebuild of the tree on the frozen RTL, global routing without
-overflow (the return bits' entry at the east end of the tier), detailed
-routing, idle power, and the full sign-off with its layout, DRC, LVS, IR-drop
-and power checks. The open items are listed with their figures in
-`signoff/pending`.
+table, both protocol models, the RTL at full size, the testbench with all
+eleven runs passing, coverage and mutants, the constraints of both modes, and
+the flow to GDS. The last full sign-off run, on the routed layout of 2e4de83,
+passed design, bench, coverage, mutants, gatesim, size, equivalence, RTL
+comparison, structure, crossings, placement, macros, grid, routing, DRC, LVS,
+power, IR drop, clocks, SDC, constraint coverage and exceptions. Open: setup
+at SS (-55.7 ps) and hold at FF (-9.8 ps) on extracted parasitics, slew on
+the scan-enable pins, clock insertion (381 ps) and skew (88 ps) as the own
+check measures them, and idle power (16.2% of the workload's). No ECO round has been run on the routed layout yet. The
+open items are listed with their figures in `signoff/pending`.
 
-The clock figures disagree between two measurements of the same tree-built
-database: the flow's tree report gives 374.5 ps of insertion and 94.6 ps of
-skew at the slow corner (midpoint of early and late arrival), and the own
-check `checks/clock_tree` gives 259 ps and 47 ps (latest rising arrival). The
-cause has not been found, so the table quotes the worse figures.
-
-The three mutant survivors of the last run are terms of clock-gate enables,
-which change power and no output, so no bench run can catch them; the proof
-that would replace them did not finish at this size.
+The mutant survivors of the last run are terms of the read-out root gates'
+enables and of the read-out busy flags that feed them, which change power and
+no output, so no bench run can catch them.
