@@ -126,7 +126,14 @@ Sign-off
 The full sign-off run (make signoff, 8 jobs, 44 minutes) was made on the
 filled, routed database and its GDS. Its last line read FAIL only because
 the pending list still named the checks that failed in run 03 and now pass;
-the list was then brought up to date.
+the list was then brought up to date. A second full run with the new list
+and --record (8 jobs, 47 minutes) wrote 21 figures to runs/signoff.csv and
+ended as below.
+
+.. code-block:: text
+
+   SIGNOFF OPEN slothbear_ldb (not signed off): 26 passed; open: slack, electrical; not applicable:
+   frozen, antenna, rebuilt, levels, faults, record
 
 .. code-block:: text
 

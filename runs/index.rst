@@ -27,7 +27,9 @@ Run  RTL     Stage reached         WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC  
 05   2e4de83 routed, sign-off      -55.7     -1,418    -9.8      0         0       9,285 um2
 ==== ======= ===================== ========= ========= ========= ========= ======= ===============
 
-The routed row of run 05 gives sign-off's figures on extracted parasitics,
+runs/signoff.csv is written by the sign-off command's --record option and
+holds the figures of its run of run 05. The routed row of run 05 gives
+sign-off's figures on extracted parasitics,
 and its DRC column counts violations beyond the markers that stock blocks
 also show. The records are 01_first_synthesis.rst, 02_first_placement.rst,
 03_first_full_pass.rst, 04_rtl_freeze.rst and 05_pins_and_tree.rst. The first row of run 03 is the  

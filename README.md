@@ -13,14 +13,15 @@ offset in a rotating frame. The core is frozen only when a consumed line is
 still absent. The block is built flat in ASAP7 for 800 MHz, with about 69,000
 standard cells and 18 `fakeregfile_64x64` macros.
 
-![Placed layout: the macro tier of both banks across the middle, read-out above, generators, request issue and presence below](runs/layout.png)
+![Routed layout: the macro tier of both banks across the middle, read-out above, generators, request issue and presence below, memory pins on the east edge above and below the tier](runs/layout.png)
 
 **Status: not signed off.** The RTL was frozen at commit a301ef4 and changed
 once after freeze, at 2e4de83, for three clock-gate enables that the first
 tree's timing report showed short (runs/05). The design is placed, has its
-clock tree, is routed and has a GDS (run 05). The sign-off run and the
-project's own checks on that layout are summarized below, and every open item
-stands in `signoff/pending` with its figure.
+clock tree, is routed and has a GDS (run 05). The last sign-off run on that
+layout ended `SIGNOFF OPEN slothbear_ldb (not signed off): 26 passed; open:
+slack, electrical`. Its figures and the project's own checks are summarized
+below, and every open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -79,7 +80,7 @@ Other targets:
 | `make signoff` | Rebuilds everything and runs the full sign-off and the own checks |
 
 A CI run of this repository in a fresh clone took 30 minutes (commit
-7c084e8, beside a detailed route on 8 threads), over the 20 minutes aimed at;
+d187a30, beside a full sign-off run on 8 jobs), over the 20 minutes aimed at;
 global placement takes about 18 of them.
 
 Every stage saves its database in `build/slothbear_ldb/` and runs again only
