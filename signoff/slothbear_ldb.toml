@@ -37,6 +37,27 @@ reason = "scan flip-flops and chains are added by the flow after synthesis"
 mode     = "func"
 workload = "test=workload"
 
+# Root clock gate probes
+# The same runs with a probe on every clock-gate cell. It is a bench of its
+# own, because the design's bench also runs on gate netlists and must not
+# reach inside the design.
+[[extra_bench]]
+top       = "slothbear_ldb_tb"
+files     = ["model/ldb_ref_model.sv", "tb/ldb_tb_pkg.sv", "tb/slothbear_ldb_tb.sv", "tb/ldb_tb_gate_probe.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=workload +watch_root_gates",
+            "+test=late_returns +watch_root_gates",
+            "+test=bypass +watch_root_gates",
+            "+test=formats +watch_root_gates",
+            "+test=window_rule +watch_root_gates",
+            "+test=loop_boundaries +watch_root_gates",
+            "+test=errors +watch_root_gates",
+            "+test=registers +watch_root_gates",
+            "+test=resets +watch_root_gates",
+            "+test=idle +watch_root_gates",
+            "+test=random_loops +watch_root_gates"]
+
 # Scan lockup latches
 [[allow]]
 what   = "latch"

@@ -1,6 +1,6 @@
 // ==========================================================================
 // ldb_tb_pkg.sv
-// Data memory and AXI4-Lite master of the testbench
+// Data memory, AXI4-Lite master and root gate watch
 // ==========================================================================
 
 package ldb_tb_pkg;
@@ -370,5 +370,15 @@ package ldb_tb_pkg;
     endfunction
 
   endclass
+
+  // ------------------------------------------------------------------------
+  // Root clock gate watch
+  // ------------------------------------------------------------------------
+
+  // Set by the bench while the block is idle by the gating rule; read by the
+  // gate probes, which exist only in builds that bind them
+  bit    root_gates_closed = 0;
+  string root_gates_seen [$];
+  string root_gate_faults [$];
 
 endpackage

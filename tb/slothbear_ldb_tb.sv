@@ -15,6 +15,10 @@ module slothbear_ldb_tb;
 
   localparam int MAX_CYCLES_DEFAULT = 40000;
 
+  // Idle cycles before the root gates must be closed. Three cover the enable
+  // register's inputs, the register and the gate's latch, and one is margin.
+  localparam int GATE_SETTLE_CYCLES = 4;
+
   // ------------------------------------------------------------------------
   // Clock
   // ------------------------------------------------------------------------
@@ -257,6 +261,11 @@ module slothbear_ldb_tb;
   int                dropped_reads;
   int                lost_responses;
   bit                failed;
+
+  // Root clock gate watch
+  bit                watch_root_gates;
+  int                idle_cycles;
+  int                closed_cycles;
 
   // Debug aids
   bit                trace;
@@ -560,6 +569,7 @@ module slothbear_ldb_tb;
     p_freeze = s_freeze;
     check_outputs();
     check_axil();
+    if (root_gate_faults.size() > 0) fail(root_gate_faults[0]);
 
     // Figures
     if (meas_active) begin
@@ -700,6 +710,19 @@ module slothbear_ldb_tb;
     if (trace && (model.ev_stalls != 0 || model.ev_errors != 0)) begin
       $display("trace cycle %0d: %0d stalls, %0d errors, freeze %0d", cyc, model.ev_stalls, model.ev_errors, s_freeze);
     end
+
+    // Idle by the gating rule, with GATE_EN set. Returns on the pins are
+    // counted as work, although the rule does not name them.
+    if (core_rst_n && model.known && model.ctrl[1] && !model.loop_active && model.quiet() &&
+        !model.desc_pending && !desc_valid && bd == '0 && !mem_ret0_valid && !mem_ret1_valid &&
+        mem.outstanding(0) == 0 && mem.outstanding(1) == 0) begin
+      idle_cycles++;
+    end else begin
+      idle_cycles = 0;
+    end
+    root_gates_closed = idle_cycles >= GATE_SETTLE_CYCLES;
+    if (root_gates_closed) closed_cycles++;
+
     if (poll_addr >= 0 && axil.idle() && model.known && s_axil_aresetn) begin
       void'(axil.push(1'b0, 12'(poll_addr), 32'd0, 4'h0));
     end
@@ -828,6 +851,15 @@ module slothbear_ldb_tb;
   task automatic start_run();
     while (!(model.known && core_rst_n && s_axil_aresetn)) tick();
     wait_cycles(4);
+
+    // Each of the four root gates carries exactly one probe
+    if (watch_root_gates) begin
+      string names [$];
+      names = root_gates_seen.unique();
+      if (root_gates_seen.size() != 4 || names.size() != 4) begin
+        fail($sformatf("root clock gate probes: %0d bound on %0d gates, 4 expected", root_gates_seen.size(), names.size()));
+      end
+    end
   endtask
 
   task automatic finish_run();
@@ -836,6 +868,10 @@ module slothbear_ldb_tb;
     if (mismatches != 0) begin
       $display("BENCH FAIL %0d mismatches", mismatches);
       $finish;
+    end
+    if (watch_root_gates && closed_cycles == 0) fail("no idle cycle in which to check the root clock gates");
+    if (root_gates_seen.size() > 0) begin
+      $display("root clock gates watched: %0d, closed for %0d cycles", root_gates_seen.size(), closed_cycles);
     end
     if (present_count > 0) $display("FIGURE present_latency_cycles %0d", present_latency_max);
     $display("FIGURE cycles %0d", cyc);
@@ -893,6 +929,8 @@ module slothbear_ldb_tb;
     dropped_reads           = 0;
     lost_responses          = 0;
     failed                  = 0;
+    idle_cycles             = 0;
+    closed_cycles           = 0;
     counter_write_with_update = 0;
     cause_clear_with_event  = 0;
     p_known                 = 0;
@@ -932,8 +970,9 @@ module slothbear_ldb_tb;
 
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = MAX_CYCLES_DEFAULT;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    trace      = $test$plusargs("trace");
-    keep_going = $test$plusargs("keep_going");
+    trace            = $test$plusargs("trace");
+    keep_going       = $test$plusargs("keep_going");
+    watch_root_gates = $test$plusargs("watch_root_gates");
     if (!$value$plusargs("poll=%h", poll_addr)) poll_addr = -1;
 
     fork
