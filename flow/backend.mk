@@ -8,7 +8,7 @@ CLOCK         := $(BLOCK)/clock.tcl
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_OUT   ?= build/signoff/$(FLOW_BLOCK)
 
-.PHONY: cts route final gds handoff signoff feed-points
+.PHONY: cts route eco final gds handoff signoff feed-points
 
 # ==========================================================================
 # Clock tree and repair
@@ -33,13 +33,21 @@ route: cts
 	    $(BUILD)/5_1_grt.odb
 
 # ==========================================================================
-# Fill, ECO, final database and GDS
+# ECO round on the extracted routed layout
 # ==========================================================================
 
-final: route
+eco: route
+	$(STAGE) 5_3_eco openroad flow/stages/5_3_eco.tcl $(BACKEND) $(SDC) $(BLOCK)/eco.tcl \
+	    flow/stages/extract.tcl $(BUILD)/5_2_drt.odb
+
+# ==========================================================================
+# Fill, final database and GDS
+# ==========================================================================
+
+final: eco
 	$(STAGE) 6_1_fill openroad flow/stages/6_1_fill.tcl $(BACKEND) \
-	    $(BUILD)/5_2_drt.odb
-	$(STAGE) 6_2_final openroad flow/stages/6_2_final.tcl $(BACKEND) $(BLOCK)/eco.tcl \
+	    $(BUILD)/5_3_eco.odb
+	$(STAGE) 6_2_final openroad flow/stages/6_2_final.tcl $(BACKEND) \
 	    flow/gds_pins.py flow/layout_route_image.py $(BUILD)/6_1_fill.odb
 
 gds: final
@@ -50,7 +58,7 @@ gds: final
 
 # Each corner's timing model is written in a session of its own
 handoff: final
-	$(STAGE) 7_1_extract openroad flow/stages/7_1_extract.tcl $(OPENROAD) \
+	$(STAGE) 7_1_extract openroad flow/stages/7_1_extract.tcl $(OPENROAD) flow/stages/extract.tcl \
 	    $(BUILD)/final.odb
 	for corner in slow fast; do \
 	    FLOW_CORNER=$$corner $(STAGE) 7_2_model_$$corner openroad flow/stages/7_2_model.tcl \

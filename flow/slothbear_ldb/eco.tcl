@@ -1,7 +1,8 @@
 # ==========================================================================
 # eco.tcl
-# Changes on the frozen database of slothbear_ldb
+# Hand edits on the routed database of slothbear_ldb
 # ==========================================================================
 
-# The design is not frozen, so this file holds no change. Each ECO is added
-# here as commands on the final database, and make applies them in order.
+# Sourced in the ECO round after the repair commands and before
+# legalization, so that these cells are placed and routed with the rest.
+# No edit is needed at present.

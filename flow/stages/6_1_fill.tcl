@@ -7,7 +7,7 @@ source flow/$::env(FLOW_BLOCK)/setup.tcl
 source flow/lib/openroad.tcl
 source flow/lib/backend.tcl
 
-open_stage 5_2_drt
+open_stage 5_3_eco
 
 # Plain fillers only: decap cells placed after routing can break spacing to
 # the wires beside them

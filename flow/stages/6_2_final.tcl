@@ -8,7 +8,6 @@ source flow/lib/openroad.tcl
 source flow/lib/backend.tcl
 
 open_stage 6_1_fill
-source flow/$::env(FLOW_BLOCK)/eco.tcl
 
 save_stage 6_final
 file copy -force $build_dir/6_final.odb $build_dir/final.odb

@@ -4,16 +4,14 @@
 # ==========================================================================
 
 source flow/$::env(FLOW_BLOCK)/setup.tcl
-source flow/lib/openroad.tcl
 
-open_stage final
 file mkdir $build_dir/handoff
+set spef $build_dir/handoff/$design.spef
+exec env FLOW_EXTRACT_DB=$build_dir/final.odb FLOW_EXTRACT_SPEF=$spef \
+    openroad -no_init -no_splash -exit flow/stages/extract.tcl >@ stdout 2>@ stderr
 
-# ASAP7 has one set of extraction rules, so both corners get the same SPEF
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/handoff/$design.spef
+# One set of extraction rules, so both corners get the same SPEF
 foreach corner {slow fast} {
-    file copy -force $build_dir/handoff/$design.spef $build_dir/handoff/${design}_$corner.spef
+    file copy -force $spef $build_dir/handoff/${design}_$corner.spef
 }
-file delete $build_dir/handoff/$design.spef
+file delete $spef
