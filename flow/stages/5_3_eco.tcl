@@ -50,7 +50,15 @@ proc read_extracted {spef} {
 
 set routed_spef [extract_stage 5_2_drt]
 
+# The SDC's port budgets count from the register whose arrival is nearest
+# the mean, and that register is chosen when the SDC is read. The SPEF is
+# read first, as sign-off does, so that the same register is chosen; read
+# after the SDC, the reference came out 8 ps late at the fast corner and
+# this round passed hold misses at the return inputs that sign-off then
+# found (run 06). A load that the SDC sets is timed only once the SPEF is
+# read again.
 open_stage 5_2_drt
+read_extracted $routed_spef
 read_tree_constraints
 
 # With both corners loaded, axil_clk's latency mixes them and the crossings
@@ -82,11 +90,17 @@ global_route -start_incremental
 # estimates, and its routed branches reach 0.68 ns at the slow corner
 repair_design -slew_margin 10 -cap_margin 10
 
-# Setup, then hold with the delay cells. Hold keeps 10 ps to spare, as at
-# the tree, and a return input to a macro takes several delay cells.
-set eco_setup_margin 5
-set eco_hold_margin  10
-repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $max_buffer_pct
+# Setup by sizing and threshold swaps only. A net that a move touches
+# loses its extracted parasitics and is timed without wire, so the round
+# read +5 ps where the next extraction gave -56 ps (run 06). It aims 50 ps
+# high for that reason, and leaves out the moves that make new nets.
+set eco_setup_margin 50
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
+    -max_buffer_percent $max_buffer_pct
+
+# Hold with the delay cells, 10 ps to spare as at the tree. A return input
+# to a macro takes several delay cells.
+set eco_hold_margin 10
 set before_hold [instance_names]
 repair_hold $eco_hold_margin $max_buffer_pct
 mark_hold_buffers $before_hold
