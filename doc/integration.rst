@@ -126,6 +126,13 @@ domain is in reset. The latency that the compiler assumes is set in the
 LATENCY register and counts from the edge that accepts a request to the cycle
 in which its return is on the pins.
 
+The data memory should hold mem_retC_tag and mem_retC_data at their last
+values while mem_retC_valid is low, and the core should hold desc_data while
+desc_valid is low. The block ignores those values, but the return bits reach
+every staging macro's write data and both bypass registers through their
+input and hold buffers, and random values there cost about 4 mW in an idle
+block. The idle power figure of section 5 assumes that the buses are held.
+
 5. Power
 ========
 

@@ -38,6 +38,7 @@ package ldb_tb_pkg;
     bit          ready_low [2];
     int          override [2][64];
     int          duplicate_delay [2];
+    bit          hold_idle_data;
 
     // State
     entry_t      pending [2][$];
@@ -61,6 +62,8 @@ package ldb_tb_pkg;
         ready_low[c]       = 0;
         duplicate_delay[c] = 0;
         ret_valid[c]       = 0;
+        ret_tag[c]         = '0;
+        ret_data[c]        = '0;
         ready[c]           = 0;
         for (int s = 0; s < 64; s++) override[c][s] = -1;
       end
@@ -150,8 +153,10 @@ package ldb_tb_pkg;
         int pick;
         ready[c]     = !ready_low[c] && (ready_percent[c] >= 100 || $urandom_range(99) < ready_percent[c]);
         ret_valid[c] = 0;
-        ret_tag[c]   = 7'($urandom());
-        ret_data[c]  = random_line();
+        if (!hold_idle_data) begin
+          ret_tag[c]  = 7'($urandom());
+          ret_data[c] = random_line();
+        end
         if (!block_ready[c]) continue;
         pick = -1;
         foreach (pending[c][k]) begin

@@ -270,6 +270,7 @@ module slothbear_ldb_tb;
   // Debug aids
   bit                trace;
   bit                keep_going;
+  bit                hold_idle_data;
   int                poll_addr;
 
   // ------------------------------------------------------------------------
@@ -659,7 +660,7 @@ module slothbear_ldb_tb;
       end
     end else begin
       desc_valid = 1'b0;
-      desc_data  = {$urandom(), $urandom(), $urandom(), $urandom()};
+      if (!hold_idle_data) desc_data = {$urandom(), $urandom(), $urandom(), $urandom()};
     end
 
     // Data memory
@@ -973,6 +974,11 @@ module slothbear_ldb_tb;
     trace            = $test$plusargs("trace");
     keep_going       = $test$plusargs("keep_going");
     watch_root_gates = $test$plusargs("watch_root_gates");
+
+    // Data and tags stay at their last value while valid is low, as the
+    // idle power figure assumes of the core and the data memory
+    hold_idle_data     = $test$plusargs("hold_idle_data");
+    mem.hold_idle_data = hold_idle_data;
     if (!$value$plusargs("poll=%h", poll_addr)) poll_addr = -1;
 
     fork

@@ -76,52 +76,68 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 --trace-vcd --trace-undersc
     $(cat tb/files.f) checks/idle_power/power_top.sv >"$out/build.log" 2>&1 \
     || { grep -m 5 '%Error' "$out/build.log"; fail "bench build failed, see $out/build.log"; }
 
+# The verdict reads the runs in which the core and the data memory hold
+# their data and tags while valid is low, the condition that the
+# integration notes state for the idle figure. The same runs with those
+# buses toggling at random are measured too and printed beside it.
+cases=(held toggling)
+declare -A case_args=([held]=+hold_idle_data [toggling]=)
+
 # Each run once to pass and to give its window, then again to dump it
-for run in idle workload; do
-    "$out/obj/bench" +verilator+seed+1 "+test=$run" +period_ns=1.25 >"$out/$run.log" 2>&1 || true
-    grep -qx 'BENCH PASS' "$out/$run.log" && ! grep -q 'BENCH FAIL' "$out/$run.log" \
-        || { grep -m 5 'FAIL\|Error' "$out/$run.log"; fail "run $run fails on the netlist, see $out/$run.log"; }
-    from=$(awk -v key="${run}_start_ns" '$1 == "FIGURE" && $2 == key { print $3 }' "$out/$run.log")
-    to=$(awk -v key="${run}_end_ns" '$1 == "FIGURE" && $2 == key { print $3 }' "$out/$run.log")
-    [[ $from =~ ^[0-9]+$ && $to =~ ^[0-9]+$ && $to -gt $from ]] || fail "run $run gives no window ('$from' to '$to')"
-    "$out/obj/bench" +verilator+seed+1 "+test=$run" +period_ns=1.25 \
-        "+power_file=$out/$run.vcd" "+power_from_ns=$from" "+power_to_ns=$to" >"$out/$run.dump.log" 2>&1 || true
-    grep -q '^POWER WINDOW' "$out/$run.dump.log" && [ -s "$out/$run.vcd" ] || fail "run $run wrote no activity"
-    echo "run $run: passes on the netlist, window $from to $to ns"
+for case in "${cases[@]}"; do
+    for run in idle workload; do
+        name=${case}_$run
+        "$out/obj/bench" +verilator+seed+1 "+test=$run" ${case_args[$case]} +period_ns=1.25 >"$out/$name.log" 2>&1 || true
+        grep -qx 'BENCH PASS' "$out/$name.log" && ! grep -q 'BENCH FAIL' "$out/$name.log" \
+            || { grep -m 5 'FAIL\|Error' "$out/$name.log"; fail "run $name fails on the netlist, see $out/$name.log"; }
+        from=$(awk -v key="${run}_start_ns" '$1 == "FIGURE" && $2 == key { print $3 }' "$out/$name.log")
+        to=$(awk -v key="${run}_end_ns" '$1 == "FIGURE" && $2 == key { print $3 }' "$out/$name.log")
+        [[ $from =~ ^[0-9]+$ && $to =~ ^[0-9]+$ && $to -gt $from ]] || fail "run $name gives no window ('$from' to '$to')"
+        "$out/obj/bench" +verilator+seed+1 "+test=$run" ${case_args[$case]} +period_ns=1.25 \
+            "+power_file=$out/$name.vcd" "+power_from_ns=$from" "+power_to_ns=$to" >"$out/$name.dump.log" 2>&1 || true
+        grep -q '^POWER WINDOW' "$out/$name.dump.log" && [ -s "$out/$name.vcd" ] || fail "run $name wrote no activity"
+        echo "run $name: passes on the netlist, window $from to $to ns"
+    done
 done
 
 # Power at the typical corner, one session a run
 scope=slothbear_ldb_tb/dut/gates
-grep -q 'scope module gates ' "$out/idle.vcd" || fail "no gates scope in $out/idle.vcd"
-for run in idle workload; do
-    CHECK_DATABASE=$database CHECK_ACTIVITY=$out/$run.vcd CHECK_REPORT=$out/$run.power.rpt CHECK_SCOPE=$scope \
-        openroad -no_init -no_splash -exit checks/idle_power/power.tcl >"$out/power_$run.log" 2>&1 &
+grep -q 'scope module gates ' "$out/held_idle.vcd" || fail "no gates scope in $out/held_idle.vcd"
+names=(held_idle held_workload toggling_idle toggling_workload)
+for name in "${names[@]}"; do
+    CHECK_DATABASE=$database CHECK_ACTIVITY=$out/$name.vcd CHECK_REPORT=$out/$name.power.rpt CHECK_SCOPE=$scope \
+        openroad -no_init -no_splash -exit checks/idle_power/power.tcl >"$out/power_$name.log" 2>&1 &
 done
 failed=0
 for job in $(jobs -p); do
     wait "$job" || failed=1
 done
-for run in idle workload; do
-    grep -E '^(note|parasitics|leaf pins|Annotated|POWER)' "$out/power_$run.log" | sed "s/^/$run: /" || true
+for name in "${names[@]}"; do
+    grep -E '^(note|parasitics|leaf pins|Annotated|POWER)' "$out/power_$name.log" | sed "s/^/$name: /" || true
 done
 [ "$failed" -eq 0 ] || { tail -n 5 "$out"/power_*.log; fail "power sessions failed"; }
 
 # The dump must give the activity of 95% of the leaf pins, as sign-off asks
-for run in idle workload; do
+for name in "${names[@]}"; do
     awk '/^Annotated [0-9]+ pin activities/ { annotated = $2 } /^leaf pins / { pins = $3 }
          END { if (pins > 0 && annotated >= 0.95 * pins) exit 0
                printf "%s: %d of %d leaf pins annotated from the dump\n", FILENAME, annotated, pins; exit 1 }' \
-        "$out/power_$run.log" || fail "too few pins annotated"
+        "$out/power_$name.log" || fail "too few pins annotated"
 done
-idle=$(awk '$1 == "POWER" { print $3 }' "$out/power_idle.log")
-workload=$(awk '$1 == "POWER" { print $3 }' "$out/power_workload.log")
-[ -n "$idle" ] && [ -n "$workload" ] || fail "no power figure"
+for name in "${names[@]}"; do
+    figure=$(awk '$1 == "POWER" { print $3 }' "$out/power_$name.log")
+    [ -n "$figure" ] || fail "no power figure for $name"
+    declare "power_$name=$figure"
+done
 
 echo "database: $database"
-awk -v idle="$idle" -v workload="$workload" -v note="$estimate" 'BEGIN {
-    if (workload <= 0) { print "workload power is zero"; exit }
+awk -v idle="$power_held_idle" -v workload="$power_held_workload" \
+    -v toggling_idle="$power_toggling_idle" -v toggling_workload="$power_toggling_workload" -v note="$estimate" 'BEGIN {
+    if (workload <= 0 || toggling_workload <= 0) { print "workload power is zero"; exit }
     share = 100 * idle / workload
-    printf "standard cells without the macros: idle %.4f mW, workload %.4f mW%s\n", idle, workload, note
+    printf "standard cells without the macros, buses held while invalid: idle %.4f mW, workload %.4f mW%s\n", idle, workload, note
+    printf "standard cells without the macros, buses toggling while invalid: idle %.4f mW, workload %.4f mW, %.1f%%%s\n", \
+        toggling_idle, toggling_workload, 100 * toggling_idle / toggling_workload, note
     printf "CHECK idle_power %s %.1f%% 15%%%s\n", share <= 15 ? "PASS" : "FAIL", share, note
 }' >"$out/verdict.txt"
 grep -v '^CHECK' "$out/verdict.txt" || true
