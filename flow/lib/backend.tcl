@@ -169,14 +169,14 @@ proc tree_net_arrivals {{root core_clk}} {
 }
 
 # The tree net whose arrival is nearest the target; a distant driver costs
-# 0.3 ps a micron, about what the longer wire adds
-proc nearest_tree_net {arrivals target x y} {
+# 0.3 ps a micron by default, about what the longer wire adds
+proc nearest_tree_net {arrivals target x y {ps_per_um 0.3}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set best {}
     dict for {name entry} $arrivals {
         lassign $entry time dx dy
         set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
-        set cost [expr {abs($time - $target) + 0.3 * $distance}]
+        set cost [expr {abs($time - $target) + $ps_per_um * $distance}]
         if {![llength $best] || $cost < [lindex $best 0]} {
             set best [list $cost $name $time $distance]
         }
@@ -258,6 +258,10 @@ proc hang_macro_clocks {connections buffer lead branch_delay record} {
     # the bank makes up the rest, since no net near bank 0 arrives near the
     # wanted time and a far one adds wire delay that moves with the choice.
     set step 20.0
+    # A far feed's wire also slows the branch, by an amount that changes
+    # with each choice: bank 0 swung between feeds 40 and 113 um away and
+    # never settled (run 07). Near feeds are taken, and pads make up time.
+    set feed_ps_per_um 1.0
     set delays {}
     set best {}
     set pads {}
@@ -279,9 +283,9 @@ proc hang_macro_clocks {connections buffer lead branch_delay record} {
             if {![dict size $early]} {
                 set early $arrivals
             }
-            lassign [nearest_tree_net $early $target $x $y] name time distance
+            lassign [nearest_tree_net $early $target $x $y $feed_ps_per_um] name time distance
             set count [expr {max(0, round(($target - $time) / $step))}]
-            set chain [build_clock_pad $bank $driver [$block findNet $name] $count $master $x $y [dict get $pads $bank]]
+            set chain [build_clock_pad $bank [$driver findITerm A] [$block findNet $name] $count $master $x $y [dict get $pads $bank]]
             dict set pads $bank $chain
             dict set feeds $bank [list $name $time $distance $mean $count]
         }
@@ -313,17 +317,16 @@ proc hang_macro_clocks {connections buffer lead branch_delay record} {
         lassign [dict get $best $bank] error name count
         lassign [dict get $feeds $bank] last_name last_time last_distance last_mean last_count
         if {$name ne $last_name || $count != $last_count} {
-            build_clock_pad $bank $driver [$block findNet $name] $count $master $x $y [dict get $pads $bank]
+            build_clock_pad $bank [$driver findITerm A] [$block findNet $name] $count $master $x $y [dict get $pads $bank]
             puts $record [format "bank %d back to %s with %d pad buffers, lead %.1f ps from the plan" $bank $name $count $error]
         }
     }
 }
 
-# A chain of buffers from a tree net to a bank's driver, placed at the bank;
+# A chain of buffers from a tree net to a clock input, placed beside it;
 # the previous chain is removed first. Returns the chain's buffers.
-proc build_clock_pad {bank driver feed count master x y previous} {
+proc build_clock_pad {label input feed count master x y previous} {
     set block [ord::get_db_block]
-    set input [$driver findITerm A]
     if {[$input getNet] ne "NULL"} {
         $input disconnect
     }
@@ -335,8 +338,8 @@ proc build_clock_pad {bank driver feed count master x y previous} {
     set chain {}
     set net $feed
     for {set index 0} {$index < $count} {incr index} {
-        set inst [odb::dbInst_create $block $master "clkbuf_pad${bank}_${index}_core_clk"]
-        set out [odb::dbNet_create $block "clknet_pad${bank}_${index}_core_clk"]
+        set inst [odb::dbInst_create $block $master "clkbuf_pad${label}_${index}_core_clk"]
+        set out [odb::dbNet_create $block "clknet_pad${label}_${index}_core_clk"]
         $out setSigType CLOCK
         [$inst findITerm A] connect $net
         [$inst findITerm Y] connect $out
@@ -621,11 +624,11 @@ proc iterm_arrival {iterm clock} {
     return [expr {[dict exists $times slow] ? [dict get $times slow] : ""}]
 }
 
-# Delay buffers whose only load went elsewhere
+# Tree buffers whose only load went elsewhere
 proc remove_dangling_delay {net} {
     while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
         set driver [[lindex [$net getITerms] 0] getInst]
-        if {![string match delaybuf* [$driver getName]]} break
+        if {![regexp {^(delaybuf|clkbuf)} [$driver getName]]} break
         set upstream [[$driver findITerm A] getNet]
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
@@ -637,8 +640,12 @@ proc remove_dangling_delay {net} {
 # mean of its flops on the target. The tree builder balances the gates as
 # macros with delay chains of its own, which left their domains up to 50 ps
 # apart.
-proc hang_gates {gates root target record} {
+proc hang_gates {gates root target record {reach 60}} {
+    global clock_buffer
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pad_buffer $clock_buffer
+    set pad_step 20.0
     set arrivals [dict filter [tree_net_arrivals $root] script {name entry} {
         expr {![string match delaynet* $name]}
     }]
@@ -652,9 +659,10 @@ proc hang_gates {gates root target record} {
     }
     foreach inst $insts {
         set gate [$inst getName]
-        set clock [$inst findITerm CLK]
+        lassign [expr {[string match ICG* [[$inst getMaster] getName]] ? {CLK GCLK} : {A Y}}] input output
+        set clock [$inst findITerm $input]
         set times {}
-        foreach sink [sinks_below [[$inst findITerm GCLK] getNet]] {
+        foreach sink [sinks_below [[$inst findITerm $output] getNet]] {
             set time [iterm_arrival $sink core_clk]
             if {$time ne ""} {
                 lappend times $time
@@ -664,8 +672,37 @@ proc hang_gates {gates root target record} {
         set now [iterm_arrival $clock core_clk]
         set want [expr {$target - ($mean - $now)}]
         lassign [iterm_center $clock] x y
-        lassign [nearest_tree_net $arrivals $want $x $y] name time distance
+        set below {}
+        foreach entry [ungated_tree_drivers [[$inst findITerm $output] getNet]] {
+            dict set below [[lindex $entry 1] getName] 1
+        }
+        dict set below [[[$inst findITerm $output] getNet] getName] 1
+        set candidates [dict filter $arrivals script {net entry} {expr {![dict exists $below $net]}}]
+        lassign [nearest_tree_net $candidates $want $x $y] name time distance
         set old [$clock getNet]
+
+        # A far net's wire costs more than the estimate allows: the
+        # descriptor gate moved 130 um and its flops came out 51 ps late
+        # (run 07). A gate that would move that far takes an earlier net
+        # within reach instead, with a chain of buffers beside the gate.
+        if {$distance > $reach && abs($now - $want) > $pad_step / 2} {
+            set near [dict filter $candidates script {net entry} {
+                lassign $entry net_time net_x net_y
+                expr {abs($net_x - $x) + abs($net_y - $y) <= $reach * $dbu && $net_time <= $want}
+            }]
+            if {[dict size $near]} {
+                lassign [nearest_tree_net $near $want $x $y 1.0] name time distance
+                set wire [expr {0.3 * $distance}]
+                set count [expr {max(0, round(($want - $time - $wire) / $pad_step))}]
+                $clock disconnect
+                set master [[ord::get_db] findMaster $pad_buffer]
+                build_clock_pad g[incr ::clock_pad_count] $clock [$block findNet $name] $count $master $x $y {}
+                remove_dangling_delay $old
+                puts $record [format "%-32s flops %6.1f ps (%4d)  clock pin %6.1f ps  to %-30s %6.1f ps  %5.1f um  pad %d" \
+                    $gate $mean [llength $times] $now $name $time $distance $count]
+                continue
+            }
+        }
 
         # A gate stays where it is unless the move gains more than its wire
         # costs; a register-tree gate moved 105 um for 8 ps and its flops
@@ -681,6 +718,21 @@ proc hang_gates {gates root target record} {
         puts $record [format "%-32s flops %6.1f ps (%4d)  clock pin %6.1f ps  to %-30s %6.1f ps  %5.1f um" \
             $gate $mean [llength $times] $now $name $time $distance]
     }
+}
+
+# Buffers of a gated tree that clock flops straight, without a further gate
+proc flop_buffers {root} {
+    set names {}
+    foreach entry [ungated_tree_drivers [[ord::get_db_block] findNet $root]] {
+        lassign $entry inst net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend names [$inst getName]
+                break
+            }
+        }
+    }
+    return $names
 }
 
 # Overflowing global-route cells, as markers in the router's congestion report

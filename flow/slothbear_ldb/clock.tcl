@@ -8,17 +8,24 @@ set insertion_limit     350
 set divider_limit       420
 set skew_limit          80
 
-# Every domain's mean arrival at the slow corner is set 30 ps under the
-# insertion limit, which leaves room for the spread inside the domains.
-# The 5% late derate of the SDC puts the own check's arrivals about 15 ps
-# after these nominal ones.
-set clock_target        320
-set register_target     310
+# Mean arrival of every domain at the slow corner, as the tree estimate
+# gives it. On the extracted layout of run 05 the latest flops came out
+# 32 ps after this estimate and the mean 27 ps after it (381 and 352 ps
+# against 349 and 325 ps), and the latest flops sit about 30 ps above
+# their domain's mean, so the target is 75 ps under the insertion limit.
+set clock_target        275
+set register_target     265
 set root_gates          {u_gate_ro0.u_icg u_gate_ro1.u_icg u_gate_gen.u_icg u_gate_ret.u_icg}
 
-# The generators' gates sit below the root gate of the generators
-set generator_gates     {g_stream*.u_sag.u_gate.u_icg}
-set generator_root      clk_gen
+# Leaf gates below each root gate, by the root gate's clock net. The tree
+# builder balanced read-out 1's stages 26 ps apart (run 05), so these gates
+# are hung on their root's tree like the register-tree gates.
+set leaf_gates {
+    clk_gen {g_stream*.u_sag.u_gate.u_icg}
+    clk_ro0 {u_readout0.u_gate_*}
+    clk_ro1 {u_readout1.u_gate_*}
+    clk_ret {u_ret.g_port*.u_gate_bypass.u_icg}
+}
 
 # Clock gates are swapped for the strong SLVT gate before the tree is
 # built. The RTL's ICGx2 (LVT) took 58 ps into a root gate's 10 fF at the
@@ -34,9 +41,12 @@ set clock_ndr           root_only
 
 # Macro clock pins hang on the register tree and lead the flops around them.
 # They are taken off before the tree is built, because the tree builder
-# would otherwise give them a tree of their own.
+# would otherwise give them a tree of their own. The planned lead is about
+# 30 ps. On the extracted layout of run 05 the flops near the banks came
+# out 27 to 30 ps after the tree estimate and the macros 10 to 20 ps after
+# it, so the estimate aims at 15 ps.
 set macro_clock_pins    {rclk wclk}
-set macro_clock_lead    30
+set macro_clock_lead    15
 set macro_branch_delay  100
 
 # The divider's flops sit 90 ps behind its gate's clock pin at the slow

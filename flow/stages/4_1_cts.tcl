@@ -50,7 +50,16 @@ set_propagated_clock [all_clocks]
 set record [open $report_dir/4_1_cts.hang.txt w]
 trim_register_delay $register_target $record
 hang_gates $root_gates core_clk $clock_target $record
-hang_gates $generator_gates $generator_root $clock_target $record
+foreach {root gates} $leaf_gates {
+    hang_gates $gates $root $clock_target $record
+}
+
+# Flops clocked straight from a root gate's tree sat behind the delay that
+# the tree builder put in to meet the leaf gates, 35 ps after the rest of
+# their unit once the leaf gates had moved up (run 07)
+foreach root [dict keys $leaf_gates] {
+    hang_gates [flop_buffers $root] $root $clock_target $record
+}
 
 # Leaf gates on the register tree (presence, descriptor and register file)
 # sit a gate and a subtree below the ungated flops, and came out 40 ps
@@ -69,6 +78,10 @@ foreach inst [$block getInsts] {
     lappend register_gates [string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $name]
 }
 hang_gates $register_gates core_clk $clock_target $record
+
+# The moved gates load the top of the register tree, which made it 32 ps
+# slower (run 07), so its delay chain is trimmed again
+trim_register_delay $register_target $record
 hang_divider_gate $divider_gate $divider_delay $clock_target $record
 hang_macro_clocks $macro_connections $clock_buffer $macro_clock_lead \
     $macro_branch_delay $record
