@@ -671,6 +671,15 @@ proc hang_gates {gates root target record {reach 60}} {
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         set now [iterm_arrival $clock core_clk]
         set want [expr {$target - ($mean - $now)}]
+
+        # Within a pad step of the target, a move gains less than the load
+        # that it adds to its new net: 60 leaf buffers of the generators'
+        # tree moved for 5 to 19 ps each and piled onto a few nets (run 07)
+        if {abs($mean - $target) < $pad_step} {
+            puts $record [format "%-32s flops %6.1f ps (%4d)  clock pin %6.1f ps  stays, near the target" \
+                $gate $mean [llength $times] $now]
+            continue
+        }
         lassign [iterm_center $clock] x y
         set below {}
         foreach entry [ungated_tree_drivers [[$inst findITerm $output] getNet]] {
