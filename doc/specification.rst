@@ -374,16 +374,27 @@ Hold buffer area                    under 8% of  5.5 to 8% (estimate)
 The insertion limit matches the core's own tree, so that the port budgets of
 section 5.1 hold against the core's registers.
 
-The tree is built in four steps. Every clock gate is first replaced by the
+The tree is built in five steps. Every clock gate is first replaced by the
 strong SLVT gate (ICGx5), because the RTL's ICGx2 takes about twice as long
 into a root gate's load and the deepest branch passes a root and a leaf
 gate. The tree builder then balances the register tree and every gated
-branch. Each root gate, generator gate and register-tree leaf gate is then
-moved to the tree net that puts the mean of its flops nearest 320 ps (slow
-corner, nominal), where the move gains more than its wire costs. Last, each
-bank's macro clock pins are hung on a branch of their own, fed from an
-earlier tree net through a chain of buffers at the bank that sets the
-planned 30 ps lead.
+branch, and the delay chain in front of the register tree is shortened to
+its target. Each root gate is then moved to the tree net that puts the mean
+of its flops nearest 275 ps (slow corner, estimate before routing), and each
+leaf gate below it, and each buffer below it that clocks flops straight, to
+the net of the root gate's tree that does the same. A gate or buffer within
+20 ps of the target stays, and one whose best net lies more than 60 um away
+is fed from a nearer, earlier net through a chain of buffers beside it.
+The register-tree leaf gates follow in the same way, and the register tree's
+delay chain is shortened again for the load that they add. Last, each bank's
+macro clock pins are hung on a branch of their own, fed from an earlier tree
+net through a chain of buffers at the bank, aimed 15 ps ahead of the flops
+around the bank.
+
+The targets lie under the plan's figures because the extracted layout is
+later than the estimate. On run 05 the latest flops arrived 32 ps after the
+estimate and the mean 27 ps after it, while the macros moved by 10 to 20 ps,
+so a 15 ps lead in the estimate gives about the planned 30 ps.
 
 5. Timing budgets
 =================
@@ -627,7 +638,9 @@ block's M7 straps, at the pitch stated in the integration notes.
 
 The power targets are listed below. Standard-cell power comes from the
 workload run on the final netlist with extracted parasitics, and idle power
-from the idle run (test=idle) in the same way.
+from the idle run (test=idle) in the same way. Both runs hold the core's and
+the data memory's data and tags while their valid is low, as the integration
+notes ask of the chip.
 
 =================================== ==================================== ===================
 Target                              Limit                                Measured
@@ -818,7 +831,7 @@ Insertion delay                     350 ps, 420 ps behind the divider        che
 Skew, macro clock pins included     80 ps                                    checks/clock_tree
 Hold buffer area                    under 8% of cell area                    checks/hold_buffers
 SLVT share                          at most 35% of cells                     checks/slvt_share
-Idle standard-cell power            at most 15% of the workload's            no check yet
+Idle standard-cell power            at most 15% of the workload's            checks/idle_power
 Consume to result, line present     at most 6 cycles                         checks/latency, and the sign-off
                                                                              goal
 Freeze decision                     one cycle, core_freeze from registers    checks/freeze_path, testbench
