@@ -74,7 +74,8 @@ return and descriptor data held while their valid is low, as the
 integration notes now ask, and with them toggling at random as before. The
 4 mW between the two idle figures is the return data reaching the macros'
 write data and the bypass registers through their input and hold buffers.
-The root gates were off throughout the idle window.
+In run 05's idle window every root gate's enable stayed low and its gated
+clock had no edge.
 
 Two faults of the round itself were found, and both are fixed in the stage
 for the next run (f415a91).
