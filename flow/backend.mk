@@ -38,7 +38,7 @@ route: cts
 
 eco: route
 	$(STAGE) 5_3_eco openroad flow/stages/5_3_eco.tcl $(BACKEND) $(SDC) $(BLOCK)/eco.tcl \
-	    flow/stages/extract.tcl $(BUILD)/5_2_drt.odb
+	    flow/lib/eco.tcl flow/stages/extract.tcl $(BUILD)/5_2_drt.odb
 
 # ==========================================================================
 # Fill, final database and GDS

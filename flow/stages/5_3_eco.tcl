@@ -6,43 +6,7 @@
 source flow/$::env(FLOW_BLOCK)/setup.tcl
 source flow/lib/openroad.tcl
 source flow/lib/backend.tcl
-
-# Signature of every signal net: its pins with their cells, masters and
-# places. A net whose signature changes loses its wires and is routed again.
-proc net_signatures {} {
-    set signatures {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "SIGNAL"} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-                [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        }
-        dict set signatures [$net getName] [lsort $pins]
-    }
-    return $signatures
-}
-
-proc extract_stage {name} {
-    global build_dir
-    set spef $build_dir/$name.spef
-    exec env FLOW_EXTRACT_DB=$build_dir/$name.odb FLOW_EXTRACT_SPEF=$spef \
-        openroad -no_init -no_splash -exit flow/stages/extract.tcl >@ stdout 2>@ stderr
-    return $spef
-}
-
-proc report_electrical {file} {
-    sta::redirect_file_begin $file
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-    sta::redirect_file_end
-}
-
-proc read_extracted {spef} {
-    foreach corner $::loaded_corners {
-        read_spef -corner $corner $spef
-    }
-}
+source flow/lib/eco.tcl
 
 # ==========================================================================
 # Routed timing
@@ -99,43 +63,44 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_
     -max_buffer_percent $max_buffer_pct
 
 # Hold with the delay cells, 10 ps to spare as at the tree. A return input
-# to a macro takes several delay cells.
+# to a macro takes several delay cells, and repair stopped with RSZ-0064
+# after one on each, still 21 ps short (run 07). Every endpoint that is then
+# still short gets a delay cell in front of its own pin, as long as its
+# setup slack keeps 60 ps.
 set eco_hold_margin 10
+set hold_cell       HB4xp67_ASAP7_75t_L
+set setup_reserve   60
 set before_hold [instance_names]
 repair_hold $eco_hold_margin $max_buffer_pct
+set added 0
+foreach round {1 2 3} {
+    set names {}
+    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 4000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        lappend names [get_full_name [get_property $path endpoint]]
+    }
+    set inserted 0
+    foreach name $names {
+        set pin [get_pins $name]
+        if {[get_property $pin slack_max] < $setup_reserve} continue
+        if {[catch {insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+                        -buffer_name hold_eco_$added -net_name hold_eco_net_$added} message]} {
+            puts "hold round $round: no delay cell at $name: $message"
+            continue
+        }
+        incr added
+        incr inserted
+    }
+    puts "hold round $round: [llength $names] endpoints short, $inserted delay cells"
+    if {$inserted == 0} break
+}
 mark_hold_buffers $before_hold
 
 # Hand edits on the routed database, if any
 source flow/$::env(FLOW_BLOCK)/eco.tcl
 
-# Only new and resized cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before_masters $name]} continue
-    if {[dict get $before_masters $name] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Nets whose pins changed lose their wires
-set after_nets [net_signatures]
-set rerouted 0
-dict for {name pins} $after_nets {
-    if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq $pins} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-}
-puts "eco: [expr {[dict size [instance_names]] - [dict size $before_names]}] cells added, $rerouted nets to route"
+legalize_changes $before_masters
+unroute_changes $before_nets $before_names
 
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco.congestion.rpt
 
