@@ -73,23 +73,25 @@ is synchronous and needs no synchronizer. The AXI4-Lite signals have
 The block's tree has at most 350 ps insertion to every flop and macro clock
 pin (420 ps behind the divider) to match the core's own tree, and at most
 80 ps skew. The measured insertion and skew of each group are given below,
-as checks/clock_tree reads them on the routed layout of run 05 with
+as checks/clock_tree reads them on the final database of run 06 with
 sign-off's extracted parasitics (latest rising arrival, with the SDC's
 derates). The macro figures rest on their typical-only view and are
-estimates. The block misses its insertion limit by 31 ps and its skew limit
-by 8 ps at the slow corner.
+estimates. The block misses its insertion limit by 26 ps and its skew limit
+by 8 ps at the slow corner. The tree of run 07 read 345 ps and 71 ps on its
+routed layout, but that layout has not been through its ECO round, so its
+views are not handed off.
 
 ============================== ================ ================ ============
 Group, corner                  Insertion, min   Insertion, max   Skew
 ============================== ================ ================ ============
-Flops on core_clk, SS          331.1 ps         380.7 ps         49.6 ps
-Flops on axil_clk, SS          338.9 ps         341.9 ps         3.0 ps
-Bank 0 macros (rclk, wclk), SS 308.0 ps         313.8 ps         5.8 ps
-Bank 1 macros (rclk, wclk), SS 292.3 ps         295.7 ps         3.4 ps
-Flops on core_clk, FF          208.1 ps         245.6 ps         37.5 ps
-Flops on axil_clk, FF          211.6 ps         214.6 ps         3.0 ps
-Bank 0 macros (rclk, wclk), FF 191.7 ps         197.6 ps         5.9 ps
-Bank 1 macros (rclk, wclk), FF 184.5 ps         187.8 ps         3.3 ps
+Flops on core_clk, SS          326.7 ps         376.2 ps         49.5 ps
+Flops on axil_clk, SS          336.8 ps         339.8 ps         3.0 ps
+Bank 0 macros (rclk, wclk), SS 303.6 ps         309.4 ps         5.8 ps
+Bank 1 macros (rclk, wclk), SS 288.2 ps         291.6 ps         3.4 ps
+Flops on core_clk, FF          205.5 ps         243.1 ps         37.6 ps
+Flops on axil_clk, FF          211.1 ps         214.1 ps         3.0 ps
+Bank 0 macros (rclk, wclk), FF 189.1 ps         195.0 ps         5.9 ps
+Bank 1 macros (rclk, wclk), FF 182.1 ps         185.5 ps         3.4 ps
 ============================== ================ ================ ============
 
 The macro clock pins are planned about 30 ps earlier than the flops around
@@ -149,9 +151,13 @@ Pitch of the feed points            10.8 um: the chip's M8 straps over the block
                                     one VDD and one VSS strap each pitch, VSS half a
                                     pitch from VDD, as the IR-drop check takes them
                                     (flow/power_sources.tcl)
-Static IR drop of the block         1.96% on VDD, 1.89% on VSS (run 05, estimate)
-Power at the workload               134.3 mW at TT, 102.0 mW of it in the macros
-                                    (run 05, estimate)
+Static IR drop of the block         1.96% on the worse rail (run 06, estimate)
+Power at the workload               134.4 mW at TT, 102.0 mW of it in the macros
+                                    (run 06, estimate)
+Idle standard-cell power            1.37 mW at TT, 4.1% of the workload's 33.07 mW,
+                                    with the buses of section 4 held while invalid;
+                                    5.42 mW, 16.3%, with random values on them
+                                    (run 06)
 Macro power in that figure          1.2 mW for each of 18 macros (estimate)
 =================================== ================================================
 
