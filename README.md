@@ -88,9 +88,10 @@ Other targets:
 | `make own-checks` | The project's own measurements of the targets that sign-off does not measure |
 | `make signoff` | Rebuilds everything and runs the full sign-off and the own checks |
 
-A CI run of this repository in a fresh clone passed in 40 minutes (commit
-f19a774, 3 passed and 0 failed, beside a detailed route on 12 threads), over
-the 20 minutes aimed at; global placement takes about 18 of them.
+A CI run of this repository in a fresh clone passed in 32 minutes (commit
+3d20f84, 3 passed and 0 failed, beside an ECO round's detailed route on 12
+threads), over the 20 minutes aimed at; global placement takes about 18 of
+them.
 
 Every stage saves its database in `build/slothbear_ldb/` and runs again only
 when the content of its inputs changes.
