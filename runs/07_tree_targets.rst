@@ -126,8 +126,45 @@ nothing:
 
 Its hold repair had also stopped short, with RSZ-0064 after 1,105 delay
 cells at -21 ps on the return inputs. The round was changed for a second
-attempt: the other nets of every cell on a changed net lose their wires too,
-and an endpoint still short of hold after repair gets a delay cell in front
-of its own pin while its setup slack keeps 60 ps. This run therefore has no
-final database and no sign-off run yet, and the hand-off views and sign-off
-figures stay those of run 06.
+attempt (a919a9d): the other nets of every cell on a changed net lose their
+wires too, and an endpoint still short of hold after repair gets a delay
+cell in front of its own pin while its setup slack keeps 60 ps.
+
+The second attempt routed clean. It added 1,385 cells (1,105 delay cells from
+repair, then 120 and 57 more at single pins), rerouted 18,605 nets, and its
+detailed route took 51 minutes on 12 threads with 0 violations. Its own
+extraction afterwards showed the layout broken for setup:
+
+.. code-block:: text
+
+   slow  setup_wns_ps   -544.8  setup_tns_ps   -72395.2  hold_wns_ps     8.3
+   fast  setup_wns_ps     -8.9  setup_tns_ps       -8.9  hold_wns_ps   -10.9
+   mem_ret0_data[221] (in)
+     1   25.72  604.57  408.97 1458.54 ^ hold14974/Y (HB4xp67_ASAP7_75t_R)
+     2   14.50   47.00  168.35 1626.89 ^ wire2087/Y (BUFx16f_ASAP7_75t_R)
+     1   23.60  554.01  317.60 1944.49 ^ hold14975/Y (HB4xp67_ASAP7_75t_R)
+   wire1936/A                            320.00  824.59 -504.59 (VIOLATED)
+
+Hold repair put delay cells at the return input ports, and each then drove
+the whole routed wire to its bank (25 fF, 600 ps of slew). The round timed
+those new nets without wire, as it times every net that a move touches
+(EST-0027), so it saw neither the slew nor the delay. In run 06 the same
+repair added 333 cells and no such path appeared. 467 of the 954 slew misses
+are on these cells.
+
+The fix is to time touched nets from placement instead of without wire:
+estimate every net from placement after the SDC is read, so that the
+resizer keeps that source for the nets it changes, and read the SPEF once
+more on top, which replaces the estimate on every net that it names. It has
+not been run. A third round costs about 90 minutes and its sign-off run
+another 50, which did not fit in this session, so run 07 has no sign-off
+run, and its database is not handed off.
+
+============================== ======================= =======================
+Extracted, own extraction      Run 07, before ECO      Run 07, second round
+============================== ======================= =======================
+Setup, SS                      -24.7 ps                -544.8 ps
+Hold, FF                       -40.1 ps                -10.9 ps
+Slew misses                    390                     954
+Hold buffers                   999, 1.10%              2,281, 2.47%
+============================== ======================= =======================

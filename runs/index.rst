@@ -29,6 +29,7 @@ Run  RTL     Stage reached         WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC  
 07   2e4de83 tree and repair       +2.4      0         +7.9      none      none    9,268 um2
 07   2e4de83 global route, repair  -38.5     -1,259    +11.4     0         none    9,271 um2
 07   2e4de83 routed, extracted     -24.7     -536      -40.1     0         0       9,271 um2
+07   2e4de83 ECO round, extracted  -544.8    -72,395   -10.9     0         0       9,419 um2
 ==== ======= ===================== ========= ========= ========= ========= ======= ===============
 
 runs/signoff.csv is written by the sign-off command's --record option and
@@ -37,8 +38,8 @@ sign-off's figures on extracted parasitics,
 and its DRC column counts violations beyond the markers that stock blocks
 also show. The records are 01_first_synthesis.rst, 02_first_placement.rst,
 03_first_full_pass.rst, 04_rtl_freeze.rst, 05_pins_and_tree.rst,
-06_eco_round.rst and 07_tree_targets.rst. The last row of run 07 is the
-flow's own extraction of the detailed-routed layout, before the ECO round,
-at the start of that round; its DRC column is the router's count. The first row of run 03 is the  
+06_eco_round.rst and 07_tree_targets.rst. The last two rows of run 07 are
+the flow's own extraction of the detailed-routed layout, at the start and
+at the end of the second ECO round; their DRC column is the router's count. The first row of run 03 is the  
 placement of the RTL with the protocol-model rules, before the timing fixes,
 and its second row the clock tree and global route built on it.

@@ -23,8 +23,10 @@ on the layout of run 06, which is run 05's routed layout after one ECO round:
 open: slack`. The electrical item failed only because its pending row was
 still listed while slew passed, and that row is now removed. Run 07 rebuilt
 the clock tree on lower targets and meets the insertion and skew limits on
-its routed layout, but its ECO round has not finished, so the hand-off views
-and the figures below are run 06's unless marked. Every open item stands in
+its routed layout, but its ECO round broke setup (-545 ps, see runs/07), so
+the figures below are run 06's unless marked. The flow at this commit
+builds run 07; run 06's database came from the flow of 21fc2f9 on run 05's
+tree. Every open item stands in
 `signoff/pending` with its figure.
 
 ## Targets and results
@@ -127,10 +129,13 @@ sign-off run, on run 06, passed every item but slack (electrical failed only
 on its stale pending row). Open: setup at SS (-43.8 ps) and hold at FF
 (-7.7 ps) on extracted parasitics, and clock insertion (376 ps) and skew
 (88 ps) as the own check measures them on run 06. Run 07's tree meets both
-clock limits on its routed layout (345 ps, 71 ps), and its ECO round stopped
-in detailed route with DRT-1231 at the first attempt; the round has been
-changed for a second one. The open items are listed with their figures in
-`signoff/pending`.
+clock limits on its routed layout (345 ps, 71 ps). Its first ECO round
+stopped in detailed route with DRT-1231, and its second routed clean but
+left setup at -544.8 ps: hold repair put delay cells at the return input
+ports, each driving a whole routed wire, and the round timed those new nets
+without wire. The fix, timing touched nets from placement estimates under the
+extracted ones, is described in runs/07 and has not been run. The open items
+are listed with their figures in `signoff/pending`.
 
 The remaining setup misses are the paths that the plan names as the tightest,
 in cycle C0: the return tags (625 ps input delay) into the presence and
