@@ -28,6 +28,59 @@ proc extract_stage {name} {
     return $spef
 }
 
+# One delay cell in front of each pin short of hold at either corner, in
+# rounds, placed where the pin is. Each pin takes the first of the cells
+# whose setup reserve its setup slack keeps.
+proc pin_hold_cells {margin cells rounds} {
+    foreach {cell reserve} $cells {
+        unset_dont_use [get_lib_cells $cell]
+    }
+    set added 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set short {}
+        foreach path [find_timing_paths -path_delay min -group_path_count 20000 \
+                          -endpoint_path_count 1 -slack_max $margin] {
+            set pin [get_property $path endpoint]
+            dict set short [get_full_name $pin] $pin
+        }
+        set chosen {}
+        set kept 0
+        dict for {name pin} $short {
+            set setup [get_property $pin slack_max]
+            set choice ""
+            foreach {cell reserve} $cells {
+                if {$setup >= $reserve} {
+                    set choice $cell
+                    break
+                }
+            }
+            if {$choice eq ""} {
+                puts "hold round $round: no cell at $name, setup slack $setup"
+                incr kept
+                continue
+            }
+            lappend chosen $pin $choice
+        }
+        set failed 0
+        foreach {pin cell} $chosen {
+            if {[catch {insert_buffer -buffer_cell $cell -load_pins $pin \
+                            -buffer_name hold_pin_$added -net_name hold_pin_net_$added} message]} {
+                puts "hold round $round: no cell at [get_full_name $pin]: $message"
+                incr failed
+                continue
+            }
+            incr added
+        }
+        set inserted [expr {[llength $chosen] / 2 - $failed}]
+        puts "hold round $round: [dict size $short] endpoints short, $inserted delay cells, $kept kept for setup, $failed failed"
+        if {$inserted == 0} break
+    }
+    foreach {cell reserve} $cells {
+        set_dont_use [get_lib_cells $cell]
+    }
+    return $added
+}
+
 proc report_electrical {file} {
     sta::redirect_file_begin $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators

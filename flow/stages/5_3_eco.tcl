@@ -32,6 +32,13 @@ read_tree_constraints
 set_false_path -from [get_clocks core_clk] -to [get_clocks axil_clk]
 set_false_path -from [get_clocks axil_clk] -to [get_clocks core_clk]
 
+# The resizer times a net that it changes from the source of the last
+# estimate, and a SPEF is no such source, so a changed net was timed with
+# no wire at all. Hold repair then put delay cells at the return ports,
+# each driving a whole routed wire to its bank at 600 ps of slew (run 07).
+# Every net is estimated from placement first and the SPEF read on top, so
+# only the nets that a move changes fall back to placement estimates.
+estimate_parasitics -placement
 read_extracted $routed_spef
 report_stage_timing 5_3_eco.before
 report_electrical $report_dir/5_3_eco.before.electrical.rpt
@@ -54,47 +61,31 @@ global_route -start_incremental
 # estimates, and its routed branches reach 0.68 ns at the slow corner
 repair_design -slew_margin 10 -cap_margin 10
 
-# Setup by sizing and threshold swaps only. A net that a move touches
-# loses its extracted parasitics and is timed without wire, so the round
-# read +5 ps where the next extraction gave -56 ps (run 06). It aims 50 ps
-# high for that reason, and leaves out the moves that make new nets.
-set eco_setup_margin 50
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning \
-    -max_buffer_percent $max_buffer_pct
+# No setup repair. A cell that the resizer changes is timed from placement
+# until it is routed again, and on this layout the estimate falls short of
+# the extraction on long nets by 1.2 to 2.9 times in load. Repair on that
+# view took setup from -24.7 to -190.9 ps (run 08), and with wires estimated
+# at 1.8 times the platform's values it ran for over 15 minutes with no
+# better pass (run 09).
 
-# Hold with the delay cells, 10 ps to spare as at the tree. A return input
-# to a macro takes several delay cells, and repair stopped with RSZ-0064
-# after one on each, still 21 ps short (run 07). Every endpoint that is then
-# still short gets a delay cell in front of its own pin, as long as its
-# setup slack keeps 60 ps.
+# Hold with delay cells in front of the short endpoints' own pins, 10 ps
+# to spare as at the tree. Hold repair puts its cells at the driver, and in
+# runs 07 and 08 each of them then drove a whole routed return wire to its
+# bank, which the placement estimate put at less than half of its
+# extracted load. A resized cell loses the estimates of its nets, so a pin
+# that is still short takes one more cell in the next round. An HB1 adds
+# up to 120 ps at the slow corner, so a pin with less setup slack than
+# 150 ps takes a BUFx2 (about 25 ps) instead, and one with less than 50 ps
+# takes none.
 set eco_hold_margin 10
-set hold_cell       HB4xp67_ASAP7_75t_L
-set setup_reserve   60
-set before_hold [instance_names]
-repair_hold $eco_hold_margin $max_buffer_pct
-set added 0
-foreach round {1 2 3} {
-    set names {}
-    foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 4000 \
-                      -endpoint_path_count 1 -slack_max 0] {
-        lappend names [get_full_name [get_property $path endpoint]]
-    }
-    set inserted 0
-    foreach name $names {
-        set pin [get_pins $name]
-        if {[get_property $pin slack_max] < $setup_reserve} continue
-        if {[catch {insert_buffer -buffer_cell $hold_cell -load_pins $pin \
-                        -buffer_name hold_eco_$added -net_name hold_eco_net_$added} message]} {
-            puts "hold round $round: no delay cell at $name: $message"
-            continue
-        }
-        incr added
-        incr inserted
-    }
-    puts "hold round $round: [llength $names] endpoints short, $inserted delay cells"
-    if {$inserted == 0} break
+set hold_cells_by_reserve {
+    HB1xp67_ASAP7_75t_R 150
+    BUFx2_ASAP7_75t_R    50
 }
+set before_hold [instance_names]
+pin_hold_cells $eco_hold_margin $hold_cells_by_reserve 4
 mark_hold_buffers $before_hold
+report_stage_timing 5_3_eco.repaired
 
 # Hand edits on the routed database, if any
 source flow/$::env(FLOW_BLOCK)/eco.tcl
