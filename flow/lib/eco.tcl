@@ -138,3 +138,13 @@ proc unroute_changes {before_nets before_names} {
     }
     puts "eco: [expr {[dict size [instance_names]] - [dict size $before_names]}] cells added, [dict size $changed] nets to route"
 }
+
+proc unroute_all {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr count
+    }
+    puts "eco: wires of $count nets removed, guides kept"
+}

@@ -95,6 +95,12 @@ unroute_changes $before_nets $before_names
 
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco.congestion.rpt
 
+# Every signal and clock net is routed again on its guides. Routed around
+# the untouched wires, the round stopped with DRT-1231 on the SI pin of a
+# flop beside new delay cells, although its other nets were routed again
+# too (run 10, and run 07 before the change of a919a9d).
+unroute_all
+
 # ==========================================================================
 # Detailed route of the changed nets
 # ==========================================================================
