@@ -30,6 +30,10 @@ Run  RTL     Stage reached         WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC  
 07   2e4de83 global route, repair  -38.5     -1,259    +11.4     0         none    9,271 um2
 07   2e4de83 routed, extracted     -24.7     -536      -40.1     0         0       9,271 um2
 07   2e4de83 ECO round, extracted  -544.8    -72,395   -10.9     0         0       9,419 um2
+08   2e4de83 ECO round, extracted  -190.9    -9,101    -9.3      0         0       not read
+09   2e4de83 ECO round, session    -24.7     not read  +10.0     0         0       not read
+10   2e4de83 global route, repair  -11.4     -103      +22.7     0         none    9,272 um2
+10   2e4de83 routed, extracted     -12.0     -22       -26.7     0         0       9,272 um2
 ==== ======= ===================== ========= ========= ========= ========= ======= ===============
 
 runs/signoff.csv is written by the sign-off command's --record option and
@@ -38,8 +42,11 @@ sign-off's figures on extracted parasitics,
 and its DRC column counts violations beyond the markers that stock blocks
 also show. The records are 01_first_synthesis.rst, 02_first_placement.rst,
 03_first_full_pass.rst, 04_rtl_freeze.rst, 05_pins_and_tree.rst,
-06_eco_round.rst and 07_tree_targets.rst. The last two rows of run 07 are
+06_eco_round.rst, 07_tree_targets.rst, 08_eco_estimates.rst,
+09_pin_hold_cells.rst and 10_full_rebuild.rst. The last two rows of run 07 are
 the flow's own extraction of the detailed-routed layout, at the start and
 at the end of the second ECO round; their DRC column is the router's count. The first row of run 03 is the  
 placement of the RTL with the protocol-model rules, before the timing fixes,
-and its second row the clock tree and global route built on it.
+and its second row the clock tree and global route built on it. Run 09's
+row is its round's own view before routing, since its database was lost
+before the extraction was read.

@@ -129,13 +129,16 @@ sign-off run, on run 06, passed every item but slack (electrical failed only
 on its stale pending row). Open: setup at SS (-43.8 ps) and hold at FF
 (-7.7 ps) on extracted parasitics, and clock insertion (376 ps) and skew
 (88 ps) as the own check measures them on run 06. Run 07's tree meets both
-clock limits on its routed layout (345 ps, 71 ps). Its first ECO round
-stopped in detailed route with DRT-1231, and its second routed clean but
-left setup at -544.8 ps: hold repair put delay cells at the return input
-ports, each driving a whole routed wire, and the round timed those new nets
-without wire. The fix, timing touched nets from placement estimates under the
-extracted ones, is described in runs/07 and has not been run. The open items
-are listed with their figures in `signoff/pending`.
+clock limits on its routed layout (345 ps, 71 ps). Runs 07 and 08 showed
+that delay cells put at the drivers of routed return wires, and cells that
+the resizer changes, are timed far too optimistically in the round, so the
+round now puts hold cells at the short pins themselves and does no setup
+repair (run 09). Run 09's database was lost before its sign-off. Run 10
+rebuilds the design from a clean checkout: its routed layout reads -12.0 ps
+of setup and -26.7 ps of hold on the round's own extraction, its first ECO
+round stopped with DRT-1231 in the incremental detailed route, and the
+round now routes every net again on its guides. The open items are listed
+with their figures in `signoff/pending`.
 
 The remaining setup misses are the paths that the plan names as the tightest,
 in cycle C0: the return tags (625 ps input delay) into the presence and
