@@ -50,3 +50,29 @@ Fix
 After the incremental global route, every signal and clock net loses its
 wires and is routed again on its guides. The whole layout is then routed as
 in the detailed-route stage, so no kept wire can block a pin.
+
+Result
+======
+
+The round then routed clean. Detailed route of the whole layout ended with
+0 violations and 587,382 um of wire. The round's own extraction after it:
+
+.. code-block:: text
+
+   slow  setup_wns_ps    -15.9  setup_tns_ps      -73.5  hold_wns_ps     7.1
+   fast  setup_wns_ps    185.2  setup_tns_ps        0.0  hold_wns_ps    -7.4
+
+============================== ======================= =======================
+Own extraction                 Run 10, before ECO      Run 10, after ECO
+============================== ======================= =======================
+Setup, slow                    -12.0 ps                -15.9 ps
+Setup TNS, slow                -21.8 ps                -73.5 ps
+Hold, fast                     -26.7 ps                -7.4 ps
+Hold TNS, fast                 -3,003 ps               -20.7 ps
+Slew misses                    not counted             185 report lines
+Cell area                      9,272 um2               9,364 um2
+============================== ======================= =======================
+
+The full reroute moved hold at the fast corner by 17 ps from the round's
+own view (+10.0 ps), more than the 10 ps margin. Sign-off of this layout
+was started after fill and the final database and is not in this record.

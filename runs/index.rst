@@ -34,6 +34,7 @@ Run  RTL     Stage reached         WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC  
 09   2e4de83 ECO round, session    -24.7     not read  +10.0     0         0       not read
 10   2e4de83 global route, repair  -11.4     -103      +22.7     0         none    9,272 um2
 10   2e4de83 routed, extracted     -12.0     -22       -26.7     0         0       9,272 um2
+10   2e4de83 ECO round, extracted  -15.9     -74       -7.4      0         0       9,364 um2
 ==== ======= ===================== ========= ========= ========= ========= ======= ===============
 
 runs/signoff.csv is written by the sign-off command's --record option and

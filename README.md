@@ -137,7 +137,10 @@ repair (run 09). Run 09's database was lost before its sign-off. Run 10
 rebuilds the design from a clean checkout: its routed layout reads -12.0 ps
 of setup and -26.7 ps of hold on the round's own extraction, its first ECO
 round stopped with DRT-1231 in the incremental detailed route, and the
-round now routes every net again on its guides. The open items are listed
+round now routes every net again on its guides. With that, run 10's round
+routed clean and its own extraction reads -15.9 ps of setup at SS and
+-7.4 ps of hold at FF; its sign-off run had not ended at this commit. The
+layout picture is run 10's. The open items are listed
 with their figures in `signoff/pending`.
 
 The remaining setup misses are the paths that the plan names as the tightest,
