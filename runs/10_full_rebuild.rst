@@ -74,5 +74,29 @@ Cell area                      9,272 um2               9,364 um2
 ============================== ======================= =======================
 
 The full reroute moved hold at the fast corner by 17 ps from the round's
-own view (+10.0 ps), more than the 10 ps margin. Sign-off of this layout
-was started after fill and the final database and is not in this record.
+own view (+10.0 ps), more than the 10 ps margin.
+
+Sign-off
+========
+
+The full sign-off run on the final database, on 8 jobs, took 26 minutes:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+       fail slew/func/SS: 172 pins over; worst u_ret.g_port[0].bypass_q[420]$_DFF_P_/D 0.4621 ns (at most 0.32)
+   OPEN  slack        31 of 36 items passed
+       fail setup/func/SS: -0.015911 ns, u_presence.iteration_q[11]$_SDFFE_PP0P_/QN to u_req.g_channel[1].out_entry_q[41]$_DFFE_PP_/D; 12 of 18381 endpoints miss
+       fail hold/func/FF: -0.00784 ns, mem_ret1_data[7] to u_ret.g_port[1].bypass_q[7]$_DFF_P_/D; 7 of 18381 endpoints miss
+       fail hold/shift/FF: -0.015628 ns, s_axil_wdata[20] to u_axil.write_data_q[20]$_DFFE_PP_/D; 62 of 18381 endpoints miss
+   SIGNOFF FAIL slothbear_ldb (not signed off): 26 passed; failed: electrical; open: slack
+
+Every project check passed on the same database with sign-off's parasitics:
+clock insertion 338 ps (315 ps behind the divider), skew 68 ps, hold buffers
+1.63% of cell area, SLVT 2.57%, idle power 3.8%, 16 of 16 scan chains.
+IR drop read 1.97% and power 134.6 mW (estimates, typical-only macro view).
+
+The slew misses and the hold misses at the shift-mode AXI4-Lite inputs were
+not looked into further. The slew misses were not in the round's own view
+after its repair, so the likely cause is the full reroute, which the round
+did not time again before routing.

@@ -35,10 +35,11 @@ Run  RTL     Stage reached         WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC  
 10   2e4de83 global route, repair  -11.4     -103      +22.7     0         none    9,272 um2
 10   2e4de83 routed, extracted     -12.0     -22       -26.7     0         0       9,272 um2
 10   2e4de83 ECO round, extracted  -15.9     -74       -7.4      0         0       9,364 um2
+10   2e4de83 ECO round, sign-off   -15.9     -74       -15.6     0         0       9,364 um2
 ==== ======= ===================== ========= ========= ========= ========= ======= ===============
 
 runs/signoff.csv is written by the sign-off command's --record option and
-holds the figures of its run of run 05. The routed row of run 05 gives
+holds the figures of its run on run 10. The routed row of run 05 gives
 sign-off's figures on extracted parasitics,
 and its DRC column counts violations beyond the markers that stock blocks
 also show. The records are 01_first_synthesis.rst, 02_first_placement.rst,

@@ -18,16 +18,12 @@ standard cells and 18 `fakeregfile_64x64` macros.
 **Status: not signed off.** The RTL was frozen at commit a301ef4 and changed
 once after freeze, at 2e4de83, for three clock-gate enables that the first
 tree's timing report showed short (runs/05). The latest full sign-off run is
-on the layout of run 06, which is run 05's routed layout after one ECO round:
-`SIGNOFF FAIL slothbear_ldb (not signed off): 27 passed; failed: electrical;
-open: slack`. The electrical item failed only because its pending row was
-still listed while slew passed, and that row is now removed. Run 07 rebuilt
-the clock tree on lower targets and meets the insertion and skew limits on
-its routed layout, but its ECO round broke setup (-545 ps, see runs/07), so
-the figures below are run 06's unless marked. The flow at this commit
-builds run 07; run 06's database came from the flow of 21fc2f9 on run 05's
-tree. Every open item stands in
-`signoff/pending` with its figure.
+on run 10, a rebuild from a clean checkout with one ECO round:
+`SIGNOFF FAIL slothbear_ldb (not signed off): 26 passed; failed: electrical;
+open: slack`. Setup misses by 15.9 ps, hold by 7.8 ps (func) and 15.6 ps
+(shift), and 172 pins exceed the slew limit at SS. Every project check
+passes on that layout. Every open item stands in `signoff/pending` with its
+figure.
 
 ## Targets and results
 
@@ -41,32 +37,32 @@ figure and the run that gave it. Runs are described in `runs/`.
 | Freeze cycles, workload | 0 | 0 | bench test=workload |
 | Consume to result, line present | at most 6 cycles | 5 | checks/latency, eleven bench runs |
 | Freeze decision | one cycle, from registers | core_freeze driven by one register | checks/freeze_path |
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 38 ps | slack at least 0 | -43.8 ps, 91 endpoints (return tags and consume slot in cycle C0) | sign-off, runs/06 |
-| Setup, shift, SS | slack at least 0 | +4,186 ps | sign-off, runs/06 |
-| Hold, FF | slack at least 0 | -7.6 ps func, -7.7 ps shift (return inputs to bank 0 macros) | sign-off, runs/06 |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 38 ps | slack at least 0 | -15.9 ps, 12 endpoints (iteration register to request channel 1) | sign-off, runs/10 |
+| Setup, shift, SS | slack at least 0 | met | sign-off, runs/10 |
+| Hold, FF | slack at least 0 | -7.8 ps func (return input to a bypass register), -15.6 ps shift (AXI4-Lite write inputs) | sign-off, runs/10 |
 | Starting utilization | 53% | 53.4% | runs/05 |
 | Aspect ratio | at most 1.3 | 1.00 (core 153.522 x 153.630 um) | checks/layout |
-| Clock insertion | at most 350 ps (420 ps behind the divider) | 376 ps at SS (340 ps behind the divider); run 07's tree 345 ps on its routed layout, before ECO | checks/clock_tree, runs/06, runs/07 |
-| Clock skew, macro pins included | at most 80 ps | 88 ps at SS (own check); run 07's tree 71 ps; sign-off's clock_skew figure 72.9 ps | checks/clock_tree, sign-off |
-| Hold buffers | under 8% of cell area | 2.12% (run 06; 117 slew buffers of the ECO round are counted in it) | checks/hold_buffers |
-| SLVT share | at most 35% of cells | 2.45% | checks/slvt_share |
-| Idle standard-cell power | at most 15% of the workload's | 4.1% with the core's and memory's data held while invalid (1.37 mW idle, 33.07 mW workload); 16.3% with those buses toggling at random | checks/idle_power, runs/06 |
-| Static IR drop | at most 3% per rail | 1.96% | sign-off ir, runs/06 |
+| Clock insertion | at most 350 ps (420 ps behind the divider) | 338 ps at SS (315 ps behind the divider) | checks/clock_tree, runs/10 |
+| Clock skew, macro pins included | at most 80 ps | 68 ps at SS (own check); sign-off's clock_skew figure 68.3 ps | checks/clock_tree, sign-off, runs/10 |
+| Hold buffers | under 8% of cell area | 1.63% | checks/hold_buffers, runs/10 |
+| SLVT share | at most 35% of cells | 2.57% | checks/slvt_share, runs/10 |
+| Idle standard-cell power | at most 15% of the workload's | 3.8% with the core's and memory's data held while invalid (1.26 mW idle, 33.28 mW workload); 16.9% with those buses toggling at random | checks/idle_power, runs/10 |
+| Static IR drop | at most 3% per rail | 1.97% | sign-off ir, runs/10 |
 | Scan chains | every chain shifts a pattern | 16 of 16 chains, 529 or 530 flops each | checks/scan_shift |
 | Four-state reset | no control output unknown | 37 control bits known | checks/reset_x |
 | Cells | at most 96,000 | 69,942 synthesized, 76,991 placed | sign-off size, runs/06 |
-| DRC, antennas | clean | 0 violations (24,145 markers in rules that stock blocks break), no antenna rules in the kit | sign-off drc, runs/06 |
+| DRC, antennas | clean | 0 violations (24,600 markers in rules that stock blocks break), no antenna rules in the kit | sign-off drc, runs/10 |
 | LVS | no error beyond a stock block's | passed (metal and vias traced to cell pins; the kit has no LVS deck) | sign-off lvs |
-| Routing | no open, no rule violation | 0 opens, 0 router violations, 575,710 um of wire | sign-off routing, runs/06 |
+| Routing | no open, no rule violation | 0 opens, 0 router violations, 587,383 um of wire | sign-off routing, runs/10 |
 
 Figures that involve the macros rest on their typical-only view, and power
 and IR drop on the estimated 1.2 mW of each macro, so those figures are
-estimates. Sign-off figures are from the full run on the routed layout of
-run 06 (RTL 2e4de83, flow of 21fc2f9), with extracted parasitics. Run 07's
-figures come from the flow at f19a774 and the own clock check's extraction.
-The idle power limit is met under the condition that the integration notes
-state (section 4): the data memory and the core hold their data while valid
-is low. With random data on those buses the idle figure is 16.3%, over the
+estimates. Sign-off figures are from the full run on the final layout of
+run 10 (RTL 2e4de83, flow of 8ea4611), with extracted parasitics, and the
+project checks read the same database with sign-off's parasitics. The idle
+power limit is met under the condition that the integration notes state
+(section 4): the data memory and the core hold their data while valid is
+low. With random data on those buses the idle figure is 16.9%, over the
 limit.
 
 ## Use
@@ -123,30 +119,22 @@ KLayout with its Python module, the ASAP7 platform of OpenROAD-flow-scripts at
 
 Closed: the specification and interface specification, the design review
 table, both protocol models, the RTL at full size, the testbench with all
-eleven runs passing, coverage and mutants, the constraints of both modes, and
-the flow to GDS with an ECO round on the extracted layout. The last full
-sign-off run, on run 06, passed every item but slack (electrical failed only
-on its stale pending row). Open: setup at SS (-43.8 ps) and hold at FF
-(-7.7 ps) on extracted parasitics, and clock insertion (376 ps) and skew
-(88 ps) as the own check measures them on run 06. Run 07's tree meets both
-clock limits on its routed layout (345 ps, 71 ps). Runs 07 and 08 showed
-that delay cells put at the drivers of routed return wires, and cells that
-the resizer changes, are timed far too optimistically in the round, so the
-round now puts hold cells at the short pins themselves and does no setup
-repair (run 09). Run 09's database was lost before its sign-off. Run 10
-rebuilds the design from a clean checkout: its routed layout reads -12.0 ps
-of setup and -26.7 ps of hold on the round's own extraction, its first ECO
-round stopped with DRT-1231 in the incremental detailed route, and the
-round now routes every net again on its guides. With that, run 10's round
-routed clean and its own extraction reads -15.9 ps of setup at SS and
--7.4 ps of hold at FF; its sign-off run had not ended at this commit. The
-layout picture is run 10's. The open items are listed
-with their figures in `signoff/pending`.
+eleven runs passing, coverage and mutants, the constraints of both modes, the
+flow to GDS with an ECO round on the extracted layout, and every project
+check (clock insertion 338 ps and skew 68 ps on run 10). Open, from the
+sign-off run on run 10: setup at SS (-15.9 ps, 12 endpoints), hold at FF
+(-7.8 ps func, -15.6 ps shift at the AXI4-Lite write inputs), and slew on
+172 pins at SS. The ECO round repairs slew and hold on the round's own
+extraction with placement estimates for changed nets, and then routes every
+net again, because the incremental detailed route stopped with DRT-1231
+(runs/10); the reroute moved hold at FF by 17 ps and left the slew misses.
+Runs 06 to 09 record the earlier rounds.
 
-The remaining setup misses are the paths that the plan names as the tightest,
-in cycle C0: the return tags (625 ps input delay) into the presence and
-freeze registers and a presence gate enable, and the consume slot into the
-macros' read address. Sizing alone does not close them. The port budgets
+In run 06 the setup misses were the paths that the plan names as the
+tightest, in cycle C0: the return tags (625 ps input delay) into the presence
+and freeze registers and a presence gate enable, and the consume slot into
+the macros' read address. In run 10 the worst is the iteration register into
+request channel 1's output register. The port budgets
 also count from the register nearest the mean clock arrival, chosen when the
 SDC is read. The flow's stages before the ECO round read the SDC before
 their parasitics, so they judge the port paths against another register than
