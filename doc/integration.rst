@@ -73,25 +73,23 @@ is synchronous and needs no synchronizer. The AXI4-Lite signals have
 The block's tree has at most 350 ps insertion to every flop and macro clock
 pin (420 ps behind the divider) to match the core's own tree, and at most
 80 ps skew. The measured insertion and skew of each group are given below,
-as checks/clock_tree reads them on the final database of run 06 with
+as checks/clock_tree reads them on the final database of run 10 with
 sign-off's extracted parasitics (latest rising arrival, with the SDC's
 derates). The macro figures rest on their typical-only view and are
-estimates. The block misses its insertion limit by 26 ps and its skew limit
-by 8 ps at the slow corner. The tree of run 07 read 345 ps and 71 ps on its
-routed layout, but that layout has not been through its ECO round, so its
-views are not handed off.
+estimates. The core_clk group holds every flop and macro clock pin on
+core_clk.
 
 ============================== ================ ================ ============
 Group, corner                  Insertion, min   Insertion, max   Skew
 ============================== ================ ================ ============
-Flops on core_clk, SS          326.7 ps         376.2 ps         49.5 ps
-Flops on axil_clk, SS          336.8 ps         339.8 ps         3.0 ps
-Bank 0 macros (rclk, wclk), SS 303.6 ps         309.4 ps         5.8 ps
-Bank 1 macros (rclk, wclk), SS 288.2 ps         291.6 ps         3.4 ps
-Flops on core_clk, FF          205.5 ps         243.1 ps         37.6 ps
-Flops on axil_clk, FF          211.1 ps         214.1 ps         3.0 ps
-Bank 0 macros (rclk, wclk), FF 189.1 ps         195.0 ps         5.9 ps
-Bank 1 macros (rclk, wclk), FF 182.1 ps         185.5 ps         3.4 ps
+All core_clk pins, SS          269.9 ps         337.8 ps         67.9 ps
+Flops on axil_clk, SS          311.7 ps         314.6 ps         2.9 ps
+Bank 0 macros (rclk, wclk), SS 275.7 ps         280.1 ps         4.4 ps
+Bank 1 macros (rclk, wclk), SS 274.9 ps         279.1 ps         4.2 ps
+All core_clk pins, FF          168.8 ps         222.4 ps         53.6 ps
+Flops on axil_clk, FF          195.6 ps         198.6 ps         3.0 ps
+Bank 0 macros (rclk, wclk), FF 170.1 ps         174.2 ps         4.1 ps
+Bank 1 macros (rclk, wclk), FF 170.7 ps         174.8 ps         4.1 ps
 ============================== ================ ================ ============
 
 The macro clock pins are planned about 30 ps earlier than the flops around
@@ -151,13 +149,13 @@ Pitch of the feed points            10.8 um: the chip's M8 straps over the block
                                     one VDD and one VSS strap each pitch, VSS half a
                                     pitch from VDD, as the IR-drop check takes them
                                     (flow/power_sources.tcl)
-Static IR drop of the block         1.96% on the worse rail (run 06, estimate)
-Power at the workload               134.4 mW at TT, 102.0 mW of it in the macros
-                                    (run 06, estimate)
-Idle standard-cell power            1.37 mW at TT, 4.1% of the workload's 33.07 mW,
+Static IR drop of the block         1.97% on the worse rail (run 10, estimate)
+Power at the workload               134.6 mW at TT, 102.0 mW of it in the macros
+                                    (run 10, estimate)
+Idle standard-cell power            1.26 mW at TT, 3.8% of the workload's 33.28 mW,
                                     with the buses of section 4 held while invalid;
-                                    5.42 mW, 16.3%, with random values on them
-                                    (run 06)
+                                    5.64 mW, 16.9%, with random values on them
+                                    (run 10)
 Macro power in that figure          1.2 mW for each of 18 macros (estimate)
 =================================== ================================================
 

@@ -97,6 +97,5 @@ clock insertion 338 ps (315 ps behind the divider), skew 68 ps, hold buffers
 IR drop read 1.97% and power 134.6 mW (estimates, typical-only macro view).
 
 The slew misses and the hold misses at the shift-mode AXI4-Lite inputs were
-not looked into further. The slew misses were not in the round's own view
-after its repair, so the likely cause is the full reroute, which the round
-did not time again before routing.
+not looked into further. The round's own extraction after routing shows the
+slew misses too (185 lines in its electrical report).
