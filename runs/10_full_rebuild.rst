@@ -99,3 +99,8 @@ IR drop read 1.97% and power 134.6 mW (estimates, typical-only macro view).
 The slew misses and the hold misses at the shift-mode AXI4-Lite inputs were
 not looked into further. The round's own extraction after routing shows the
 slew misses too (185 lines in its electrical report).
+
+`make handoff` then wrote the GDS, LEF abstract, netlist, SDC of both modes,
+and the SPEF and Liberty model of the slow and fast corners from this final
+database, each corner's model in a session of its own. The views were not
+read back into a top-level timing run.

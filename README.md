@@ -50,7 +50,7 @@ figure and the run that gave it. Runs are described in `runs/`.
 | Static IR drop | at most 3% per rail | 1.97% | sign-off ir, runs/10 |
 | Scan chains | every chain shifts a pattern | 16 of 16 chains, 529 or 530 flops each | checks/scan_shift |
 | Four-state reset | no control output unknown | 37 control bits known | checks/reset_x |
-| Cells | at most 96,000 | 69,942 synthesized, 76,991 placed | sign-off size, runs/06 |
+| Cells | at most 96,000 | 69,942 synthesized, 77,621 in the final layout | sign-off size, runs/10 |
 | DRC, antennas | clean | 0 violations (24,600 markers in rules that stock blocks break), no antenna rules in the kit | sign-off drc, runs/10 |
 | LVS | no error beyond a stock block's | passed (metal and vias traced to cell pins; the kit has no LVS deck) | sign-off lvs |
 | Routing | no open, no rule violation | 0 opens, 0 router violations, 587,383 um of wire | sign-off routing, runs/10 |
