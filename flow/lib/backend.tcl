@@ -13,16 +13,11 @@ set filler_cells    [concat {*}[lmap vt $vt_flavours {list FILLER_ASAP7_75t_$vt 
 set physical_cells  [concat $filler_cells [list $tap_cell]]
 set cell_gds        [lmap vt $vt_flavours {expr {"$platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds"}}]
 
-# The SDC measures port budgets against the built tree from here on. Scan
-# enable stays free for hold repair of the shift paths, but its setup
-# belongs to the 10 ns shift clock, which sign-off times in shift mode; at
-# the functional period its 8,000 loads would swamp setup repair.
+# The SDC measures port budgets against the built tree from here on
 proc read_tree_constraints {} {
-    global scan_enable
     set ::clock_tree_built 1
     read_flow_constraints
     set_propagated_clock [all_clocks]
-    set_false_path -setup -from [get_ports $scan_enable]
 }
 
 proc macro_insts {} {

@@ -41,11 +41,14 @@ proc set_routing_rules {} {
 }
 
 # The functional constraints with scan enable left free, so that shift
-# paths are timed and get hold repair in the flow
+# paths are timed and get hold repair in the flow. Its setup belongs to the
+# 10 ns shift clock, which sign-off times in shift mode; at the functional
+# period setup repair cloned and rebuffered its 8,000-load tree (run 11).
 proc read_flow_constraints {} {
     global func_sdc scan_enable
     read_sdc $func_sdc
     unset_case_analysis [get_ports $scan_enable]
+    set_false_path -setup -from [get_ports $scan_enable]
 }
 
 proc open_stage {name {corners {slow fast}}} {

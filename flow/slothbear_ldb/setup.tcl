@@ -10,7 +10,11 @@ set build_dir       [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) 
 set report_dir      $build_dir/reports
 set func_sdc        constraints/func.sdc
 set shift_sdc       constraints/shift.sdc
+
+# Placement, repair and routing give other results on other thread counts,
+# so every stage runs on a fixed count
 set threads         4
+set route_threads   12
 
 # Platform
 set platform_dir    $::env(FLOW_HOME)/platforms/asap7
@@ -92,6 +96,12 @@ set place_density   0.62
 set setup_margin    0
 set hold_margin     0
 set max_buffer_pct  20
+
+# Electrical repair after placement keeps a margin, because routed wires
+# load a net more than the placement's estimate (a scan enable leaf at
+# 273 ps after placement reached 325 ps routed in run 11, limit 320 ps)
+set place_slew_margin 25
+set place_cap_margin  20
 
 # Hold repair may use the delay cells, which the platform's *xp* pattern
 # bars. An HB4xp67 gives about 29 ps at the fast corner where a BUFx2 gives

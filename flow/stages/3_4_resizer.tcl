@@ -11,7 +11,7 @@ read_flow_constraints
 estimate_parasitics -placement
 
 buffer_ports
-repair_design
+repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 estimate_parasitics -placement
 
 # Setup at the slow corner first, then hold at the fast corner

@@ -25,8 +25,7 @@ if {$overflow == 0 && $setup_wns > -62.5} {
     puts $gate "detailed_route    run"
     close $gate
 
-    # Detailed route runs on 12 threads, the other stages on 4
-    set_thread_count 12
+    set_thread_count $route_threads
     # The layers come from set_routing_layers (M2 to M7 for signals)
     detailed_route -output_drc $report_dir/5_2_drt.drc.rpt \
         -drc_report_iter_step 5 -verbose 1

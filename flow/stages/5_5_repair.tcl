@@ -90,7 +90,7 @@ unroute_all
 # Detailed route of the changed nets
 # ==========================================================================
 
-set_thread_count 12
+set_thread_count $route_threads
 detailed_route -output_drc $report_dir/5_5_repair.drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $report_dir/5_5_repair.antenna.rpt
 set_thread_count $threads
