@@ -16,6 +16,11 @@ OPENROAD  := $(SETUP) flow/lib/openroad.tcl
 
 .PHONY: synth floorplan global-place place congestion ci-flow ci model bench
 
+# Scan enable slew of a stage database on the given parasitics
+scan_enable_report = FLOW_STAGE=$1 FLOW_PARASITICS=$2 $(STAGE) $1_scan_enable openroad \
+    flow/stages/report_scan_enable.tcl $(OPENROAD) flow/lib/backend.tcl $(SDC) $(BUILD)/$1.odb \
+    $(filter-out placement global,$2)
+
 # ==========================================================================
 # Flow stages
 # ==========================================================================
@@ -50,6 +55,7 @@ place: global-place
 	    $(OPENROAD) $(SDC) $(BUILD)/3_5_place_dp.odb & func=$$!; \
 	FLOW_STAGE=3_5_place_dp FLOW_MODE=shift $(STAGE) 3_5_timing_shift openroad flow/stages/report_timing.tcl \
 	    $(OPENROAD) $(SDC) $(BUILD)/3_5_place_dp.odb && wait $$func
+	$(call scan_enable_report,3_5_place_dp,placement)
 
 # A trial global route of the placed design, for its congestion
 congestion: place

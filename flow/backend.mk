@@ -5,7 +5,7 @@
 
 BACKEND       := $(OPENROAD) flow/lib/backend.tcl
 CLOCK         := $(BLOCK)/clock.tcl
-SIGNOFF_JOBS  ?= 4
+SIGNOFF_JOBS  ?= 8
 SIGNOFF_OUT   ?= build/signoff/$(FLOW_BLOCK)
 
 .PHONY: cts route eco final gds handoff signoff feed-points
@@ -21,6 +21,7 @@ cts: place
 	    $(BUILD)/4_1_cts.odb
 	$(STAGE) 4_2_cts_repair openroad flow/stages/4_2_cts_repair.tcl $(BACKEND) $(SDC) $(CLOCK) \
 	    $(BUILD)/4_2_cts_setup.odb
+	$(call scan_enable_report,4_2_cts_repair,placement)
 
 # ==========================================================================
 # Routing
@@ -29,6 +30,7 @@ cts: place
 route: cts
 	$(STAGE) 5_1_grt openroad flow/stages/5_1_grt.tcl $(BACKEND) $(SDC) \
 	    $(BUILD)/4_2_cts_repair.odb
+	$(call scan_enable_report,5_1_grt,global)
 	$(STAGE) 5_2_drt openroad flow/stages/5_2_drt.tcl $(BACKEND) $(SDC) \
 	    $(BUILD)/5_1_grt.odb
 
@@ -39,10 +41,12 @@ route: cts
 eco: route
 	$(STAGE) 5_3_eco openroad flow/stages/5_3_eco.tcl $(BACKEND) $(SDC) $(BLOCK)/eco.tcl \
 	    flow/lib/eco.tcl flow/stages/extract.tcl $(BUILD)/5_2_drt.odb
+	$(call scan_enable_report,5_2_drt,$(BUILD)/5_2_drt.spef)
 	$(STAGE) 5_4_shift_hold openroad flow/stages/5_4_shift_hold.tcl $(BACKEND) $(SDC) \
 	    flow/lib/eco.tcl $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef
 	$(STAGE) 5_5_repair openroad flow/stages/5_5_repair.tcl $(BACKEND) $(SDC) \
 	    flow/lib/eco.tcl flow/stages/extract.tcl $(BUILD)/5_4_shift_hold.odb $(BUILD)/5_3_eco.spef
+	$(call scan_enable_report,5_5_repair,$(BUILD)/5_5_repair.spef)
 
 # ==========================================================================
 # Fill, final database and GDS
@@ -75,11 +79,13 @@ handoff: final
 # Sign-off
 # ==========================================================================
 
-# The sign-off command and the project's own checks both run; the target
-# fails if either fails
+# The sign-off command, the hand-off views and the project's own checks
+# all run on the final layout; the target fails if any of them fails
 signoff: final
 	status=0; \
-	signoff run signoff/$(FLOW_BLOCK).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(FLOW_BLOCK).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record || status=1; \
+	$(call scan_enable_report,final,$(SIGNOFF_OUT)/parasitics/SS.spef) || status=1; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -85,3 +85,8 @@ max    = 0
 [[goal]]
 figure = "bench_max_present_latency_cycles"
 max    = 6
+
+# Outline fixed at RTL freeze: die 157.842 x 157.950 um (core 153.522 x 153.630 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 24931.2

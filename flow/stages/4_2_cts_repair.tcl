@@ -23,8 +23,9 @@ set_false_path -hold -from [get_clocks axil_clk] -to [get_clocks core_clk]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# Hold is repaired with 10 ps to spare, since hold inside a block reads 4 to
-# 6 ps worse in the integrated design's flat timing
+# Hold is repaired with 10 ps to spare, because routing takes hold at the
+# fast corner down again (+11.4 ps at global route, -40.1 ps on the routed
+# extraction in run 11)
 set tree_hold_margin 10
 set before [instance_names]
 repair_hold $tree_hold_margin $max_buffer_pct

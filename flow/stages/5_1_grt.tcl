@@ -29,10 +29,16 @@ global_route -congestion_iterations 15 -allow_congestion -verbose \
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt.before
 
-# Setup repair on the routed estimates, which read 64 ps worse than the
-# placement's (a request arbiter path with BUFx2 driving 20 loads); the
-# nets that it changes are routed again
+# Electrical and setup repair on the routed estimates; the nets that they
+# change are routed again. Setup reads 64 ps worse than on the placement's
+# estimates (a request arbiter path with BUFx2 driving 20 loads), and slew
+# still reads about a third under the detailed route's (scan enable leaves
+# at 486 ps here and 688 ps on the extraction in run 11), so slew keeps a
+# margin of 30%.
+set route_slew_margin 30
+set route_cap_margin  20
 global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_pct
 detailed_placement
 check_placement
