@@ -82,9 +82,33 @@ The protocol models later found five more faults, one of them a new case of
 R1. They are listed with their rules in the specification, section 9.2.
 
 Three items were computed close to their limits but not shown to fail. They
-are the slack of the freeze decision, the hold buffers at the macro inputs
-and on scan paths at the fast corner (5.5 to 8% of cell area against 8%), and
-the clock insertion delay (300 to 340 ps against 350 ps).
+are listed below with the figures measured on the final layout of run 11,
+with the parasitics that sign-off extracted from it.
+
+================== ============== =================== ======================= =======================
+Item               Plan           Limit               Run 11                  Measured by
+================== ============== =================== ======================= =======================
+Freeze decision    near 0 ps      0 ps, setup at SS   +11.7 ps                sign-off, func SS
+slack                                                                         timing report
+Hold buffers at    5.5 to 8% of   under 8% of cell    1.62%, and 2.57% with   checks/hold_buffers,
+the macro inputs   cell area      area                the delay cells of the  final database
+and on scan paths                                     ECO rounds
+Clock insertion    300 to 340 ps  350 ps (420 ps      342 ps (319 ps behind   checks/clock_tree
+                                  behind the divider) the divider), skew
+                                                      70 ps against 80 ps
+================== ============== =================== ======================= =======================
+
+The freeze decision's slack was read from sign-off's timing reports of the
+func mode at SS, not measured again. Its worst path, in the setup report,
+runs from mem_ret0_tag[0] to the freeze replica beside read-out 0's root gate
+(advance_ro0_q). The endpoint slacks of the same run give +11.8 ps at the
+replica of read-out 1, +14.6 ps at the held-bundle flag and +14.9 ps at the
+copy at the west pin (u_presence.freeze_q). The hold-buffer check counts the
+buffers that repair added at placement and after the tree (1,494 cells,
+152.5 um2). The ECO round, the shift-mode hold round and the repair round
+then put 1,543 delay cells at short pins (hold_pin_*, 90.1 um2), which were
+counted from the final database in a short OpenROAD session. With them the
+hold cells take 242.6 um2 of the 9,424 um2 of standard cells.
 
 2. Second review
 ================

@@ -44,8 +44,90 @@ SDC        Constraints of the func and shift modes        func.sdc, shift.sdc (c
 The Liberty model rests in part on the staging macro's typical-only view, so
 its arcs through the macros are estimates.
 
-2. Clocks
-=========
+2. Pins and port budgets
+========================
+
+2.1 Pin map
+-----------
+
+Pins follow the data flow. The floorplan's pin script gives each group of
+ports its edge and its span, and the pin placer spaces the pins at least two
+tracks apart on M4 and M6 (west and east) or M5 and M7 (north and south). The
+map below is read from the final database of run 11. Positions are measured
+from the south-west corner of the die (157.842 x 157.950 um), along the edge
+named, and the macro tier spans y = 54.0 to 110.1 um.
+
+===== ====================================== ===== ============== ====================
+Edge  Ports                                  Pins  Layers         Position
+===== ====================================== ===== ============== ====================
+West  core_* issue port, core_freeze,        149   M4             y = 69.3 to 83.5 um
+      desc_*
+North res0_*                                 514   M5 (299),      x = 2.1 to 78.8 um
+                                                   M7 (215)
+North res1_*                                 514   M5 (284),      x = 80.1 to 148.1 um
+                                                   M7 (230)
+East  mem_ret1_data                          512   M4 (312),      y = 112.3 to 142.2 um
+                                                   M6 (200)
+East  mem_ret0_data                          512   M4 (217),      y = 11.8 to 51.7 um
+                                                   M6 (295)
+East  mem_ret0_* and mem_ret1_* valid, tag   18    M6             y = 11.9 to 14.1 um
+      and ready
+East  mem_req0_*, mem_req1_*                 114   M4             y = 2.2 to 51.8 um
+South core_clk                               1     M5             x = 79.1 um
+South s_axil_*, axil_clk_phase               108   M5 (46),       x = 2.0 to 125.5 um
+                                                   M7 (62)
+South scan_en, scan_in, scan_out             33    M5 (29),       x = 2.4 to 51.5 um
+                                                   M7 (4)
+===== ====================================== ===== ============== ====================
+
+No memory pin faces the macro tier, because only M6 runs east to west over
+the macros. Port 1's return data enters above the tier, beside its bank and
+its read-out, and every other memory pin enters below it, beside the return
+checks and request issue. The supply pins are the M7 straps of section 5.
+
+2.2 Port budgets
+----------------
+
+Port delays count from the mean clock arrival at the block's registers, which
+the SDC takes from the register nearest that mean at each corner. The block's
+insertion matches the core's tree (section 3.2), so the core can read these
+delays against its own registers. The minimum delay is 0 on every port, so an
+input must not change before that mean arrival. Inputs are driven by a
+BUFx4_ASAP7_75t_R, and outputs drive 5 fF (core_freeze 10 fF). The budgets of
+the functional mode are listed below, with the worst slack that the sign-off
+run on run 11 found on each group (setup at SS, hold at FF).
+
+================================ ==== ======== ======== =========== =========
+Ports                            Dir  Delay    Clock    Setup, SS   Hold, FF
+================================ ==== ======== ======== =========== =========
+core_rst_n, core_iter,           in   440 ps   core_clk +9.4 ps     +45.7 ps
+core_loop_*, core_cons*
+desc_valid, desc_data            in   440 ps   core_clk +515.5 ps   +9.8 ps
+mem_retC_valid, mem_retC_tag,    in   625 ps   core_clk +11.7 ps    +1.7 ps
+mem_retC_data
+mem_reqC_ready                   in   625 ps   core_clk +44.0 ps    +38.3 ps
+s_axil_* inputs                  in   1,250 ps axil_clk +741.8 ps   +44.3 ps
+scan_en, scan_in                 in   440 ps   core_clk +338.8 ps   +15.6 ps
+core_freeze                      out  690 ps   core_clk +238.9 ps   +109.1 ps
+res0_*, res1_*                   out  500 ps   core_clk +462.0 ps   +49.6 ps
+mem_reqC_valid, mem_reqC_addr,   out  560 ps   core_clk +283.6 ps   +68.9 ps
+mem_reqC_tag, mem_retC_ready
+s_axil_* outputs                 out  1,250 ps axil_clk +1,023.2 ps +50.7 ps
+desc_ready, axil_clk_phase,      out  500 ps   core_clk +259.8 ps   +45.9 ps
+scan_out
+================================ ==== ======== ======== =========== =========
+
+The AXI4-Lite budgets are halves of the 2,500 ps axil_clk period. The worst
+hold slack of the return inputs ends at a staging macro's write data, so it
+rests on the macro's typical-only view and is an estimate. In the shift mode
+every input and output has 5,000 ps of the 10 ns scan_clk period, and
+sign-off on run 11 found +4,199 ps of setup at SS and +1.7 ps of hold at FF.
+
+3. Clocks and resets
+====================
+
+3.1 Clocks
+----------
 
 The block takes one clock, core_clk, at the middle of its south edge. Its
 clocks are listed below.
@@ -67,108 +149,243 @@ The AXI4-Lite master in the core runs on core_clk and uses axil_clk_phase as
 its enable. axil_clk_phase is high in each core_clk cycle that ends with an
 axil_clk rising edge, so the master launches and samples at exactly the edges
 at which the block does (interface specification, section 6.1). The crossing
-is synchronous and needs no synchronizer. The AXI4-Lite signals have
-1,250 ps of the 2,500 ps period on either side of the boundary.
+is synchronous and needs no synchronizer.
+
+3.2 Insertion delay and skew
+----------------------------
 
 The block's tree has at most 350 ps insertion to every flop and macro clock
 pin (420 ps behind the divider) to match the core's own tree, and at most
-80 ps skew. The measured insertion and skew of each group are given below,
-as checks/clock_tree reads them on the final database of run 11 with
-sign-off's extracted parasitics (latest rising arrival, with the SDC's
-derates). The macro figures rest on their typical-only view and are
-estimates. The core_clk group holds every flop and macro clock pin on
-core_clk.
+80 ps skew. The figures below are the latest rising arrival at each group's
+clock pins, propagated with the SDC's derates, on the final database of run 11
+with the parasitics that sign-off extracted from it. The SS and FF rows are
+those of the project's clock-tree check (checks/clock_tree) on run 11. That
+check reads no typical corner, so the TT rows were measured for these notes
+with the same script in an OpenROAD session of its own, on run 11's final
+database with sign-off's TT SPEF. The same session at SS gave the check's SS
+figures exactly. The core_clk rows hold every flop, latch and macro clock pin
+on core_clk, and their spread is the block's skew. The macro figures rest on
+the macro's typical-only view and are estimates.
 
-============================== ================ ================ ============
-Group, corner                  Insertion, min   Insertion, max   Skew
-============================== ================ ================ ============
-All core_clk pins, SS          271.3 ps         341.5 ps         70.2 ps
-Flops on axil_clk, SS          315.5 ps         318.8 ps         3.3 ps
-Bank 0 macros (rclk, wclk), SS 302.0 ps         306.5 ps         4.5 ps
-Bank 1 macros (rclk, wclk), SS 278.8 ps         282.6 ps         3.8 ps
-All core_clk pins, FF          169.5 ps         229.6 ps         60.1 ps
-Flops on axil_clk, FF          197.6 ps         200.9 ps         3.3 ps
-Bank 0 macros (rclk, wclk), FF 197.1 ps         201.9 ps         4.8 ps
-Bank 1 macros (rclk, wclk), FF 172.3 ps         175.9 ps         3.6 ps
-============================== ================ ================ ============
+============================== ====== ======= ============== ============== ========
+Group                          Corner Pins    Insertion, min Insertion, max Skew
+============================== ====== ======= ============== ============== ========
+All core_clk pins              SS     8,453   271.3 ps       341.5 ps       70.2 ps
+All core_clk pins              TT     8,453   204.9 ps       267.6 ps       62.7 ps
+All core_clk pins              FF     8,453   169.5 ps       229.6 ps       60.1 ps
+Flops on axil_clk              SS     88      315.5 ps       318.8 ps       3.3 ps
+Flops on axil_clk              TT     88      238.6 ps       241.8 ps       3.2 ps
+Flops on axil_clk              FF     88      197.6 ps       200.9 ps       3.3 ps
+Bank 0 macros (rclk, wclk)     SS     18      302.0 ps       306.5 ps       4.5 ps
+Bank 0 macros (rclk, wclk)     TT     18      233.5 ps       238.3 ps       4.8 ps
+Bank 0 macros (rclk, wclk)     FF     18      197.1 ps       201.9 ps       4.8 ps
+Bank 1 macros (rclk, wclk)     SS     18      278.8 ps       282.6 ps       3.8 ps
+Bank 1 macros (rclk, wclk)     TT     18      210.0 ps       213.7 ps       3.7 ps
+Bank 1 macros (rclk, wclk)     FF     18      172.3 ps       175.9 ps       3.6 ps
+============================== ====== ======= ============== ============== ========
 
-The macro clock pins are planned about 30 ps earlier than the flops around
-them, so the macro groups are expected to sit below the flop groups.
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+The macro clock pins are planned about 30 ps ahead of the flops around them.
+Against the mean arrival of the capture registers beside each bank, bank 0's
+macros lead by 15 ps at SS, 10 ps at TT and 9 ps at FF, and bank 1's by
+50 ps, 45 ps and 44 ps (run 11).
 
-3. Resets
-=========
+3.3 Resets
+----------
 
-Both resets are synchronous and active low. core_rst_n resets the whole
-core_clk domain, including the register file, and stops axil_clk with
-axil_clk_phase low until it ends. s_axil_aresetn resets only the AXI4-Lite
-interface. The rules of each reset alone are in the interface specification,
-sections 6.2 and 6.3. The chip must meet the following rules.
+Both resets are synchronous and active low, and either can be asserted
+alone. What each one does alone is summarized below from the interface
+specification, sections 6.2 and 6.3, which also give the cycle rules.
 
-* The data memory must discard every request that it has accepted, and its
-  return queues, while core_rst_n is low. No return of a request accepted
-  before a core reset may arrive after it. The generation bit restarts at 0,
-  so such a return could otherwise be taken as the line of a new request.
+============== ============================ ================================ ============================
+Reset          Resets                       Ports while it is low            After it rises
+============== ============================ ================================ ============================
+core_rst_n     The whole core_clk domain:   core_freeze high. desc_ready,    The same up to and including
+               streams, generators, request mem_retC_ready, mem_reqC_valid   the first cycle with
+               and read-out pipelines,      and resP_valid low. axil_clk     core_rst_n high. The first
+               presence, outstanding and    stopped with axil_clk_phase low, bundle, descriptor and
+               generation bits, bases, the  so no AXI4-Lite transfer         return are taken in the
+               register file and the        completes. A write accepted      second cycle, and
+               counters                     before it never takes effect.    axil_clk_phase is high in
+                                                                             that cycle.
+s_axil_aresetn The AXI4-Lite interface      The s_axil_* ready and valid     The ready outputs rise at
+               only, at axil_clk edges      outputs low, and a transfer in   the first axil_clk edge
+                                            progress is dropped. A write     that samples it high, and
+                                            whose address and data were      the first transfer can be
+                                            both accepted still takes        accepted at the next edge.
+                                            effect, and its response is
+                                            lost. Registers, counters and
+                                            the loop go on.
+============== ============================ ================================ ============================
+
+The chip must meet the following rules.
+
 * s_axil_aresetn must be held low for at least two axil_clk edges after
-  core_rst_n rises. axil_clk has no edges while core_rst_n is low.
-* The first bundle, descriptor and return are taken in the second cycle after
-  core_rst_n rises. The block's ready outputs are low until then.
+  core_rst_n rises. axil_clk has no edges while core_rst_n is low, so the
+  AXI4-Lite interface can be reset only by the edges after it.
+* The data memory's return queues are reset with core_rst_n. The data memory
+  must discard every request that it has accepted, and every return that it
+  holds, while core_rst_n is low, so that no return of a request accepted
+  before a core reset arrives after it. The generation bit restarts at 0, so
+  such a return could otherwise be taken as the line of a new request.
 
 4. Data memory
 ==============
 
 Request channel C carries only the requests of load port C, and the data
-memory must return each line on the channel of its request. Returns may come
-in any order and at any latency, but each accepted request must be returned
-exactly once. The 7-bit tag cannot tell a duplicate from the return of a later
-request to the same slot. A return is taken in every cycle with
-mem_retC_valid high, because mem_retC_ready is low only while the core_clk
-domain is in reset. The latency that the compiler assumes is set in the
-LATENCY register and counts from the edge that accepts a request to the cycle
-in which its return is on the pins.
+memory must return each line on the channel of its request. The rules of the
+two channels are listed below (interface specification, section 3).
+
+============== ==============================================================
+Item           Rule
+============== ==============================================================
+Request        mem_reqC_valid, once high, stays high with a stable address
+               and tag until the edge at which mem_reqC_ready accepts it.
+Address        The line's byte address, with bits 5:0 zero.
+Tag            {generation, slot}, with the generation in bit 6 and the
+               port's slot in bits 5:0. The return carries it unchanged.
+Generation     Inverted at every loop start, and 0 after core_rst_n. A
+               return whose generation is no longer current is dropped
+               without error, so a loop can start while the previous loop's
+               requests are still out.
+Returns        In any order and at any latency, but exactly once for each
+               accepted request. The tag cannot tell a duplicate from the
+               return of a later request to the same slot.
+Return ready   mem_retC_ready is low only while the core_clk domain is in
+               reset (section 3.3), so a return is taken in every other cycle
+               with mem_retC_valid high.
+Reset          The return queues are reset with core_rst_n (section 3.3).
+Latency        The LATENCY register holds the latency that the compiler
+               assumes, from the edge that accepts a request to the cycle in
+               which its return is on the pins.
+============== ==============================================================
 
 The data memory should hold mem_retC_tag and mem_retC_data at their last
 values while mem_retC_valid is low, and the core should hold desc_data while
 desc_valid is low. The block ignores those values, but the return bits reach
 every staging macro's write data and both bypass registers through their
-input and hold buffers, and random values there cost about 4 mW in an idle
-block. The idle power figure of section 5 assumes that the buses are held.
+input and hold buffers, and random values there cost 4.5 mW in an idle
+block (run 11). The idle power figure of section 5 assumes that the buses are
+held.
 
 5. Power
 ========
 
 The block's supply pins are its M7 straps. The chip's M8 straps cross them,
 and the block is fed where they cross. The block draws nothing on M8 or M9
-and routes no signal above M7. The feed is described by the figures below.
+and routes no signal above M7. The feed is described by the figures below,
+read from the final database of run 11 and its sign-off run.
 
 =================================== ================================================
 Figure                              Value
 =================================== ================================================
-Pitch of the block's M7 straps      10.8 um, one VDD and one VSS strap of 0.544 um
-                                    (power-grid script)
-Pitch of the feed points            10.8 um: the chip's M8 straps over the block,
-                                    one VDD and one VSS strap each pitch, VSS half a
-                                    pitch from VDD, as the IR-drop check takes them
-                                    (flow/power_sources.tcl)
-Static IR drop of the block         1.92% on the worse rail (run 11, estimate)
-Power at the workload               134.8 mW at TT, 102.0 mW of it in the macros
-                                    (run 11, estimate)
-Idle standard-cell power            1.28 mW at TT, 3.8% of the workload's 33.45 mW,
-                                    with the buses of section 4 held while invalid;
-                                    5.79 mW, 17.2%, with random values on them
-                                    (run 11)
-Macro power in that figure          1.2 mW for each of 18 macros (estimate)
+Block's M7 straps                   14 VDD and 15 VSS straps of 0.544 um over the
+                                    full core height, one pair in each 10.8 um, with
+                                    VDD 0.8 um east of VSS
+Feed points                         Where the chip's M8 straps cross the M7 straps,
+                                    with one VDD and one VSS M8 strap in each
+                                    10.8 um (VDD at y = 4.16 um, VSS at
+                                    y = 9.56 um, and every 10.8 um above). The
+                                    points are 10.8 um apart along each strap.
+Feed points in the IR-drop check    196 on the 14 VDD straps and 182 on 14 of the
+                                    15 VSS straps (none on the strap at
+                                    x = 155.36 um)
+Static IR drop                      13.5 mV on VDD and 13.4 mV on VSS, 1.92% of
+                                    0.70 V on each rail (estimate), against the
+                                    specification's 3% (21 mV)
 =================================== ================================================
 
 The block's IR-drop figure is the drop that sign-off reports from those feed
-points at the workload's power, against a limit of 3% of the supply on each
-rail. The drop of the chip grid above the feed points is not in it, and the
-chip must budget it separately, because the two drops add. The figure rests on
-the macro power estimate and is an estimate for that reason.
+points at the workload's power, at the typical corner. The drop of the chip
+grid above the feed points is not in it, and the chip must budget it
+separately, because the two drops add. The figure rests on the macro power
+below and is an estimate for that reason.
+
+The power of run 11 is listed below. Sign-off computed it on the final netlist
+at TT (0.70 V, 25 C) with its extracted parasitics and the activity of the
+workload run (test=workload). The idle figures come from the project's idle
+power check on the same database, which simulates the workload and the idle
+block itself and reads 33.45 mW of standard-cell power at the workload.
+
+=================================== ====================== ===================
+Figure                              Value                  Basis
+=================================== ====================== ===================
+Standard cells at the workload      32.8 mW                sign-off
+Macros, own Liberty view            80.4 mW, 4.47 mW each  sign-off, estimate
+Macros, added by sign-off           21.6 mW, 1.2 mW each   specification's
+                                                           estimate
+Block at the workload               134.8 mW, 102.0 mW of  estimate
+                                    it in the macros
+Idle standard cells, buses held     1.28 mW, 3.8% of       checks/idle_power
+                                    33.45 mW
+Idle standard cells, buses random   5.79 mW, 17.2%         checks/idle_power
+=================================== ====================== ===================
+
+The two macro figures describe different things. The specification takes
+1.2 mW for a macro at full load (specification, section 7.2), which is an
+estimate, and the block's sign-off limits carry it as the macro power setting
+(macro_mw). Sign-off adds that figure to each macro's own power, which it
+computes from the macro's typical-only Liberty view at the workload's
+activity. Each macro therefore counts 5.67 mW in the 134.8 mW, and the 18
+macros 102.0 mW, where the specification's figure alone gives 21.6 mW. The
+IR-drop check of run 11 spread the same 134.8 mW over the cells and macros,
+with 5.67 mW in each macro. Its 1.92% therefore rests on nearly five times
+the specification's macro power.
 
 6. Scan
 =======
 
 The block has 16 scan chains, with scan_in, scan_out and scan_en on the south
-edge, shifted at 100 MHz on core_clk. scan_en is also the test enable of every
-clock gate, including the divider's. The chain lengths come from the scan
-insertion run (see runs/).
+edge, shifted at 100 MHz on core_clk while scan_en is high. Chain k runs from
+scan_in[k] to scan_out[k]. scan_en is also the test enable of every clock
+gate, including the divider's, so every flop shifts on the one clock. A
+lockup latch stands wherever a chain passes from one gated clock branch to
+another, and it adds no shift cycle.
+
+The chains of run 11 are listed below, from the chain list that the flow
+wrote for that run. They hold 8,475 scan flops and 30 lockup latches. Every
+scan flop (SDFH) inverts from its scan input to QN, so a chain with an odd
+number of flops delivers its pattern inverted. The project's scan shift check
+shifted a pattern end to end through all 16 chains of run 11's final netlist.
+
+===== ====== ============== ===========
+Chain Flops  Lockup latches Pattern out
+===== ====== ============== ===========
+0     529    1              inverted
+1     530    1              as sent
+2     530    1              as sent
+3     529    1              inverted
+4     530    1              as sent
+5     530    1              as sent
+6     529    1              inverted
+7     530    1              as sent
+8     530    3              as sent
+9     529    1              inverted
+10    530    2              as sent
+11    530    0              as sent
+12    529    3              inverted
+13    530    3              as sent
+14    530    4              as sent
+15    530    6              as sent
+===== ====== ============== ===========
+
+7. Timing model
+===============
+
+The Liberty models of run 11 were written from its final database in the
+functional mode, one at SS and one at FF. They leave out the following,
+which chip-level timing must take from the netlist with its SPEF and the
+block's SDC, or from the budgets of section 2.2.
+
+* The typical corner and the shift mode. No model was written at TT or from
+  the shift mode's SDC.
+* The AXI4-Lite interface. The models define no axil_clk, and the 107
+  s_axil_* pins carry no timing arcs.
+* scan_en, which the functional mode holds at 0, and mem_reqC_addr[5:0],
+  which are always zero. These pins carry no arcs either.
+* Power. The models hold no power data.
+
+The arcs from inputs that end at a staging macro (the consume slots at the
+read address, the return pins at the write address and data) rest on the
+macro's typical-only view, derated by 10% on both sides at every corner, and
+are estimates.
