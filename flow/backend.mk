@@ -56,7 +56,7 @@ final: eco
 	$(STAGE) 6_1_fill openroad flow/stages/6_1_fill.tcl $(BACKEND) \
 	    $(BUILD)/5_5_repair.odb
 	$(STAGE) 6_2_final openroad flow/stages/6_2_final.tcl $(BACKEND) \
-	    flow/gds_pins.py flow/layout_route_image.py $(BUILD)/6_1_fill.odb
+	    flow/gds_pins.py flow/layout_final_image.py $(BUILD)/6_1_fill.odb
 
 gds: final
 

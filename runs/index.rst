@@ -11,38 +11,40 @@ Each run that decided something is listed below with the stage it reached and
 its figures. Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5%
 OCV and 38 ps uncertainty, hold slack at the fast corner. Before the clock
 tree, clocks are ideal and parasitics are estimated from placement, so those
-figures are estimates. Cell area excludes the macros.
+figures are estimates. Cell area excludes the macros. The threads column
+gives the thread count of every stage, and after the slash that of detailed
+route.
 
-==== ======= ===================== ========= ========= ========= ========= ======= ===============
-Run  RTL     Stage reached         WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC     Cell area
-==== ======= ===================== ========= ========= ========= ========= ======= ===============
-01   7b1080d synthesis, 12 streams not timed not timed not timed none      none    8,158 um2
-02   6208d9f detailed placement    -54.0     -6,798    +3.7      0 (trial) none    about 8,250 um2
-03   c74c632 detailed placement    -118.8    -67,518   -1.5      none      none    8,847 um2
-03   c74c632 tree, repair, global  -211.6    -65,236   +6.2      not ended not run 9,498 um2
-04   a301ef4 detailed placement    -3.3      -10.1     -2.1      none      none    8,727 um2
-05   2e4de83 detailed placement    +5.7      0         -2.0      none      none    8,895 um2
-05   2e4de83 tree and repair       +1.5      0         +7.9      none      none    9,283 um2
-05   2e4de83 global route, repair  -22.2     -965.2    not read  0         none    9,285 um2
-05   2e4de83 routed, sign-off      -55.7     -1,418    -9.8      0         0       9,285 um2
-06   2e4de83 ECO round, sign-off   -43.8     -1,733    -7.7      0         0       9,334 um2
-07   2e4de83 tree and repair       +2.4      0         +7.9      none      none    9,268 um2
-07   2e4de83 global route, repair  -38.5     -1,259    +11.4     0         none    9,271 um2
-07   2e4de83 routed, extracted     -24.7     -536      -40.1     0         0       9,271 um2
-07   2e4de83 ECO round, extracted  -544.8    -72,395   -10.9     0         0       9,419 um2
-08   2e4de83 ECO round, extracted  -190.9    -9,101    -9.3      0         0       not read
-09   2e4de83 ECO round, session    -24.7     not read  +10.0     0         0       not read
-10   2e4de83 global route, repair  -11.4     -103      +22.7     0         none    9,272 um2
-10   2e4de83 routed, extracted     -12.0     -22       -26.7     0         0       9,272 um2
-10   2e4de83 ECO round, extracted  -15.9     -74       -7.4      0         0       9,364 um2
-10   2e4de83 ECO round, sign-off   -15.9     -74       -15.6     0         0       9,364 um2
-11   2e4de83 global route, repair  -38.5     -1,259    +11.4     0         none    9,271 um2
-11   2e4de83 routed, extracted     -24.7     -536      -40.1     0         0       9,271 um2
-11   2e4de83 ECO round, extracted  -30.7     -862      -7.6      0         0       9,366 um2
-11   2e4de83 repair round, session +11.6     0         +10.0     0         stopped not read
-11   2e4de83 repair, extracted     +9.7      0         +1.7      0         0       9,424 um2
-11   2e4de83 repair, sign-off      +9.4      0         +1.7      0         0       9,424 um2
-==== ======= ===================== ========= ========= ========= ========= ======= ===============
+==== ======= ======= ===================== ========= ========= ========= ========= ======= ===============
+Run  RTL     Threads Stage reached         WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC     Cell area
+==== ======= ======= ===================== ========= ========= ========= ========= ======= ===============
+01   7b1080d 4       synthesis, 12 streams not timed not timed not timed none      none    8,158 um2
+02   6208d9f 4       detailed placement    -54.0     -6,798    +3.7      0 (trial) none    about 8,250 um2
+03   c74c632 4       detailed placement    -118.8    -67,518   -1.5      none      none    8,847 um2
+03   c74c632 4       tree, repair, global  -211.6    -65,236   +6.2      not ended not run 9,498 um2
+04   a301ef4 4       detailed placement    -3.3      -10.1     -2.1      none      none    8,727 um2
+05   2e4de83 4 / 8   detailed placement    +5.7      0         -2.0      none      none    8,895 um2
+05   2e4de83 4 / 8   tree and repair       +1.5      0         +7.9      none      none    9,283 um2
+05   2e4de83 4 / 8   global route, repair  -22.2     -965.2    not read  0         none    9,285 um2
+05   2e4de83 4 / 8   routed, sign-off      -55.7     -1,418    -9.8      0         0       9,285 um2
+06   2e4de83 4 / 8   ECO round, sign-off   -43.8     -1,733    -7.7      0         0       9,334 um2
+07   2e4de83 4 / 12  tree and repair       +2.4      0         +7.9      none      none    9,268 um2
+07   2e4de83 4 / 12  global route, repair  -38.5     -1,259    +11.4     0         none    9,271 um2
+07   2e4de83 4 / 12  routed, extracted     -24.7     -536      -40.1     0         0       9,271 um2
+07   2e4de83 4 / 12  ECO round, extracted  -544.8    -72,395   -10.9     0         0       9,419 um2
+08   2e4de83 4 / 12  ECO round, extracted  -190.9    -9,101    -9.3      0         0       not read
+09   2e4de83 4 / 12  ECO round, session    -24.7     not read  +10.0     0         0       not read
+10   2e4de83 4 / 12  global route, repair  -11.4     -103      +22.7     0         none    9,272 um2
+10   2e4de83 4 / 12  routed, extracted     -12.0     -22       -26.7     0         0       9,272 um2
+10   2e4de83 4 / 12  ECO round, extracted  -15.9     -74       -7.4      0         0       9,364 um2
+10   2e4de83 4 / 12  ECO round, sign-off   -15.9     -74       -15.6     0         0       9,364 um2
+11   2e4de83 4 / 12  global route, repair  -38.5     -1,259    +11.4     0         none    9,271 um2
+11   2e4de83 4 / 12  routed, extracted     -24.7     -536      -40.1     0         0       9,271 um2
+11   2e4de83 4 / 12  ECO round, extracted  -30.7     -862      -7.6      0         0       9,366 um2
+11   2e4de83 4 / 12  repair round, session +11.6     0         +10.0     0         stopped not read
+11   2e4de83 4 / 12  repair, extracted     +9.7      0         +1.7      0         0       9,424 um2
+11   2e4de83 4 / 12  repair, sign-off      +9.4      0         +1.7      0         0       9,424 um2
+==== ======= ======= ===================== ========= ========= ========= ========= ======= ===============
 
 runs/signoff.csv is written by the sign-off command's --record option and
 holds the figures of its run on run 11. The routed row of run 05 gives

@@ -8,9 +8,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # The resizer names every buffer that hold repair inserts hold<N>, and the
-# name survives resizing. Cell area counts standard cells without taps,
-# fill and decap, as sign-off's placement figures do.
-set hold_pattern {^hold[0-9]+$}
+# ECO rounds name their delay cells hold_pin_<N>; both names survive
+# resizing. Cell area counts standard cells without taps, fill and decap,
+# as sign-off's placement figures do.
+set hold_pattern {^hold([0-9]+$|_pin_[0-9]+$)}
 
 set cell_area 0.0
 set hold_area 0.0
@@ -34,7 +35,7 @@ if {$cell_area <= 0} {
     error "no standard cells in $::env(CHECK_DATABASE)"
 }
 
-puts "hold buffers: instances named $hold_pattern, the resizer's name for every hold repair buffer, at placement and after the tree"
+puts "hold buffers: instances named $hold_pattern, the names of every hold repair buffer and ECO delay cell"
 dict for {name count} $masters {
     puts [format "  %-24s %6d" $name $count]
 }

@@ -25,4 +25,4 @@ exec klayout -zz -rd design_name=$design -rd in_def=$build_dir/6_final.def \
     -rd tech_file=$lyt -rd out_file=$build_dir/6_final.stream.gds \
     -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 exec $::env(PYTHON_EXE) flow/gds_pins.py $build_dir/6_final.stream.gds $build_dir/final.gds $design >@ stdout
-exec $::env(PYTHON_EXE) flow/layout_route_image.py $build_dir/final.gds $build_dir/final.png
+exec $::env(PYTHON_EXE) flow/layout_final_image.py $build_dir/6_final.def $build_dir/final.png >@ stdout
