@@ -37,8 +37,17 @@ report_stage_timing 5_1_grt.before
 # margin of 30%.
 set route_slew_margin 30
 set route_cap_margin  20
-global_route -start_incremental
+
+# The electrical repair legalizes and routes its nets before setup repair
+# starts. Inside one incremental pass with setup repair, the pass ended
+# with GRT-0229 (an edge usage of 65535).
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $max_buffer_pct
 detailed_placement
 check_placement
