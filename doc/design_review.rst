@@ -90,9 +90,9 @@ Item               Plan           Limit               Run 11                  Me
 ================== ============== =================== ======================= =======================
 Freeze decision    near 0 ps      0 ps, setup at SS   +11.7 ps                sign-off, func SS
 slack                                                                         timing report
-Hold buffers at    5.5 to 8% of   under 8% of cell    1.62%, and 2.57% with   checks/hold_buffers,
-the macro inputs   cell area      area                the delay cells of the  final database
-and on scan paths                                     ECO rounds
+Hold buffers at    5.5 to 8% of   under 8% of cell    2.57%, the ECO rounds'  checks/hold_buffers,
+the macro inputs   cell area      area                delay cells included    final database
+and on scan paths
 Clock insertion    300 to 340 ps  350 ps (420 ps      342 ps (319 ps behind   checks/clock_tree
                                   behind the divider) the divider), skew
                                                       70 ps against 80 ps

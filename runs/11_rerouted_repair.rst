@@ -196,7 +196,8 @@ Every other check passed: drc (0 violations, 24,925 markers in rules that
 stock blocks break), lvs, routing, ir (1.92% on VDD and VSS, estimate),
 power (134.8 mW at TT, estimate), equiv, gatesim, bench, coverage and mutants. Every project check
 passed on the same database with sign-off's parasitics: clock insertion
-342 ps (319 ps behind the divider), skew 70 ps, hold buffers 1.62%, SLVT
+342 ps (319 ps behind the divider), skew 70 ps, hold buffers 1.62% (2.57%
+once the check also counted the ECO rounds' delay cells, commit 5bc8ac0), SLVT
 3.14%, idle power 3.8% (17.2% with toggling buses), layout aspect 1.001 and
 utilization 58.4%, 16 of 16 scan chains, reset_x, latency 5 cycles and the
 freeze path.
