@@ -22,27 +22,168 @@ signed off.
 1. Hand-off views
 =================
 
-`make handoff` builds the hand-off views from the final database into
-build/slothbear_ldb/handoff/. They are listed below.
+`make handoff` writes the hand-off views from the final database into
+build/slothbear_ldb/handoff/. Each mode and corner is written in a session
+of its own that loads only that corner's libraries. The views are listed
+below.
 
-========== ============================================== =================================
-View       Content                                        File in build/slothbear_ldb/handoff
-========== ============================================== =================================
-GDS        Layout with the macros' and cells' own layout  slothbear_ldb.gds
-LEF        Abstract with pins on M4 to M7, obstruction    slothbear_ldb.lef
-           of M1 to M7, supply pins on M7
-Liberty    Timing model of the block, one file for each   slothbear_ldb_slow.lib,
-           sign-off corner, each written in a session     slothbear_ldb_fast.lib
-           of its own
-Netlist    Final Verilog netlist with scan                slothbear_ldb.v
-SPEF       Extracted parasitics, one file for each        slothbear_ldb_slow.spef,
-           corner                                         slothbear_ldb_fast.spef
-SDC        Constraints of the func and shift modes        func.sdc, shift.sdc (copies of
-                                                          constraints/)
-========== ============================================== =================================
+========== ============================================= ==================================
+View       Content                                       File in build/slothbear_ldb/handoff
+========== ============================================= ==================================
+GDS        Layout with the macros' and cells' own layout slothbear_ldb.gds
+LEF        Abstract of section 1.1                       slothbear_ldb.lef
+Liberty    Timing model of section 1.3 at SS, TT and FF  slothbear_ldb_slow.lib,
+                                                         slothbear_ldb_typical.lib,
+                                                         slothbear_ldb_fast.lib
+Netlist    Final Verilog netlist with scan               slothbear_ldb.v
+SPEF       Extracted parasitics, the same file at every  slothbear_ldb_slow.spef,
+           corner, because ASAP7 has one set of          slothbear_ldb_typical.spef,
+           extraction rules                              slothbear_ldb_fast.spef
+SDC        Constraints of section 1.2, one file for      func_slow.sdc, func_typical.sdc,
+           each mode and corner                          func_fast.sdc, shift_slow.sdc,
+                                                         shift_typical.sdc, shift_fast.sdc
+========== ============================================= ==================================
 
-The Liberty model rests in part on the staging macro's typical-only view, so
-its arcs through the macros are estimates.
+1.1 LEF abstract
+----------------
+
+The abstract's pins lie on the edges, spans and layers that the floorplan's
+pin script gives them (section 2.1). West and east pins are on M4 and M6,
+north and south pins on M5 and M7, and core_clk is on M5 at the middle of the
+south edge. M1 to M7 are obstructed over the whole block, and so are the
+threshold-voltage implant layers. The supply pins are the block's M7 straps.
+Nothing is drawn on M8 or M9. The abstract and the GDS are both
+157.842 x 157.950 um.
+
+1.2 Constraints
+---------------
+
+The SDC files are written by the timer's own SDC writer from the final
+layout's session, after the port budgets of section 2.2 have been applied.
+They read in any SDC timer without a helper script. Times are in ps and
+capacitances in fF, the units of the ASAP7 libraries.
+
+The block's own SDC counts every port budget from its reference register,
+the register whose clock arrival is nearest the mean over all registers at
+that corner. In the hand-off files that reference is replaced by its
+arrival, so that each port delay is a plain number against the clock edge
+at the block's core_clk pin. An input delay is the budget plus the arrival,
+and an output delay is the budget less it. A -max delay takes the late
+arrival and a -min delay the early one, both with the SDC's 5% derates and
+with the SDC's BUFx4 driving core_clk. Port delays against axil_clk carry
+-source_latency_included, because the arrival already holds axil_clk's
+insertion up to the divider's gate. The arrivals of run 11 are listed below.
+
+====== ========== ============ =========== ==========================================
+Mode   Clock      Corner       Early, late Reference register
+====== ========== ============ =========== ==========================================
+func   core_clk   SS           270.1,      u_readout1.rotate_line_q[466]
+                               311.8 ps
+func   axil_clk   SS           276.8,      u_axil.address_held_q
+                               317.5 ps
+func   core_clk   TT           208.7,      u_regs.freeze_count_q[6]
+                               238.8 ps
+func   axil_clk   TT           209.7,      u_axil.rdata_q[16]
+                               240.5 ps
+func   core_clk   FF           175.4,      u_readout0.rotate_line_q[227]
+                               201.6 ps
+func   axil_clk   FF           174.0,      u_axil.rdata_q[6]
+                               199.5 ps
+shift  scan_clk   SS           270.2,      u_readout0.rotate_line_q[156]
+                               311.8 ps
+shift  scan_clk   TT           208.0,      u_readout0.extend_line_q[139]
+                               239.5 ps
+shift  scan_clk   FF           175.3,      u_readout0.extend_line_q[81]
+                               201.7 ps
+====== ========== ============ =========== ==========================================
+
+The 440 ps budget of the issue inputs, for example, is a -max input delay of
+751.8 ps in func_slow.sdc. The budgets hold as the specification gives them
+when the chip clocks its registers next to the block at the block's
+reference arrival, that is at its own arrival at the block's core_clk pin
+plus the figure above. A chip register that is clocked later than that by
+some amount takes that amount from the budget of every input that it drives,
+and adds it to the budget of every output that it captures. An earlier one
+does the opposite. The file of a corner reproduces sign-off's slack at that
+corner, so the files of the other corners must not be used in its place.
+
+1.3 Timing model
+----------------
+
+Each Liberty file holds one cell, slothbear_ldb, timed in the functional
+mode (scan_en held at 0) at one corner with the final layout's parasitics.
+Every arc counts from the rising edge of core_clk at the block's pin. The
+arcs are listed below.
+
+===================== ============================================ ===================
+Arc                   Ports                                        Derates
+===================== ============================================ ===================
+setup_rising,         Each input that reaches a register or macro, 5% on cells and
+hold_rising           1,267 in all. scan_en, s_axil_araddr[1:0]    nets, 10% on the
+                      and s_axil_awaddr[1:0] drive nothing that    macros, as in the
+                      is timed and have none.                      SDC
+rising_edge (clock    Each output that a register drives, 1,190    none
+to output)            in all, as a table over the load. The
+                      always-zero mem_reqC_addr[5:0] have none.
+min_clock_tree_path,  core_clk, the shortest and longest clock     none
+max_clock_tree_path   insertion in the block
+===================== ============================================ ===================
+
+No input reaches an output without a register, so the model has no
+combinational arc. The model generator sets the SDC's derates aside, so each
+setup and hold value is written again from the derated required time at its
+port. The clock-to-output arcs are left without derate, so that the chip's
+own derate of cell delays applies to them. The chip must therefore not
+derate the model's check arcs (set_timing_derate -cell_check).
+
+axil_clk is generated inside the block, and a model arc can only refer to a
+pin of the cell, so the AXI4-Lite ports are timed against core_clk through
+the divider's gate, which reaches their registers at the same latency. Their
+registers take a new value only at every second core_clk edge, so the chip's
+SDC needs a multicycle path of 2 for setup and 1 for hold between its
+AXI4-Lite master and the s_axil_* ports, in both directions.
+
+The model holds the latest clock-to-output of each output. The earliest is
+shorter, by 7 to 20 ps at most outputs at FF and by 101.8 ps at desc_ready,
+which is driven through logic from several registers. Hold at the chip's
+registers that capture the block's outputs must be checked with that margin
+or on the block's netlist and SPEF.
+
+The arcs that end at or start from a staging macro rest on the macro's
+typical-only view and are estimates.
+
+1.4 Read-back check
+-------------------
+
+checks/handoff_readback reads the LEF and each Liberty model in a wrapper
+netlist with the block as its one instance, and compares the model with flat
+timing of the final layout on sign-off's parasitics of the same corner. Both
+sides take the clock, mode, derates and loads of the hand-off SDC, with
+every input at 0 ps against core_clk. Every port with an arc is compared:
+setup and hold at the inputs and the late clock-to-output at the outputs.
+The check fails if a difference exceeds 6 ps, if a port has a figure on one
+side only, or if an interface has no port compared. It also holds the LEF's
+pins to the edges, spans and layers of the pin script, its obstructions to
+M1 to M7, its supply pins to M7, and its size to the die and the GDS.
+
+The tolerance is derived from the one approximation of the model. The
+setup and hold values come from the same parasitics and constraints as the
+flat timing and agree to the printed digits. At an output, the model
+evaluates its driver at the chip's load alone, while flat timing drives that
+load through the block's output net. The largest own capacitance of an
+output net is 2.0 fF (desc_ready), and the steepest output driver adds
+2.8 ps per fF at SS, which with the 5% late derate gives 5.9 ps.
+
+The check on run 11's hand-off views (RTL 2e4de83) gave the largest
+differences below.
+
+====== ============ ============ ===================== =====================
+Corner Setup        Hold         Clock to output       Verdict
+====== ============ ============ ===================== =====================
+SS     0.00 ps      0.00 ps      1.08 ps (core_freeze) PASS
+TT     0.00 ps      0.00 ps      1.05 ps (core_freeze) PASS
+FF     0.00 ps      0.00 ps      1.07 ps (core_freeze) PASS
+====== ============ ============ ===================== =====================
 
 2. Pins and port budgets
 ========================

@@ -64,15 +64,22 @@ gds: final
 # Hand-off views
 # ==========================================================================
 
-# Each corner's timing model is written in a session of its own
+# Each mode's SDC and each corner's timing model are written in sessions
+# of their own, the two modes of a corner side by side
 handoff: final
 	$(STAGE) 7_1_extract openroad flow/stages/7_1_extract.tcl $(OPENROAD) flow/stages/extract.tcl \
 	    $(BUILD)/final.odb
-	for corner in slow fast; do \
-	    FLOW_CORNER=$$corner $(STAGE) 7_2_model_$$corner openroad flow/stages/7_2_model.tcl \
-	        $(BACKEND) $(SDC) $(BUILD)/final.odb $(BUILD)/handoff/$(FLOW_BLOCK)_$$corner.spef || exit 1; \
+	for corner in slow typical fast; do \
+	    spef=$(BUILD)/handoff/$(FLOW_BLOCK)_$$corner.spef; \
+	    FLOW_MODE=func FLOW_CORNER=$$corner $(STAGE) 7_2_sdc_func_$$corner openroad flow/stages/7_2_sdc.tcl \
+	        $(OPENROAD) $(SDC) $(BUILD)/final.odb $$spef & func=$$!; \
+	    FLOW_MODE=shift FLOW_CORNER=$$corner $(STAGE) 7_2_sdc_shift_$$corner openroad flow/stages/7_2_sdc.tcl \
+	        $(OPENROAD) $(SDC) $(BUILD)/final.odb $$spef || exit 1; \
+	    wait $$func || exit 1; \
+	    FLOW_CORNER=$$corner $(STAGE) 7_3_model_$$corner openroad flow/stages/7_3_model.tcl \
+	        $(OPENROAD) $(BUILD)/final.odb $$spef $(BUILD)/handoff/func_$$corner.sdc || exit 1; \
 	done
-	$(STAGE) 7_3_views openroad flow/stages/7_3_views.tcl $(OPENROAD) $(SDC) \
+	$(STAGE) 7_4_views openroad flow/stages/7_4_views.tcl $(OPENROAD) \
 	    $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/6_final.v
 
 # ==========================================================================

@@ -1,6 +1,6 @@
 # ==========================================================================
-# 7_3_views.tcl
-# LEF abstract, netlist, GDS and constraints for integration
+# 7_4_views.tcl
+# LEF abstract, netlist and GDS for integration
 # ==========================================================================
 
 source flow/$::env(FLOW_BLOCK)/setup.tcl
@@ -13,6 +13,3 @@ file mkdir $handoff
 write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
 file copy -force $build_dir/6_final.v $handoff/$design.v
 file copy -force $build_dir/final.gds $handoff/$design.gds
-foreach sdc [list $func_sdc $shift_sdc] {
-    file copy -force $sdc $handoff/[file tail $sdc]
-}
