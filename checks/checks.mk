@@ -4,8 +4,8 @@
 # ==========================================================================
 
 # Databases default to final.odb, else the latest stage database
-OWN_CHECKS     := reset_x latency freeze_path hold_buffers slvt_share layout clock_tree scan_shift idle_power
-DATABASE_CHECKS := hold_buffers slvt_share layout clock_tree scan_shift idle_power
+OWN_CHECKS     := reset_x latency freeze_path hold_buffers slvt_share layout clock_tree scan_shift idle_power handoff_readback
+DATABASE_CHECKS := hold_buffers slvt_share layout clock_tree scan_shift idle_power handoff_readback
 CHECK_DATABASE ?=
 CHECK_NETLIST  ?=
 CHECK_LOGS     ?=
