@@ -513,17 +513,14 @@ Chain Flops  Lockup latches Pattern out
 7. Timing model
 ===============
 
-The Liberty models of run 11 were written from its final database in the
-functional mode, one at SS and one at FF. They leave out the following,
-which chip-level timing must take from the netlist with its SPEF and the
-block's SDC, or from the budgets of section 2.2.
+The Liberty models are written from the final database in the functional
+mode, one at each of SS, TT and FF (section 1). They leave out the
+following, which chip-level timing must take from the netlist with its SPEF
+and the block's SDC, or from the budgets of section 2.2.
 
-* The typical corner and the shift mode. No model was written at TT or from
-  the shift mode's SDC.
-* The AXI4-Lite interface. The models define no axil_clk, and the 107
-  s_axil_* pins carry no timing arcs.
+* The shift mode. No model is written from the shift mode's SDC.
 * scan_en, which the functional mode holds at 0, and mem_reqC_addr[5:0],
-  which are always zero. These pins carry no arcs either.
+  which are always zero. These pins carry no arcs.
 * Power. The models hold no power data.
 
 The arcs from inputs that end at a staging macro (the consume slots at the

@@ -1,11 +1,11 @@
 .. ==========================================================================
-.. 12_handoff_readback.rst
+.. 11_handoff_readback.rst
 .. Hand-off views rewritten and read back against flat timing
 .. ==========================================================================
 
-=====================================================
-Run 12: hand-off views read back against flat timing
-=====================================================
+======================================================
+Hand-off views of run 11 read back against flat timing
+======================================================
 
 Cause
 =====
