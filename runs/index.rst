@@ -44,16 +44,26 @@ Run  RTL     Threads Stage reached         WNS (ps)  TNS (ps)  Hold (ps) Overflo
 11   2e4de83 4 / 12  repair round, session +11.6     0         +10.0     0         stopped not read
 11   2e4de83 4 / 12  repair, extracted     +9.7      0         +1.7      0         0       9,424 um2
 11   2e4de83 4 / 12  repair, sign-off      +9.4      0         +1.7      0         0       9,424 um2
+12   2e4de83 4 / 12  detailed placement    -1.7      -1.7      -2.3      none      none    8,924 um2
+12   2e4de83 4 / 12  tree and repair       +0.1      0         +8.2      none      none    9,372 um2
+12   2e4de83 4 / 12  global route, repair  -22.6     -145.4    not read  0         none    9,397 um2
+12   2e4de83 4 / 12  routed, extracted     -23.0     -870.3    -21.1     0         0       9,397 um2
+12   2e4de83 4 / 12  ECO round, extracted  -33.8     -1,452    +5.2      0         0       9,440 um2
+12   2e4de83 4 / 12  repair, extracted     -6.6      -12.7     +6.3      0         0       9,466 um2
+12   2e4de83 4 / 12  threshold swap, sess. -13.1     -55.7     +8.3      0         0       9,466 um2
+12   2e4de83 4 / 12  swap, sign-off        -2.6      -2.6      +6.5      0         0       9,466 um2
 ==== ======= ======= ===================== ========= ========= ========= ========= ======= ===============
 
 runs/signoff.csv is written by the sign-off command's --record option and
-holds the figures of its run on run 11. The routed row of run 05 gives
+holds the figures of its run on run 12. The routed row of run 05 gives
 sign-off's figures on extracted parasitics,
 and its DRC column counts violations beyond the markers that stock blocks
 also show. The records are 01_first_synthesis.rst, 02_first_placement.rst,
 03_first_full_pass.rst, 04_rtl_freeze.rst, 05_pins_and_tree.rst,
 06_eco_round.rst, 07_tree_targets.rst, 08_eco_estimates.rst,
-09_pin_hold_cells.rst, 10_full_rebuild.rst and 11_rerouted_repair.rst. The last two rows of run 07 are
+09_pin_hold_cells.rst, 10_full_rebuild.rst, 11_rerouted_repair.rst,
+11_handoff_readback.rst (the hand-off views of run 11 read back) and
+12_scan_enable_tree.rst. The last two rows of run 07 are
 the flow's own extraction of the detailed-routed layout, at the start and
 at the end of the second ECO round; their DRC column is the router's count. The first row of run 03 is the  
 placement of the RTL with the protocol-model rules, before the timing fixes,
@@ -62,3 +72,6 @@ row is its round's own view before routing, since its database was lost
 before the extraction was read. Run 11's row "repair round, session" is the
 repair round's own view before its incremental detailed route, which
 stopped with DRT-1231; the two rows after it follow the full reroute.
+Run 12's row "threshold swap, sess." is 5_6_vt_swap's own view, whose port
+paths are judged against a reference register chosen before the
+parasitics were read, and its last row is sign-off's.

@@ -7,7 +7,7 @@ source flow/$::env(FLOW_BLOCK)/setup.tcl
 source flow/lib/openroad.tcl
 source flow/lib/backend.tcl
 
-open_stage 5_5_repair
+open_stage 5_6_vt_swap
 
 # Plain fillers only: decap cells placed after routing can break spacing to
 # the wires beside them

@@ -13,21 +13,23 @@ offset in a rotating frame. The core is frozen only when a consumed line is
 still absent. The block is built flat in ASAP7 for 800 MHz, with about 69,000
 standard cells and 18 `fakeregfile_64x64` macros.
 
-![Routed layout: the macro tier of both banks across the middle, read-out above, generators, request issue and presence below, memory pins on the east edge above and below the tier](runs/layout.png)
+![Final layout of run 12: the macro tier of both banks across the middle, read-out cells above, generators, request issue and presence below, M5 to M7 straps, and the pins coloured by edge](runs/layout.png)
 
 **Status: not signed off.** The RTL was frozen at commit a301ef4 and changed
 once after freeze, at 2e4de83, for three clock-gate enables that the first
-tree's timing report showed short (runs/05). The latest full sign-off run is
-on run 11, a rebuild from a clean checkout with the ECO round, a shift-mode
-hold round and a repair round on the rerouted layout: `SIGNOFF FAIL
-slothbear_ldb (not signed off): 26 passed; failed: slack; open: electrical`.
-The slack item failed only on the earlier pending row, which was then
-removed. Setup and hold are met
-in both modes at every corner (setup +9.4 ps at SS, hold +1.7 ps at FF), and
-the one open item is slew: 9 pins at SS (13 at FF) in the scan enable tree
-of request channel 1 exceed the 320 ps limit by up to 28 ps. Every project check
-passes on that layout. The open item stands in `signoff/pending` with its
-figure.
+tree's timing report showed short (runs/05). The latest full run is run 12,
+a rebuild with `make signoff` from an empty build folder at commit c1e0bdd
+with the threshold-swap stage of this commit, in which the scan enable tree
+is built from placed buffers before routing (runs/12). Its sign-off gave
+`SIGNOFF FAIL slothbear_ldb (not signed off): 26 passed; failed: slack;
+open: electrical`: setup is 2.6 ps short at SS on one endpoint, and slew is
+0.3 ps over the limit on 2 pins at FF. Every scan enable pin now meets the
+slew limit with room to spare. Two project checks fail on run 12's layout,
+clock insertion (364 ps against 350 ps) and skew (90 ps against 80 ps), on
+one branch of the generators' tree. The four misses stand in
+`signoff/pending` with their figures. Run 11's layout, whose only miss was
+slew on 9 scan enable pins, remains the layout on which every project check
+passed.
 
 ## Targets and results
 
@@ -41,34 +43,35 @@ figure and the run that gave it. Runs are described in `runs/`.
 | Freeze cycles, workload | 0 | 0 | bench test=workload |
 | Consume to result, line present | at most 6 cycles | 5 | checks/latency, eleven bench runs |
 | Freeze decision | one cycle, from registers | core_freeze driven by one register | checks/freeze_path |
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 38 ps | slack at least 0 | +9.4 ps | sign-off, runs/11 |
-| Setup, shift, SS | slack at least 0 | +4,199 ps | sign-off, runs/11 |
-| Hold, FF | slack at least 0 | +1.7 ps func, +1.7 ps shift | sign-off, runs/11 |
-| Slew | at most 320 ps | 9 pins over at SS, worst 325.3 ps (13 at FF, worst 347.8 ps), scan enable tree of request channel 1 | sign-off electrical, runs/11 |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 38 ps | slack at least 0 | -2.6 ps (one endpoint; run 11: +9.4 ps) | sign-off, runs/12 |
+| Setup, shift, SS | slack at least 0 | +4,195 ps | sign-off, runs/12 |
+| Hold, FF, 10 ps uncertainty | slack at least 0 | +6.5 ps func, +6.6 ps shift, so 16.5 ps with the uncertainty left in | sign-off, runs/12 |
+| Slew | at most 320 ps | 0 pins over at SS (288.7 ps), 2 at FF (320.3 ps), on one logic net; scan enable 56 ps at its worst pin on the round's extraction | sign-off electrical, runs/12 |
 | Starting utilization | 53% | 53.4% | runs/05 |
-| Aspect ratio | at most 1.3 | 1.00 (core 153.522 x 153.630 um) | checks/layout |
-| Clock insertion | at most 350 ps (420 ps behind the divider) | 342 ps at SS (319 ps behind the divider) | checks/clock_tree, runs/11 |
-| Clock skew, macro pins included | at most 80 ps | 70 ps at SS (own check) | checks/clock_tree, runs/11 |
-| Hold buffers | under 8% of cell area | 1.62% | checks/hold_buffers, runs/11 |
-| SLVT share | at most 35% of cells | 3.14% | checks/slvt_share, runs/11 |
-| Idle standard-cell power | at most 15% of the workload's | 3.8% with the core's and memory's data held while invalid (1.28 mW idle, 33.45 mW workload); 17.2% with those buses toggling at random | checks/idle_power, runs/11 |
-| Static IR drop | at most 3% per rail | 1.92% | sign-off ir, runs/11 |
+| Aspect ratio, outline | at most 1.3, die at most 24,931.2 um2 | 1.00 (core 153.522 x 153.630 um), die 24,931.1 um2 | checks/layout, sign-off goal, runs/12 |
+| Clock insertion | at most 350 ps (420 ps behind the divider) | 364 ps at SS (309 ps behind the divider); run 11: 342 ps | checks/clock_tree, runs/12 |
+| Clock skew, macro pins included | at most 80 ps | 90 ps at SS; run 11: 70 ps | checks/clock_tree, runs/12 |
+| Hold buffers | under 8% of cell area | 3.07%, the ECO rounds' delay cells included | checks/hold_buffers, runs/12 |
+| SLVT share | at most 35% of cells | 3.52% | checks/slvt_share, runs/12 |
+| Idle standard-cell power | at most 15% of the workload's | 3.6% with the core's and memory's data held while invalid (1.24 mW idle, 34.02 mW workload); 18.0% with those buses toggling at random | checks/idle_power, runs/12 |
+| Static IR drop | at most 3% per rail | 1.71% VDD, 1.57% VSS | sign-off ir, runs/12 |
 | Scan chains | every chain shifts a pattern | 16 of 16 chains, 529 or 530 flops each | checks/scan_shift |
 | Four-state reset | no control output unknown | 37 control bits known | checks/reset_x |
-| Cells | at most 96,000 | 69,942 synthesized, 78,200 in the final layout | sign-off size, runs/11 |
-| DRC, antennas | clean | 0 violations (24,925 markers in rules that stock blocks break), no antenna rules in the kit | sign-off drc, runs/11 |
+| Cells | at most 96,000 | 69,942 synthesized | sign-off size, runs/12 |
+| DRC, antennas | clean | 0 violations (24,468 markers in rules that stock blocks break), no antenna rules in the kit | sign-off drc, runs/12 |
 | LVS | no error beyond a stock block's | passed (metal and vias traced to cell pins; the kit has no LVS deck) | sign-off lvs |
-| Routing | no open, no rule violation | 0 opens, 0 router violations, 585,315 um of wire (router) | sign-off routing, runs/11 |
+| Routing | no open, no rule violation | 0 opens, 0 router violations, 583,363 um of wire (router) | sign-off routing, runs/12 |
 
 Figures that involve the macros rest on their typical-only view, and power
 and IR drop on the estimated 1.2 mW of each macro, so those figures are
 estimates. Sign-off figures are from the full run on the final layout of
-run 11 (RTL 2e4de83, flow of 80ccceb), with extracted parasitics, and the
-project checks read the same database with sign-off's parasitics. The idle
-power limit is met under the condition that the integration notes state
-(section 4): the data memory and the core hold their data while valid is
-low. With random data on those buses the idle figure is 17.2%, over the
-limit.
+run 12 (RTL 2e4de83), with extracted parasitics, and the project checks
+read the same database with sign-off's parasitics. Hold is met with the
+whole 10 ps hold uncertainty of the specification left in the check, so
+the fast corner's margin without it is 16.5 ps. The idle power limit is met
+under the condition that the integration notes state (section 4): the data
+memory and the core hold their data while valid is low. With random data
+on those buses the idle figure is 18.0%, over the limit.
 
 ## Use
 
@@ -87,12 +90,12 @@ Other targets:
 | `make model` | Builds and checks the two protocol models with Rumur (outside CI) |
 | `make place` | Synthesis, scan replacement, floorplan, grid, placement, scan stitching, repair |
 | `make cts`, `make route`, `make final` | Clock tree, routing, fill, final database and GDS |
-| `make handoff` | GDS, LEF abstract, Liberty for each corner, netlist, SPEF and SDC |
+| `make handoff` | GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, and SDC of each mode at each corner with every port delay a plain number |
 | `make own-checks` | The project's own measurements of the targets that sign-off does not measure |
-| `make signoff` | Rebuilds everything and runs the full sign-off and the own checks |
+| `make signoff` | Rebuilds everything, runs the full sign-off with `--record`, builds the hand-off views and runs the own checks, the views' read-back included |
 
-CI passed in 18 minutes (1,099 s) on the landing of commit 487f11b. Global
-placement takes most of it.
+CI passed in 32 minutes (1,896 s) on the landing of commit b8f696e, over
+its aim of 20 minutes. Global placement takes most of it.
 
 Every stage saves its database in `build/slothbear_ldb/` and runs again only
 when the content of its inputs changes.
@@ -122,23 +125,27 @@ KLayout with its Python module, the ASAP7 platform of OpenROAD-flow-scripts at
 
 Closed: the specification and interface specification, the design review
 table, both protocol models, the RTL at full size, the testbench with all
-eleven runs passing, coverage and mutants, the constraints of both modes, the
-flow to GDS with its ECO rounds, every project check, and setup and hold in
-both modes at every corner (sign-off on run 11). Open: slew on 9 pins at SS
-(13 at FF), scan enable pins of request channel 1's flops and one scan
-enable buffer, over the limit by up to 28 ps.
+eleven runs passing, coverage and mutants, the constraints of both modes,
+the flow to GDS with its post-route rounds, the scan enable tree, hold in
+both modes at every corner, and the hand-off views with their read-back
+check. Open on run 12's layout: setup -2.6 ps at SS on one endpoint, slew
+320.3 ps on 2 pins at FF, clock insertion 364 ps and skew 90 ps on the
+generators' branch of the tree (signoff/pending). Release 1.0 has not been
+made.
 
-The flow closes timing after routing in three steps (runs/10, runs/11). The
-ECO round (5_3_eco) repairs slew and hold on the routed layout's
-extraction and routes every net again, because its incremental detailed
-route stopped with DRT-1231. A shift-mode round (5_4_shift_hold) puts delay
-cells on the AXI4-Lite input paths, which only the shift mode's port
-reference leaves short of hold. The repair round (5_5_repair) reads the
-rerouted layout's extraction, swaps the cells of paths within 5 ps of
-failing setup to SLVT (581 cells, from -30.7 ps to +11.6 ps in its view),
-repairs slew and hold, and routes every net again, since its incremental
-route also stopped with DRT-1231. After that reroute 9 slew misses remain;
-their nets were not looked into further.
+The flow closes timing after routing in four steps (runs/10 to runs/12).
+The ECO round (5_3_eco) repairs slew and hold on the routed layout's
+extraction and routes every net again. A shift-mode round
+(5_4_shift_hold) puts delay cells on the AXI4-Lite input paths, which only
+the shift mode's port reference leaves short of hold. The repair round
+(5_5_repair) reads the rerouted layout's extraction, swaps the cells of
+paths within 5 ps of failing setup to SLVT, repairs slew and hold, and
+routes every net again. The last stage (5_6_vt_swap) swaps thresholds
+only, so it changes no wire. The incremental detailed route stops with
+DRT-1231 where a kept wire ends exactly on a router tile's edge inside a
+flop's M2 pin (runs/12), so the rounds route every net again. A metal-only
+ECO after release needs those nets' wires removed first, which has not been
+tried on a whole layout.
 
 In run 06 the setup misses were the paths that the plan names as the
 tightest, in cycle C0: the return tags (625 ps input delay) into the presence
@@ -151,7 +158,7 @@ their parasitics, so they judge the port paths against another register than
 sign-off does. The difference was 8 ps at the fast corner in run 06, and it
 is the likely cause of run 07's hold misses at the macro inputs (+7.9 ps
 after the tree, -40.1 ps on the extracted route). It has not been changed
-in those stages yet.
+in those stages yet, and 5_6_vt_swap reads the SDC first too (runs/12).
 
 The four mutant survivors of run 05 (read-out root-gate enables and the
 read-out busy flags) are caught by an extra bench that watches the root clock
