@@ -47,7 +47,7 @@ global-place: floorplan
 	    $(BUILD)/3_2_scan_chains.odb
 
 place: global-place
-	$(STAGE) 3_4_resizer openroad flow/stages/3_4_resizer.tcl $(OPENROAD) $(SDC) \
+	$(STAGE) 3_4_resizer openroad flow/stages/3_4_resizer.tcl $(OPENROAD) flow/lib/fanout_tree.tcl $(SDC) \
 	    $(BUILD)/3_3_place_gp.odb
 	$(STAGE) 3_5_place_dp openroad flow/stages/3_5_place_dp.tcl $(OPENROAD) $(SDC) flow/layout_image.py \
 	    $(BUILD)/3_4_resizer.odb

@@ -15,9 +15,10 @@ M9 grid. The ports and their cycle rules are in the Slothbear-LDB interface
 specification, and the port budgets, pin edges and layers in the
 specification, sections 3 and 5.1.
 
-Figures marked "see runs/" are measured by the flow and recorded there with
-the run that produced them. They are not repeated here until the block is
-signed off.
+The figures below are from run 11's final layout and its sign-off, unless
+another run is named. Run 12's layout (runs/12) has another clock tree,
+with 364 ps of insertion and 90 ps of skew at SS, and its hand-off views
+are written from that layout.
 
 1. Hand-off views
 =================

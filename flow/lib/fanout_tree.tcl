@@ -66,7 +66,8 @@ proc split_sinks {sinks limit} {
 }
 
 # One level: a buffer of `master` at the centre of each group, its output
-# net taking over the group's sinks. Returns the new buffers' inputs as the
+# net taking over the group's sinks. A net named like its buffer would be
+# read from SPEF as the buffer's pins (STA-1652). Returns the new buffers' inputs as the
 # sinks of the next level.
 proc buffer_groups {net sinks master limit prefix} {
     set block [ord::get_db_block]
@@ -83,7 +84,7 @@ proc buffer_groups {net sinks master limit prefix} {
         set buffer [odb::dbInst_create $block $master_object $name]
         $buffer setLocation [expr {$x - $half_width}] [expr {$y - $half_height}]
         $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block $name]
+        set output [odb::dbNet_create $block ${name}_net]
         foreach sink $group {
             set iterm [lindex $sink 0]
             $iterm disconnect
