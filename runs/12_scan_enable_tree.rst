@@ -124,8 +124,14 @@ above.
    4_2_cts_repair   placement            589    142.0 ps          0  u_readout0.u_gate_result.u_icg/SE
    5_1_grt          global route         589    130.8 ps          0  u_readout1.u_gate_result.u_icg/SE
    5_2_drt          extracted            589     62.1 ps          0  scan_enable_branch2_7/A
+   5_5_repair       extracted            589     56.3 ps          0  g_stream[5].u_sag.port_q/SE
+   final            sign-off SS SPEF     589    136.4 ps          0  u_readout0.u_gate_result.u_icg/SE
 
-The first routed extraction held 1 slew miss in the whole block (a hold
+The routed figures before the final one rest on SPEF files in which the
+tree's nets carried their buffers' names, so part of their wire was not
+read (see below). The final row is on sign-off's own extraction of the
+renamed nets. Commit 4b2724c names the nets apart at 3_4_resizer for later
+runs. The first routed extraction held 1 slew miss in the whole block (a hold
 buffer's output, 330.7 ps), where run 11's held 390.
 
 ============================ ================= =================
@@ -283,7 +289,7 @@ Setup, func SS               +9.4 ps           -2.6 ps
 Hold, func FF                +1.7 ps           +6.5 ps
 Slew, pins over at SS        9 (325.3 ps)      0 (288.7 ps)
 Slew, pins over at FF        13 (347.8 ps)     2 (320.3 ps)
-Scan enable, worst at SS     325.3 ps          see below
+Scan enable, worst at SS     325.3 ps          136.4 ps
 Clock insertion, SS          342 ps            364 ps
 Clock skew, SS               70 ps             90 ps
 Hold cells                   2.57%             3.07%

@@ -46,7 +46,7 @@ figure and the run that gave it. Runs are described in `runs/`.
 | Setup, func, SS 0.63 V 100 C, 5% OCV, 38 ps | slack at least 0 | -2.6 ps (one endpoint; run 11: +9.4 ps) | sign-off, runs/12 |
 | Setup, shift, SS | slack at least 0 | +4,195 ps | sign-off, runs/12 |
 | Hold, FF, 10 ps uncertainty | slack at least 0 | +6.5 ps func, +6.6 ps shift, so 16.5 ps with the uncertainty left in | sign-off, runs/12 |
-| Slew | at most 320 ps | 0 pins over at SS (288.7 ps), 2 at FF (320.3 ps), on one logic net; scan enable 56 ps at its worst pin on the round's extraction | sign-off electrical, runs/12 |
+| Slew | at most 320 ps | 0 pins over at SS (288.7 ps), 2 at FF (320.3 ps), on one logic net; scan enable 136.4 ps at its worst pin | sign-off electrical, runs/12 |
 | Starting utilization | 53% | 53.4% | runs/05 |
 | Aspect ratio, outline | at most 1.3, die at most 24,931.2 um2 | 1.00 (core 153.522 x 153.630 um), die 24,931.1 um2 | checks/layout, sign-off goal, runs/12 |
 | Clock insertion | at most 350 ps (420 ps behind the divider) | 364 ps at SS (309 ps behind the divider); run 11: 342 ps | checks/clock_tree, runs/12 |
