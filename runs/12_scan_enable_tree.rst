@@ -268,8 +268,10 @@ The project's own checks on the same database with sign-off's parasitics:
    CHECK clock_skew FAIL 90ps 80ps
    CHECK scan_shift PASS 16 16 (chains shifting end to end)
    CHECK idle_power PASS 3.6% 15%
+   CHECK handoff_readback PASS 1.0ps 6.0ps (3 corners, 0 unmatched or empty; abstract PASS 0; outline PASS)
 
-Insertion and skew failed on 317 flops of request channel 1 behind the
+The read-back check ran after make handoff had written run 12's views from
+the final layout. Insertion and skew failed on 317 flops of request channel 1 behind the
 generators' gate, which arrive up to 364 ps at SS (run 11: 314 ps for that
 group). Their tree net clkbuf_2_2_0_clk_gen_regs drives 39 loads (67.6 fF,
 75 ps of slew), and the leaf buffers below it take 69 ps each. The tree
@@ -307,7 +309,5 @@ Not checked
 
 The last two attempts at setup and slew were not made: a swap of the
 capturing registers, a split of load_slew16137's net with a reroute, or a
-tree built again for the generators' branch. The own checks above ran while
-the hand-off views of run 12 were not yet written, so handoff_readback is
-not among them. The removal of DRT-1231's hazard nets before an incremental route
+tree built again for the generators' branch. The removal of DRT-1231's hazard nets before an incremental route
 was not tried on a whole layout.
