@@ -27,11 +27,21 @@ step() {
     tail -n 15 "$logs/$name.log"
 }
 
-# Function and lock
-step signoff_function signoff run "$config" --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" --out "$logs/signoff_function" -j 8
-
-# Flow through global placement, with the floorplan and scan checks
+# Function and lock, beside the flow through global placement with the
+# floorplan and scan checks. The two share no files, and on 15 cores they
+# take 12 threads together.
+step signoff_function signoff run "$config" --only "${CI_SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}" \
+    --out "$logs/signoff_function" -j 8 >"$logs/signoff_function.step" 2>&1 &
+function_job=$!
 step flow make ci-flow
+wait "$function_job"
+function_status=$?
+cat "$logs/signoff_function.step"
+if [ "$function_status" -ne 0 ] || ! grep -q -- "--- signoff_function passed" "$logs/signoff_function.step"; then
+    failed=$((failed + 1))
+else
+    passed=$((passed + 1))
+fi
 
 # Constraints and taps on the placed database
 if [ -f "$placed" ]; then

@@ -636,7 +636,7 @@ proc remove_dangling_delay {net} {
 # macros with delay chains of its own, which left their domains up to 50 ps
 # apart.
 proc hang_gates {gates root target record {reach 60}} {
-    global clock_buffer
+    global clock_buffer hang_net_moves
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set pad_buffer $clock_buffer
@@ -644,6 +644,7 @@ proc hang_gates {gates root target record {reach 60}} {
     set arrivals [dict filter [tree_net_arrivals $root] script {name entry} {
         expr {![string match delaynet* $name]}
     }]
+    set moved {}
     set insts {}
     foreach inst [$block getInsts] {
         foreach pattern $gates {
@@ -681,7 +682,10 @@ proc hang_gates {gates root target record {reach 60}} {
             dict set below [[lindex $entry 1] getName] 1
         }
         dict set below [[[$inst findITerm $output] getNet] getName] 1
-        set candidates [dict filter $arrivals script {net entry} {expr {![dict exists $below $net]}}]
+        set candidates [dict filter $arrivals script {net entry} {
+            expr {![dict exists $below $net]
+                  && !([dict exists $moved $net] && [dict get $moved $net] >= $hang_net_moves)}
+        }]
         lassign [nearest_tree_net $candidates $want $x $y] name time distance
         set old [$clock getNet]
 
@@ -701,6 +705,7 @@ proc hang_gates {gates root target record {reach 60}} {
                 $clock disconnect
                 set master [[ord::get_db] findMaster $pad_buffer]
                 build_clock_pad g[incr ::clock_pad_count] $clock [$block findNet $name] $count $master $x $y {}
+                dict incr moved $name
                 remove_dangling_delay $old
                 puts $record [format "%-32s flops %6.1f ps (%4d)  clock pin %6.1f ps  to %-30s %6.1f ps  %5.1f um  pad %d" \
                     $gate $mean [llength $times] $now $name $time $distance $count]
@@ -718,6 +723,7 @@ proc hang_gates {gates root target record {reach 60}} {
         }
         $clock disconnect
         $clock connect [$block findNet $name]
+        dict incr moved $name
         remove_dangling_delay $old
         puts $record [format "%-32s flops %6.1f ps (%4d)  clock pin %6.1f ps  to %-30s %6.1f ps  %5.1f um" \
             $gate $mean [llength $times] $now $name $time $distance]

@@ -17,6 +17,11 @@ set clock_target        275
 set register_target     265
 set root_gates          {u_gate_ro0.u_icg u_gate_ro1.u_icg u_gate_gen.u_icg u_gate_ret.u_icg}
 
+# A tree net takes at most this many moved clock pins. In run 12, 38 leaf
+# buffers of the generators' tree moved onto one net for 30 ps each, which
+# gave it 39 loads and 68 fF, and its flops came out 364 ps late.
+set hang_net_moves      8
+
 # Leaf gates below each root gate, by the root gate's clock net. The tree
 # builder balanced read-out 1's stages 26 ps apart (run 05), so these gates
 # are hung on their root's tree like the register-tree gates.

@@ -59,10 +59,11 @@ report_stage_timing 5_5_repair.swapped
 estimate_parasitics -placement
 read_extracted $routed_spef
 
-# Slew with 20% to spare. The nets that this splits are timed from
-# placement until they are routed, and in run 10 the routed wires of such
-# nets came out up to 44% over the limit.
-repair_design -slew_margin 20 -cap_margin 20
+# Slew with 30% to spare. The nets that this splits are timed from
+# placement until they are routed. In run 10 the routed wires of such nets
+# came out up to 44% over the limit, and in run 12 a net split here with
+# 20% to spare (59 loads on a BUFx16f) came out at 323 ps.
+repair_design -slew_margin 30 -cap_margin 20
 
 # Hold as in 5_3_eco, with delay cells at the short endpoints' own pins
 set eco_hold_margin 10

@@ -28,21 +28,27 @@ report_electrical $report_dir/5_6_vt_swap.before.electrical.rpt
 # Swaps
 # ==========================================================================
 
-proc slvt_twin {inst} {
+# Cells on a clock net keep their threshold, except a capturing register
+# when `register` is set. Its clock pin load grows by 3% (SDFHx1 at SS,
+# 0.462 fF in LVT and 0.476 fF in SLVT), which moves no arrival.
+proc slvt_twin {inst {register 0}} {
     set name [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> base vt]} {
         return NULL
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            return NULL
+    if {!($register && [[$inst getMaster] isSequential])} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                return NULL
+            }
         }
     }
     return [[ord::get_db] findMaster ${base}SL]
 }
 
-# Drivers of the nets over the slew limit, at either corner
+# Drivers of the nets over the slew limit, at either corner. A driver
+# already in SLVT gets a sharper input from its own drivers instead.
 proc swap_slew_drivers {} {
     set block [ord::get_db_block]
     sta::redirect_string_begin
@@ -59,19 +65,33 @@ proc swap_slew_drivers {} {
             set inst [$block findInst [get_full_name [$driver instance]]]
             if {$inst eq "NULL"} continue
             set twin [slvt_twin $inst]
-            if {$twin eq "NULL"} continue
-            $inst swapMaster $twin
-            incr swapped
+            if {$twin ne "NULL"} {
+                $inst swapMaster $twin
+                incr swapped
+                continue
+            }
+            foreach input [get_pins -quiet -of_objects [$driver instance] -filter "direction == input"] {
+                foreach upstream [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction == output"] {
+                    set source [$block findInst [get_full_name [$upstream instance]]]
+                    if {$source eq "NULL"} continue
+                    set twin [slvt_twin $source]
+                    if {$twin eq "NULL"} continue
+                    $source swapMaster $twin
+                    incr swapped
+                }
+            }
         }
     }
     puts "slew: $swapped drivers to SLVT"
     return $swapped
 }
 
-# Every cell of the worst paths to each endpoint within the margin, round
-# by round until no endpoint is short. A round that looks at one path per
-# endpoint stopped with 8 endpoints short in 5_5_repair, because the next
-# path to the same endpoint still held LVT cells.
+# Every cell of the worst paths to each endpoint within the margin, the
+# capturing register included, round by round until no endpoint is short.
+# A round that looks at one path per endpoint stopped with 8 endpoints
+# short in 5_5_repair, because the next path to the same endpoint still
+# held LVT cells. The one endpoint left short in run 12 (-2.6 ps at SS)
+# had every cell in SLVT but its LVT register, whose setup time is longer.
 proc swap_setup_paths {margin paths rounds spef} {
     set block [ord::get_db_block]
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -80,12 +100,14 @@ proc swap_setup_paths {margin paths rounds spef} {
         foreach path [find_timing_paths -path_delay max -group_path_count 5000 \
                           -endpoint_path_count $paths -slack_max $margin] {
             incr endpoints
-            foreach point [get_property $path points] {
+            set points [get_property $path points]
+            set last [lindex $points end]
+            foreach point $points {
                 set pin [get_property $point pin]
                 if {[get_property $pin is_port]} continue
                 set inst [$block findInst [get_full_name [$pin instance]]]
                 if {$inst eq "NULL"} continue
-                set twin [slvt_twin $inst]
+                set twin [slvt_twin $inst [expr {$point eq $last}]]
                 if {$twin ne "NULL"} {
                     dict set chosen [$inst getName] $twin
                 }
@@ -110,10 +132,11 @@ set vt_setup_margin 5
 swap_setup_paths $vt_setup_margin 5 10 $routed_spef
 
 # Net names
-# The scan enable tree's nets carry their buffers' names (3_4_resizer), and
-# a SPEF reader then takes the nets' inner nodes for pins of the buffers
-# (STA-1652) and drops them. Each such net is renamed after the swaps,
-# which read the old extraction under the old names.
+# A net named like an instance has its inner nodes taken for pins of that
+# instance by a SPEF reader (STA-1652), which then drops them. The scan
+# enable tree is named apart since run 12, and any other such net is
+# renamed after the swaps, which read the old extraction under the old
+# names.
 set renamed 0
 foreach net [[ord::get_db_block] getNets] {
     set name [$net getName]
