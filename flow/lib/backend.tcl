@@ -584,6 +584,69 @@ proc trim_register_delay {target record} {
     $input connect $feed
 }
 
+# Delay chain in front of the flops' subtree of a gated clock. The tree
+# builder balances that subtree against the leaf gates below the same
+# root, as if they were macros, and hang_gates moves those gates later, so
+# the chain then only delays the flops. Buffers are taken out of it, from
+# the root's end, until the flops' mean is nearest the target.
+proc trim_branch_delay {root target record} {
+    set block [ord::get_db_block]
+    tree_net_arrivals $root
+    set root_net [$block findNet $root]
+    foreach iterm [$root_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set first [$iterm getInst]
+        if {![string match delaybuf* [$first getName]]} continue
+
+        # Chain down to the subtree's own buffer
+        set chain {}
+        set inst $first
+        while {1} {
+            lappend chain $inst
+            set out [[$inst findITerm Y] getNet]
+            set loads [lmap load [$out getITerms] {
+                if {[$load isInputSignal]} {set load} else continue
+            }]
+            if {[llength $loads] != 1} break
+            set inst [[lindex $loads 0] getInst]
+            if {![string match delaybuf* [$inst getName]]} break
+        }
+        if {[llength $loads] != 1 || ![string match BUF* [[$inst getMaster] getName]]} {
+            puts $record [format "%-32s delay chain of %d ends on %d loads, kept" \
+                $root [llength $chain] [llength $loads]]
+            continue
+        }
+        set subtree $inst
+
+        set times {}
+        foreach sink [sinks_below [[$subtree findITerm Y] getNet]] {
+            set time [iterm_arrival $sink core_clk]
+            if {$time ne ""} {
+                lappend times $time
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set step [expr {([iterm_arrival [$subtree findITerm A] core_clk]
+                         - [iterm_arrival [$first findITerm A] core_clk]) / [llength $chain]}]
+        set count [expr {min([llength $chain], max(0, round(($mean - $target) / $step)))}]
+        puts $record [format "%-32s flops %6.1f ps (%4d) below %s, chain of %d at %4.1f ps, %d removed" \
+            $root $mean [llength $times] [$subtree getName] [llength $chain] $step $count]
+
+        foreach buffer [lrange $chain 0 [expr {$count - 1}]] {
+            set feed [[$buffer findITerm A] getNet]
+            set out [[$buffer findITerm Y] getNet]
+            foreach load [$out getITerms] {
+                if {[$load isInputSignal]} {
+                    $load disconnect
+                    $load connect $feed
+                }
+            }
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $out
+        }
+    }
+}
+
 # ==========================================================================
 # Root gates
 # ==========================================================================

@@ -56,8 +56,12 @@ foreach {root gates} $leaf_gates {
 
 # Flops clocked straight from a root gate's tree sat behind the delay that
 # the tree builder put in to meet the leaf gates, 35 ps after the rest of
-# their unit once the leaf gates had moved up (run 07)
+# their unit once the leaf gates had moved up (run 07). That delay is taken
+# out first, and their buffers are then hung on the target. Run 12 hung
+# the generators' leaf buffers alone, 30 ps each, and its request flops
+# came out 361 to 364 ps late.
 foreach root [dict keys $leaf_gates] {
+    trim_branch_delay $root $clock_target $record
     hang_gates [flop_buffers $root] $root $clock_target $record
 }
 
