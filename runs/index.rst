@@ -52,6 +52,10 @@ Run  RTL     Threads Stage reached         WNS (ps)  TNS (ps)  Hold (ps) Overflo
 12   2e4de83 4 / 12  repair, extracted     -6.6      -12.7     +6.3      0         0       9,466 um2
 12   2e4de83 4 / 12  threshold swap, sess. -13.1     -55.7     +8.3      0         0       9,466 um2
 12   2e4de83 4 / 12  swap, sign-off        -2.6      -2.6      +6.5      0         0       9,466 um2
+13   2e4de83 4 / 12  tree and repair       +0.2      0         +8.2      none      none    9,352 um2
+13   2e4de83 4 / 12  global route, repair  -29.0     -183.2    not read  0         none    9,369 um2
+14   2e4de83 4 / 12  tree and repair       +0.6      0         +7.7      none      none    9,348 um2
+14   2e4de83 4 / 12  global route, repair  +0.1      0         not read  0         none    9,365 um2
 ==== ======= ======= ===================== ========= ========= ========= ========= ======= ===============
 
 runs/signoff.csv is written by the sign-off command's --record option and
@@ -62,8 +66,8 @@ also show. The records are 01_first_synthesis.rst, 02_first_placement.rst,
 03_first_full_pass.rst, 04_rtl_freeze.rst, 05_pins_and_tree.rst,
 06_eco_round.rst, 07_tree_targets.rst, 08_eco_estimates.rst,
 09_pin_hold_cells.rst, 10_full_rebuild.rst, 11_rerouted_repair.rst,
-11_handoff_readback.rst (the hand-off views of run 11 read back) and
-12_scan_enable_tree.rst. The last two rows of run 07 are
+11_handoff_readback.rst (the hand-off views of run 11 read back),
+12_scan_enable_tree.rst and 13_tree_branch_delay.rst. The last two rows of run 07 are
 the flow's own extraction of the detailed-routed layout, at the start and
 at the end of the second ECO round; their DRC column is the router's count. The first row of run 03 is the  
 placement of the RTL with the protocol-model rules, before the timing fixes,
@@ -74,4 +78,6 @@ repair round's own view before its incremental detailed route, which
 stopped with DRT-1231; the two rows after it follow the full reroute.
 Run 12's row "threshold swap, sess." is 5_6_vt_swap's own view, whose port
 paths are judged against a reference register chosen before the
-parasitics were read, and its last row is sign-off's.
+parasitics were read, and its last row is sign-off's. Run 13 was stopped
+in its ECO round, after its routed clock tree had been read, and run 14
+continues from run 13's placement with the tree of commit 25a6bf6.
