@@ -80,10 +80,13 @@ run 12, final (leaf buffers moved) sign-off SPEF  364 ps      90 ps
 run 13, 4_2_cts_repair (bound)     placement      352 ps      73 ps
 run 13, 5_2_drt (bound)            extracted      361 ps      87 ps
 run 14, 4_2_cts_repair (chain out) placement      334 ps      54 ps
+run 14, 5_2_drt (chain out)        extracted      338 ps      62 ps
 ================================== ============== =========== ==========
 
 The generators' group reads 327 ps in run 14 against 352 ps in run 13 on
-the same estimates. Read-out 1's flops are then the latest, at 334 ps.
+the same estimates, and 333 ps on run 14's detailed route against 361 ps.
+Read-out 1's flops are then the latest, at 334 ps estimated and 338 ps
+routed.
 Setup after global route and its repair is +0.1 ps in run 14, against
 -29.0 ps in run 13 and -22.6 ps in run 12. Run 14's routed figures are in
 its own record.
