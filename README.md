@@ -13,23 +13,20 @@ offset in a rotating frame. The core is frozen only when a consumed line is
 still absent. The block is built flat in ASAP7 for 800 MHz, with about 69,000
 standard cells and 18 `fakeregfile_64x64` macros.
 
-![Final layout of run 12: the macro tier of both banks across the middle, read-out cells above, generators, request issue and presence below, M5 to M7 straps, and the pins coloured by edge](runs/layout.png)
+![Final layout of run 14: the macro tier of both banks across the middle, read-out cells above, generators, request issue and presence below, M5 to M7 straps, and the pins coloured by edge](runs/layout.png)
 
 **Status: not signed off.** The RTL was frozen at commit a301ef4 and changed
 once after freeze, at 2e4de83, for three clock-gate enables that the first
-tree's timing report showed short (runs/05). The latest full run is run 12,
-a rebuild with `make signoff` from an empty build folder at commit c1e0bdd
-with the threshold-swap stage of this commit, in which the scan enable tree
-is built from placed buffers before routing (runs/12). Its sign-off gave
-`SIGNOFF FAIL slothbear_ldb (not signed off): 26 passed; failed: slack;
-open: electrical`: setup is 2.6 ps short at SS on one endpoint, and slew is
-0.3 ps over the limit on 2 pins at FF. Every scan enable pin now meets the
-slew limit with room to spare. Two project checks fail on run 12's layout,
-clock insertion (364 ps against 350 ps) and skew (90 ps against 80 ps), on
-one branch of the generators' tree. The four misses stand in
-`signoff/pending` with their figures. Run 11's layout, whose only miss was
-slew on 9 scan enable pins, remains the layout on which every project check
-passed.
+tree's timing report showed short (runs/05). The latest full run is run 14,
+which ran `make signoff` from the clock tree to the hand-off views at
+commit 25a6bf6 on run 13's placement (runs/13, runs/14). Its sign-off gave
+`SIGNOFF FAIL slothbear_ldb (not signed off): 26 passed; failed:
+electrical; open: slack`. The electrical failure was only the pending row
+of run 12's slew miss, which no longer fails and has been removed. Setup
+(+3.2 ps at SS), slew (235.0 ps worst) and every project check pass,
+clock insertion (346 ps) and skew (63 ps) included. The one miss is hold
+at FF, -6.6 ps on 2 return data inputs into port 0's bypass registers in
+both modes, which stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -43,35 +40,35 @@ figure and the run that gave it. Runs are described in `runs/`.
 | Freeze cycles, workload | 0 | 0 | bench test=workload |
 | Consume to result, line present | at most 6 cycles | 5 | checks/latency, eleven bench runs |
 | Freeze decision | one cycle, from registers | core_freeze driven by one register | checks/freeze_path |
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 38 ps | slack at least 0 | -2.6 ps (one endpoint; run 11: +9.4 ps) | sign-off, runs/12 |
-| Setup, shift, SS | slack at least 0 | +4,195 ps | sign-off, runs/12 |
-| Hold, FF, 10 ps uncertainty | slack at least 0 | +6.5 ps func, +6.6 ps shift, so 16.5 ps with the uncertainty left in | sign-off, runs/12 |
-| Slew | at most 320 ps | 0 pins over at SS (288.7 ps), 2 at FF (320.3 ps), on one logic net; scan enable 136.4 ps at its worst pin | sign-off electrical, runs/12 |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 38 ps | slack at least 0 | +3.2 ps (run 12: -2.6 ps) | sign-off, runs/14 |
+| Setup, shift, SS | slack at least 0 | +4,195 ps | sign-off, runs/14 |
+| Hold, FF, 10 ps uncertainty | slack at least 0 | -6.6 ps func and shift on 2 endpoints, mem_ret0_data[234] and [220] into the bypass registers (run 12: +6.5 ps); SS +26.6 ps, TT +10.3 ps | sign-off, runs/14 |
+| Slew | at most 320 ps | 0 pins over, 235.0 ps worst at SS and 227.3 ps at FF; scan enable 134.3 ps at its worst pin | sign-off electrical, runs/14 |
 | Starting utilization | 53% | 53.4% | runs/05 |
-| Aspect ratio, outline | at most 1.3, die at most 24,931.2 um2 | 1.00 (core 153.522 x 153.630 um), die 24,931.1 um2 | checks/layout, sign-off goal, runs/12 |
-| Clock insertion | at most 350 ps (420 ps behind the divider) | 364 ps at SS (309 ps behind the divider); run 11: 342 ps | checks/clock_tree, runs/12 |
-| Clock skew, macro pins included | at most 80 ps | 90 ps at SS; run 11: 70 ps | checks/clock_tree, runs/12 |
-| Hold buffers | under 8% of cell area | 3.07%, the ECO rounds' delay cells included | checks/hold_buffers, runs/12 |
-| SLVT share | at most 35% of cells | 3.52% | checks/slvt_share, runs/12 |
-| Idle standard-cell power | at most 15% of the workload's | 3.6% with the core's and memory's data held while invalid (1.24 mW idle, 34.02 mW workload); 18.0% with those buses toggling at random | checks/idle_power, runs/12 |
-| Static IR drop | at most 3% per rail | 1.71% VDD, 1.57% VSS | sign-off ir, runs/12 |
+| Aspect ratio, outline | at most 1.3, die at most 24,931.2 um2 | 1.00 (core 153.522 x 153.630 um), die 24,931.1 um2 | checks/layout, sign-off goal, runs/14 |
+| Clock insertion | at most 350 ps (420 ps behind the divider) | 346 ps at SS (313 ps behind the divider); run 12: 364 ps | checks/clock_tree, runs/14 |
+| Clock skew, macro pins included | at most 80 ps | 63 ps at SS; run 12: 90 ps | checks/clock_tree, runs/14 |
+| Hold buffers | under 8% of cell area | 2.97%, the ECO rounds' delay cells included | checks/hold_buffers, runs/14 |
+| SLVT share | at most 35% of cells | 3.04% | checks/slvt_share, runs/14 |
+| Idle standard-cell power | at most 15% of the workload's | 3.7% with the core's and memory's data held while invalid (1.24 mW idle, 33.76 mW workload); 17.8% with those buses toggling at random | checks/idle_power, runs/14 |
+| Static IR drop | at most 3% per rail | 1.70% | sign-off ir, runs/14 |
 | Scan chains | every chain shifts a pattern | 16 of 16 chains, 529 or 530 flops each | checks/scan_shift |
 | Four-state reset | no control output unknown | 37 control bits known | checks/reset_x |
-| Cells | at most 96,000 | 69,942 synthesized | sign-off size, runs/12 |
-| DRC, antennas | clean | 0 violations (24,468 markers in rules that stock blocks break), no antenna rules in the kit | sign-off drc, runs/12 |
+| Cells | at most 96,000 | 69,942 synthesized | sign-off size, runs/14 |
+| DRC, antennas | clean | 0 violations (24,512 markers in rules that stock blocks break), no antenna rules in the kit | sign-off drc, runs/14 |
 | LVS | no error beyond a stock block's | passed (metal and vias traced to cell pins; the kit has no LVS deck) | sign-off lvs |
-| Routing | no open, no rule violation | 0 opens, 0 router violations, 583,363 um of wire (router) | sign-off routing, runs/12 |
+| Routing | no open, no rule violation | 0 opens, 0 router violations, 583,373 um of wire (router) | sign-off routing, runs/14 |
 
 Figures that involve the macros rest on their typical-only view, and power
 and IR drop on the estimated 1.2 mW of each macro, so those figures are
 estimates. Sign-off figures are from the full run on the final layout of
-run 12 (RTL 2e4de83), with extracted parasitics, and the project checks
-read the same database with sign-off's parasitics. Hold is met with the
-whole 10 ps hold uncertainty of the specification left in the check, so
-the fast corner's margin without it is 16.5 ps. The idle power limit is met
-under the condition that the integration notes state (section 4): the data
-memory and the core hold their data while valid is low. With random data
-on those buses the idle figure is 18.0%, over the limit.
+run 14 (RTL 2e4de83, flow of commit 25a6bf6), with extracted parasitics,
+and the project checks read the same database with sign-off's
+parasitics. Hold is checked with the whole 10 ps hold uncertainty of the
+specification, and misses by 6.6 ps with it. The idle power limit is met
+under the condition that the integration notes state (section 4): the
+data memory and the core hold their data while valid is low. With random
+data on those buses the idle figure is 17.8%, over the limit.
 
 ## Use
 
@@ -94,8 +91,10 @@ Other targets:
 | `make own-checks` | The project's own measurements of the targets that sign-off does not measure |
 | `make signoff` | Rebuilds everything, runs the full sign-off with `--record`, builds the hand-off views and runs the own checks, the views' read-back included |
 
-CI passed in 32 minutes (1,896 s) on the landing of commit b8f696e, over
-its aim of 20 minutes. Global placement takes most of it.
+CI passed in 31 minutes (1,875 s) at commit 8c147a9, run on this machine
+beside a flow run, over its aim of 20 minutes. The function checks now run
+beside the flow (about 4 minutes), and global placement alone takes
+20 minutes (1,208 s) of the flow's 28.
 
 Every stage saves its database in `build/slothbear_ldb/` and runs again only
 when the content of its inputs changes.
@@ -126,12 +125,13 @@ KLayout with its Python module, the ASAP7 platform of OpenROAD-flow-scripts at
 Closed: the specification and interface specification, the design review
 table, both protocol models, the RTL at full size, the testbench with all
 eleven runs passing, coverage and mutants, the constraints of both modes,
-the flow to GDS with its post-route rounds, the scan enable tree, hold in
-both modes at every corner, and the hand-off views with their read-back
-check. Open on run 12's layout: setup -2.6 ps at SS on one endpoint, slew
-320.3 ps on 2 pins at FF, clock insertion 364 ps and skew 90 ps on the
-generators' branch of the tree (signoff/pending). Release 1.0 has not been
-made.
+the flow to GDS with its post-route rounds, the scan enable tree, setup
+and slew at every corner, the clock tree's insertion and skew, every
+project check, and the hand-off views with their read-back check. Open on
+run 14's layout: hold -6.6 ps at FF on 2 return data inputs into port 0's
+bypass registers (signoff/pending). They need delay cells and a routed
+ECO, which the flow's rounds can only add with a full reroute. Release 1.0
+has not been made, since the block is not signed off.
 
 The flow closes timing after routing in four steps (runs/10 to runs/12).
 The ECO round (5_3_eco) repairs slew and hold on the routed layout's
@@ -158,7 +158,8 @@ their parasitics, so they judge the port paths against another register than
 sign-off does. The difference was 8 ps at the fast corner in run 06, and it
 is the likely cause of run 07's hold misses at the macro inputs (+7.9 ps
 after the tree, -40.1 ps on the extracted route). It has not been changed
-in those stages yet, and 5_6_vt_swap reads the SDC first too (runs/12).
+in those stages yet, and 5_6_vt_swap reads the SDC first too. On run 14
+it read +0.7 ps of hold at FF where sign-off read -6.6 ps (runs/14).
 
 The four mutant survivors of run 05 (read-out root-gate enables and the
 read-out busy flags) are caught by an extra bench that watches the root clock
