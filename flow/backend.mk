@@ -49,6 +49,8 @@ eco: route
 	$(call scan_enable_report,5_5_repair,$(BUILD)/5_5_repair.spef)
 	$(STAGE) 5_6_vt_swap openroad flow/stages/5_6_vt_swap.tcl $(BACKEND) $(SDC) \
 	    flow/lib/eco.tcl $(BUILD)/5_5_repair.odb $(BUILD)/5_5_repair.spef
+	$(STAGE) 5_7_hold_eco openroad flow/stages/5_7_hold_eco.tcl $(BACKEND) $(SDC) \
+	    flow/lib/eco.tcl flow/lib/route_hazards.tcl flow/stages/extract.tcl $(BUILD)/5_6_vt_swap.odb
 
 # ==========================================================================
 # Fill, final database and GDS
@@ -56,7 +58,7 @@ eco: route
 
 final: eco
 	$(STAGE) 6_1_fill openroad flow/stages/6_1_fill.tcl $(BACKEND) \
-	    $(BUILD)/5_6_vt_swap.odb
+	    $(BUILD)/5_7_hold_eco.odb
 	$(STAGE) 6_2_final openroad flow/stages/6_2_final.tcl $(BACKEND) \
 	    flow/gds_pins.py flow/layout_final_image.py $(BUILD)/6_1_fill.odb
 

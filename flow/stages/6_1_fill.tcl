@@ -7,7 +7,7 @@ source flow/$::env(FLOW_BLOCK)/setup.tcl
 source flow/lib/openroad.tcl
 source flow/lib/backend.tcl
 
-open_stage 5_6_vt_swap
+open_stage 5_7_hold_eco
 
 # Plain fillers only: decap cells placed after routing can break spacing to
 # the wires beside them
