@@ -57,9 +57,10 @@ foreach {root gates} $leaf_gates {
 # Flops clocked straight from a root gate's tree sat behind the delay that
 # the tree builder put in to meet the leaf gates, 35 ps after the rest of
 # their unit once the leaf gates had moved up (run 07). That delay is taken
-# out first, and their buffers are then hung on the target. Run 12 hung
-# the generators' leaf buffers alone, 30 ps each, and its request flops
-# came out 361 to 364 ps late.
+# out first, and their buffers are then hung on the target. Runs 12 and 13
+# hung the generators' leaf buffers alone, 30 ps each, and their request
+# flops came out 364 ps (run 12, sign-off) and 361 ps (run 13, detailed
+# route) late.
 foreach root [dict keys $leaf_gates] {
     trim_branch_delay $root $clock_target $record
     hang_gates [flop_buffers $root] $root $clock_target $record
