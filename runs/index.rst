@@ -61,10 +61,12 @@ Run  RTL     Threads Stage reached         WNS (ps)  TNS (ps)  Hold (ps) Overflo
 14   2e4de83 4 / 12  repair, extracted     -23.0     -348.1    -6.1      0         0       9,463 um2
 14   2e4de83 4 / 12  threshold swap, sess. -8.9      -9.5      +0.7      0         0       9,463 um2
 14   2e4de83 4 / 12  swap, sign-off        +3.2      0         -6.6      0         0       9,463 um2
+15   2e4de83 4 / 12  hold ECO, extracted   +1.8      0         +1.5      0         0       9,464 um2
+15   2e4de83 4 / 12  hold ECO, sign-off    +1.1      0         +1.5      0         0       9,464 um2
 ==== ======= ======= ===================== ========= ========= ========= ========= ======= ===============
 
 runs/signoff.csv is written by the sign-off command's --record option and
-holds the figures of its run on run 14. The routed row of run 05 gives
+holds the figures of its run on run 15. The routed row of run 05 gives
 sign-off's figures on extracted parasitics,
 and its DRC column counts violations beyond the markers that stock blocks
 also show. The records are 01_first_synthesis.rst, 02_first_placement.rst,
@@ -72,8 +74,8 @@ also show. The records are 01_first_synthesis.rst, 02_first_placement.rst,
 06_eco_round.rst, 07_tree_targets.rst, 08_eco_estimates.rst,
 09_pin_hold_cells.rst, 10_full_rebuild.rst, 11_rerouted_repair.rst,
 11_handoff_readback.rst (the hand-off views of run 11 read back),
-12_scan_enable_tree.rst, 13_tree_branch_delay.rst and
-14_capture_swap_and_tree.rst. The last two rows of run 07 are
+12_scan_enable_tree.rst, 13_tree_branch_delay.rst,
+14_capture_swap_and_tree.rst and 15_hold_eco.rst. The last two rows of run 07 are
 the flow's own extraction of the detailed-routed layout, at the start and
 at the end of the second ECO round; their DRC column is the router's count. The first row of run 03 is the  
 placement of the RTL with the protocol-model rules, before the timing fixes,
@@ -90,3 +92,6 @@ continues from run 13's placement with the tree of commit 25a6bf6. As in
 run 12, the rows "routed, extracted" and "repair, extracted" are the flow's
 own extraction, whose port paths may count from another reference
 register than sign-off's.
+Run 15 continues from run 14's 5_6_vt_swap database with the stage
+5_7_hold_eco, whose rows are its own extraction after its incremental
+route, read in sign-off's order, and sign-off's.
