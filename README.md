@@ -13,20 +13,20 @@ offset in a rotating frame. The core is frozen only when a consumed line is
 still absent. The block is built flat in ASAP7 for 800 MHz, with about 69,000
 standard cells and 18 `fakeregfile_64x64` macros.
 
-![Final layout of run 14: the macro tier of both banks across the middle, read-out cells above, generators, request issue and presence below, M5 to M7 straps, and the pins coloured by edge](runs/layout.png)
+![Final layout of run 15: the macro tier of both banks across the middle, read-out cells above, generators, request issue and presence below, M5 to M7 straps, and the pins coloured by edge](runs/layout.png)
 
-**Status: not signed off.** The RTL was frozen at commit a301ef4 and changed
-once after freeze, at 2e4de83, for three clock-gate enables that the first
-tree's timing report showed short (runs/05). The latest full run is run 14,
-which ran `make signoff` from the clock tree to the hand-off views at
-commit 25a6bf6 on run 13's placement (runs/13, runs/14). Its sign-off gave
-`SIGNOFF FAIL slothbear_ldb (not signed off): 26 passed; failed:
-electrical; open: slack`. The electrical failure was only the pending row
-of run 12's slew miss, which no longer fails and has been removed. Setup
-(+3.2 ps at SS), slew (235.0 ps worst) and every project check pass,
-clock insertion (346 ps) and skew (63 ps) included. The one miss is hold
-at FF, -6.6 ps on 2 return data inputs into port 0's bypass registers in
-both modes, which stands in `signoff/pending`.
+**Status: not signed off yet.** The RTL was frozen at commit a301ef4 and
+changed once after freeze, at 2e4de83, for three clock-gate enables that the
+first tree's timing report showed short (runs/05). The latest full run is
+run 15, which ran `make signoff` at commit 0d994d1 on run 14's build with
+the routed hold stage 5_7_hold_eco added (runs/15). Every timing,
+electrical, clock, layout and function item of its sign-off passed, and so
+did every project check. Its verdict was still `SIGNOFF FAIL slothbear_ldb
+(not signed off): 27 passed; failed: slack`, because the pending row of
+run 14's hold miss no longer failed, and that row is now removed. The
+block counts as signed off only when the release run, `make signoff` from
+a clean checkout on an empty build folder, gives `SIGNOFF PASS`. That run
+(run 16) has not yet given its verdict.
 
 ## Targets and results
 
@@ -40,32 +40,32 @@ figure and the run that gave it. Runs are described in `runs/`.
 | Freeze cycles, workload | 0 | 0 | bench test=workload |
 | Consume to result, line present | at most 6 cycles | 5 | checks/latency, eleven bench runs |
 | Freeze decision | one cycle, from registers | core_freeze driven by one register | checks/freeze_path |
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 38 ps | slack at least 0 | +3.2 ps (run 12: -2.6 ps) | sign-off, runs/14 |
-| Setup, shift, SS | slack at least 0 | +4,195 ps | sign-off, runs/14 |
-| Hold, FF, 10 ps uncertainty | slack at least 0 | -6.6 ps func and shift on 2 endpoints, mem_ret0_data[234] and [220] into the bypass registers (run 12: +6.5 ps); SS +26.6 ps, TT +10.3 ps | sign-off, runs/14 |
-| Slew | at most 320 ps | 0 pins over, 235.0 ps worst at SS and 227.3 ps at FF; scan enable 134.3 ps at its worst pin | sign-off electrical, runs/14 |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 38 ps | slack at least 0 | +1.1 ps (run 14: +3.2 ps) | sign-off, runs/15 |
+| Setup, shift, SS | slack at least 0 | +4,197 ps | sign-off, runs/15 |
+| Hold, FF, 10 ps uncertainty | slack at least 0 | +1.5 ps func and shift (run 14: -6.6 ps); SS +26.5 ps, TT +13.2 ps | sign-off, runs/15 |
+| Slew | at most 320 ps | 0 pins over, 271.3 ps worst at SS and 290.9 ps at FF | sign-off electrical, runs/15 |
 | Starting utilization | 53% | 53.4% | runs/05 |
-| Aspect ratio, outline | at most 1.3, die at most 24,931.2 um2 | 1.00 (core 153.522 x 153.630 um), die 24,931.1 um2 | checks/layout, sign-off goal, runs/14 |
-| Clock insertion | at most 350 ps (420 ps behind the divider) | 346 ps at SS (313 ps behind the divider); run 12: 364 ps | checks/clock_tree, runs/14 |
-| Clock skew, macro pins included | at most 80 ps | 63 ps at SS; run 12: 90 ps | checks/clock_tree, runs/14 |
-| Hold buffers | under 8% of cell area | 2.97%, the ECO rounds' delay cells included | checks/hold_buffers, runs/14 |
-| SLVT share | at most 35% of cells | 3.04% | checks/slvt_share, runs/14 |
-| Idle standard-cell power | at most 15% of the workload's | 3.7% with the core's and memory's data held while invalid (1.24 mW idle, 33.76 mW workload); 17.8% with those buses toggling at random | checks/idle_power, runs/14 |
-| Static IR drop | at most 3% per rail | 1.70% | sign-off ir, runs/14 |
+| Aspect ratio, outline | at most 1.3, die at most 24,931.2 um2 | 1.00 (core 153.522 x 153.630 um), die 24,931.1 um2 | checks/layout, sign-off goal, runs/15 |
+| Clock insertion | at most 350 ps (420 ps behind the divider) | 347 ps at SS (313 ps behind the divider) | checks/clock_tree, runs/15 |
+| Clock skew, macro pins included | at most 80 ps | 63 ps at SS | checks/clock_tree, runs/15 |
+| Hold buffers | under 8% of cell area | 2.98%, the post-route rounds' delay cells included | checks/hold_buffers, runs/15 |
+| SLVT share | at most 35% of cells | 3.04% | checks/slvt_share, runs/15 |
+| Idle standard-cell power | at most 15% of the workload's | 3.7% with the core's and memory's data held while invalid (1.24 mW idle, 33.76 mW workload); 17.8% with those buses toggling at random | checks/idle_power, runs/15 |
+| Static IR drop | at most 3% per rail | 1.70% (estimate) | sign-off ir, runs/15 |
 | Scan chains | every chain shifts a pattern | 16 of 16 chains, 529 or 530 flops each | checks/scan_shift |
 | Four-state reset | no control output unknown | 37 control bits known | checks/reset_x |
-| Cells | at most 96,000 | 69,942 synthesized | sign-off size, runs/14 |
-| DRC, antennas | clean | 0 violations (24,512 markers in rules that stock blocks break), no antenna rules in the kit | sign-off drc, runs/14 |
+| Cells | at most 96,000 | 69,942 synthesized | sign-off size, runs/15 |
+| DRC, antennas | clean | 0 violations (24,515 markers in rules that stock blocks break), no antenna rules in the kit | sign-off drc, runs/15 |
 | LVS | no error beyond a stock block's | passed (metal and vias traced to cell pins; the kit has no LVS deck) | sign-off lvs |
-| Routing | no open, no rule violation | 0 opens, 0 router violations, 583,373 um of wire (router) | sign-off routing, runs/14 |
+| Routing | no open, no rule violation | 0 opens, 0 router violations, 583,401 um of wire | sign-off routing, runs/15 |
 
 Figures that involve the macros rest on their typical-only view, and power
 and IR drop on the estimated 1.2 mW of each macro, so those figures are
 estimates. Sign-off figures are from the full run on the final layout of
-run 14 (RTL 2e4de83, flow of commit 25a6bf6), with extracted parasitics,
+run 15 (RTL 2e4de83, flow of commit 0d994d1), with extracted parasitics,
 and the project checks read the same database with sign-off's
 parasitics. Hold is checked with the whole 10 ps hold uncertainty of the
-specification, and misses by 6.6 ps with it. The idle power limit is met
+specification, and 1.5 ps of slack is left beyond it. The idle power limit is met
 under the condition that the integration notes state (section 4): the
 data memory and the core hold their data while valid is low. With random
 data on those buses the idle figure is 17.8%, over the limit.
@@ -125,27 +125,29 @@ KLayout with its Python module, the ASAP7 platform of OpenROAD-flow-scripts at
 Closed: the specification and interface specification, the design review
 table, both protocol models, the RTL at full size, the testbench with all
 eleven runs passing, coverage and mutants, the constraints of both modes,
-the flow to GDS with its post-route rounds, the scan enable tree, setup
-and slew at every corner, the clock tree's insertion and skew, every
-project check, and the hand-off views with their read-back check. Open on
-run 14's layout: hold -6.6 ps at FF on 2 return data inputs into port 0's
-bypass registers (signoff/pending). They need delay cells and a routed
-ECO, which the flow's rounds can only add with a full reroute. Release 1.0
-has not been made, since the block is not signed off.
+the flow to GDS with its post-route rounds, the scan enable tree, setup,
+hold and slew at every corner, the clock tree's insertion and skew, every
+project check, and the hand-off views with their read-back check, all on
+run 15's layout. signoff/pending is empty. Open: the release run from a
+clean checkout (run 16) and Release 1.0, and the CI time, which is over
+its 20-minute aim.
 
-The flow closes timing after routing in four steps (runs/10 to runs/12).
+The flow closes timing after routing in five steps (runs/10 to runs/15).
 The ECO round (5_3_eco) repairs slew and hold on the routed layout's
 extraction and routes every net again. A shift-mode round
 (5_4_shift_hold) puts delay cells on the AXI4-Lite input paths, which only
 the shift mode's port reference leaves short of hold. The repair round
 (5_5_repair) reads the rerouted layout's extraction, swaps the cells of
 paths within 5 ps of failing setup to SLVT, repairs slew and hold, and
-routes every net again. The last stage (5_6_vt_swap) swaps thresholds
-only, so it changes no wire. The incremental detailed route stops with
-DRT-1231 where a kept wire ends exactly on a router tile's edge inside a
-flop's M2 pin (runs/12), so the rounds route every net again. A metal-only
-ECO after release needs those nets' wires removed first, which has not been
-tried on a whole layout.
+routes every net again. 5_6_vt_swap swaps thresholds only, so it changes
+no wire. The last stage (5_7_hold_eco) extracts the layout again, reads
+the constraints after the parasitics as sign-off does, puts a delay cell
+at every endpoint within 8 ps of hold, and routes incrementally. Before
+that route it removes the wires of every net with a zero-extension M2
+wire end on a gcell line inside one of its own pins, which stopped the
+earlier incremental routes with DRT-1231 (runs/12). On run 15's layout
+that was 3 nets, and the route ended with no violation and no DRT-1231.
+The same procedure serves a metal-only ECO after release.
 
 In run 06 the setup misses were the paths that the plan names as the
 tightest, in cycle C0: the return tags (625 ps input delay) into the presence
@@ -158,8 +160,9 @@ their parasitics, so they judge the port paths against another register than
 sign-off does. The difference was 8 ps at the fast corner in run 06, and it
 is the likely cause of run 07's hold misses at the macro inputs (+7.9 ps
 after the tree, -40.1 ps on the extracted route). It has not been changed
-in those stages yet, and 5_6_vt_swap reads the SDC first too. On run 14
-it read +0.7 ps of hold at FF where sign-off read -6.6 ps (runs/14).
+in the stages up to 5_6_vt_swap, which on run 14 read +0.7 ps of hold at
+FF where sign-off read -6.6 ps (runs/14). 5_7_hold_eco reads them in
+sign-off's order and saw -6.9 ps on the same layout (runs/15).
 
 The four mutant survivors of run 05 (read-out root-gate enables and the
 read-out busy flags) are caught by an extra bench that watches the root clock
