@@ -15,10 +15,10 @@ M9 grid. The ports and their cycle rules are in the Slothbear-LDB interface
 specification, and the port budgets, pin edges and layers in the
 specification, sections 3 and 5.1.
 
-The figures below are from run 11's final layout and its sign-off, unless
-another run is named. Run 12's layout (runs/12) has another clock tree,
-with 364 ps of insertion and 90 ps of skew at SS, and its hand-off views
-are written from that layout.
+The figures below are from run 15's final layout and its sign-off, unless
+another run is named, and the hand-off views are written from that layout.
+scripts/integration_figures.sh prints every figure of these notes from a
+build folder, so that they can be brought up to date from any run.
 
 1. Hand-off views
 =================
@@ -73,33 +73,33 @@ and an output delay is the budget less it. A -max delay takes the late
 arrival and a -min delay the early one, both with the SDC's 5% derates and
 with the SDC's BUFx4 driving core_clk. Port delays against axil_clk carry
 -source_latency_included, because the arrival already holds axil_clk's
-insertion up to the divider's gate. The arrivals of run 11 are listed below.
+insertion up to the divider's gate. The arrivals of run 15 are listed below.
 
 ====== ========== ============ =========== ==========================================
 Mode   Clock      Corner       Early, late Reference register
 ====== ========== ============ =========== ==========================================
-func   core_clk   SS           270.1,      u_readout1.rotate_line_q[466]
-                               311.8 ps
-func   axil_clk   SS           276.8,      u_axil.address_held_q
-                               317.5 ps
-func   core_clk   TT           208.7,      u_regs.freeze_count_q[6]
-                               238.8 ps
-func   axil_clk   TT           209.7,      u_axil.rdata_q[16]
-                               240.5 ps
-func   core_clk   FF           175.4,      u_readout0.rotate_line_q[227]
-                               201.6 ps
-func   axil_clk   FF           174.0,      u_axil.rdata_q[6]
-                               199.5 ps
-shift  scan_clk   SS           270.2,      u_readout0.rotate_line_q[156]
-                               311.8 ps
-shift  scan_clk   TT           208.0,      u_readout0.extend_line_q[139]
-                               239.5 ps
-shift  scan_clk   FF           175.3,      u_readout0.extend_line_q[81]
-                               201.7 ps
+func   core_clk   SS           271.1,      g_stream[0].u_sag.address_q[6]
+                               314.3 ps
+func   axil_clk   SS           272.0,      u_axil.write_data_q[18]
+                               311.5 ps
+func   core_clk   TT           207.5,      u_ret.g_port[0].bypass_q[419]
+                               237.1 ps
+func   axil_clk   TT           203.1,      u_axil.write_index_q[9]
+                               232.4 ps
+func   core_clk   FF           172.9,      g_stream[3].u_sag.depth_m1_q[2]
+                               198.0 ps
+func   axil_clk   FF           166.9,      u_axil.rdata_q[30]
+                               190.9 ps
+shift  scan_clk   SS           273.8,      u_presence.iteration_q[5]
+                               311.6 ps
+shift  scan_clk   TT           206.0,      g_stream[0].u_sag.address_q[10]
+                               238.5 ps
+shift  scan_clk   FF           172.7,      g_stream[7].u_sag.stride_q[30]
+                               198.1 ps
 ====== ========== ============ =========== ==========================================
 
 The 440 ps budget of the issue inputs, for example, is a -max input delay of
-751.8 ps in func_slow.sdc. The budgets hold as the specification gives them
+754.3 ps in func_slow.sdc. The budgets hold as the specification gives them
 when the chip clocks its registers next to the block at the block's
 reference arrival, that is at its own arrival at the block's core_clk pin
 plus the figure above. A chip register that is clocked later than that by
@@ -145,10 +145,12 @@ SDC needs a multicycle path of 2 for setup and 1 for hold between its
 AXI4-Lite master and the s_axil_* ports, in both directions.
 
 The model holds the latest clock-to-output of each output. The earliest is
-shorter, by 7 to 20 ps at most outputs at FF and by 101.8 ps at desc_ready,
-which is driven through logic from several registers. Hold at the chip's
-registers that capture the block's outputs must be checked with that margin
-or on the block's netlist and SPEF.
+shorter at FF, by 7 to 9 ps at nine outputs in ten, by at most 17 ps at any
+other output, and by 94.9 ps at desc_ready, which is driven through logic
+from several registers. These are the model's early clock-to-output less
+that of flat timing, from the read-back check of section 1.4. Hold at the
+chip's registers that capture the block's outputs must be checked with that
+margin or on the block's netlist and SPEF.
 
 The arcs that end at or start from a staging macro rest on the macro's
 typical-only view and are estimates.
@@ -171,20 +173,23 @@ The tolerance is derived from the one approximation of the model. The
 setup and hold values come from the same parasitics and constraints as the
 flat timing and agree to the printed digits. At an output, the model
 evaluates its driver at the chip's load alone, while flat timing drives that
-load through the block's output net. The largest own capacitance of an
-output net is 2.0 fF (desc_ready), and the steepest output driver adds
-2.8 ps per fF at SS, which with the 5% late derate gives 5.9 ps.
+load through the block's output net. The 6 ps limit was set on run 11's
+layout, where the largest own capacitance of an output net was 2.0 fF
+(desc_ready) and the steepest output driver added 2.8 ps per fF at SS, which
+with the 5% late derate gave 5.9 ps. On run 15's layout the largest is
+1.55 fF (mem_req0_addr[17]) and the steepest driver adds 2.76 ps per fF at
+the SDC's 5 fF load (scan_out[9]), which gives 4.5 ps.
 
-The check on run 11's hand-off views (RTL 2e4de83) gave the largest
+The check on run 15's hand-off views (RTL 2e4de83) gave the largest
 differences below.
 
-====== ============ ============ ===================== =====================
-Corner Setup        Hold         Clock to output       Verdict
-====== ============ ============ ===================== =====================
-SS     0.00 ps      0.00 ps      1.08 ps (core_freeze) PASS
-TT     0.00 ps      0.00 ps      1.05 ps (core_freeze) PASS
-FF     0.00 ps      0.00 ps      1.07 ps (core_freeze) PASS
-====== ============ ============ ===================== =====================
+====== ============ ============ ========================= =======
+Corner Setup        Hold         Clock to output           Verdict
+====== ============ ============ ========================= =======
+SS     0.00 ps      0.00 ps      1.11 ps (mem_req1_tag[5]) PASS
+TT     0.00 ps      0.00 ps      1.06 ps (mem_req1_tag[5]) PASS
+FF     0.00 ps      0.00 ps      1.04 ps (core_freeze)     PASS
+====== ============ ============ ========================= =======
 
 2. Pins and port budgets
 ========================
@@ -195,7 +200,7 @@ FF     0.00 ps      0.00 ps      1.07 ps (core_freeze) PASS
 Pins follow the data flow. The floorplan's pin script gives each group of
 ports its edge and its span, and the pin placer spaces the pins at least two
 tracks apart on M4 and M6 (west and east) or M5 and M7 (north and south). The
-map below is read from the final database of run 11. Positions are measured
+map below is read from the final database of run 15. Positions are measured
 from the south-west corner of the die (157.842 x 157.950 um), along the edge
 named, and the macro tier spans y = 54.0 to 110.1 um.
 
@@ -236,34 +241,42 @@ insertion matches the core's tree (section 3.2), so the core can read these
 delays against its own registers. The minimum delay is 0 on every port, so an
 input must not change before that mean arrival. Inputs are driven by a
 BUFx4_ASAP7_75t_R, and outputs drive 5 fF (core_freeze 10 fF). The budgets of
-the functional mode are listed below, with the worst slack that the sign-off
-run on run 11 found on each group (setup at SS, hold at FF).
+the functional mode are listed below, with the worst slack of any path that
+starts or ends at each group's ports on run 15 (setup at SS, hold at FF).
+They were timed in a session that reads the final database, sign-off's SPEF
+and the block's SDC as sign-off does, and that gives sign-off's worst slack
+exactly (+1.1 ps of setup at SS and +1.5 ps of hold at FF).
 
 ================================ ==== ======== ======== =========== =========
 Ports                            Dir  Delay    Clock    Setup, SS   Hold, FF
 ================================ ==== ======== ======== =========== =========
-core_rst_n, core_iter,           in   440 ps   core_clk +9.4 ps     +45.7 ps
+core_rst_n, core_iter,           in   440 ps   core_clk +4.2 ps     +17.9 ps
 core_loop_*, core_cons*
-desc_valid, desc_data            in   440 ps   core_clk +515.5 ps   +9.8 ps
-mem_retC_valid, mem_retC_tag,    in   625 ps   core_clk +11.7 ps    +1.7 ps
+desc_valid, desc_data            in   440 ps   core_clk +305.8 ps   +21.8 ps
+mem_retC_valid, mem_retC_tag,    in   625 ps   core_clk +1.1 ps     +8.5 ps
 mem_retC_data
-mem_reqC_ready                   in   625 ps   core_clk +44.0 ps    +38.3 ps
-s_axil_* inputs                  in   1,250 ps axil_clk +741.8 ps   +44.3 ps
-scan_en, scan_in                 in   440 ps   core_clk +338.8 ps   +15.6 ps
-core_freeze                      out  690 ps   core_clk +238.9 ps   +109.1 ps
-res0_*, res1_*                   out  500 ps   core_clk +462.0 ps   +49.6 ps
-mem_reqC_valid, mem_reqC_addr,   out  560 ps   core_clk +283.6 ps   +68.9 ps
+mem_reqC_ready                   in   625 ps   core_clk +27.2 ps    +17.7 ps
+s_axil_* inputs                  in   1,250 ps axil_clk +603.0 ps   +42.9 ps
+scan_en, scan_in                 in   440 ps   core_clk +552.9 ps   +10.2 ps
+core_freeze                      out  690 ps   core_clk +256.2 ps   +106.6 ps
+res0_*, res1_*                   out  500 ps   core_clk +497.8 ps   +33.7 ps
+mem_reqC_valid, mem_reqC_addr,   out  560 ps   core_clk +262.0 ps   +71.7 ps
 mem_reqC_tag, mem_retC_ready
-s_axil_* outputs                 out  1,250 ps axil_clk +1,023.2 ps +50.7 ps
-desc_ready, axil_clk_phase,      out  500 ps   core_clk +259.8 ps   +45.9 ps
+s_axil_* outputs                 out  1,250 ps axil_clk +1,013.5 ps +51.4 ps
+desc_ready, axil_clk_phase,      out  500 ps   core_clk +314.9 ps   +33.4 ps
 scan_out
 ================================ ==== ======== ======== =========== =========
 
 The AXI4-Lite budgets are halves of the 2,500 ps axil_clk period. The worst
-hold slack of the return inputs ends at a staging macro's write data, so it
-rests on the macro's typical-only view and is an estimate. In the shift mode
-every input and output has 5,000 ps of the 10 ns scan_clk period, and
-sign-off on run 11 found +4,199 ps of setup at SS and +1.7 ps of hold at FF.
+hold slack of the issue inputs and of mem_reqC_ready ends at a tag macro's
+read or write enable, so it rests on the macro's typical-only view and is an
+estimate. The worst setup slack of the issue and return inputs ends at the
+enable of port 0's presence clock gate. The figures are not read from
+sign-off's endpoint table, because it keeps only the worst path of each
+endpoint and would miss paths such as desc_valid to the descriptor clock
+gate's enable. In the shift mode every input and output has 5,000 ps of the
+10 ns scan_clk period, and sign-off on run 15 found a worst slack of
++4,197 ps of setup at SS and +1.5 ps of hold at FF.
 
 3. Clocks and resets
 ====================
@@ -299,38 +312,41 @@ is synchronous and needs no synchronizer.
 The block's tree has at most 350 ps insertion to every flop and macro clock
 pin (420 ps behind the divider) to match the core's own tree, and at most
 80 ps skew. The figures below are the latest rising arrival at each group's
-clock pins, propagated with the SDC's derates, on the final database of run 11
+clock pins, propagated with the SDC's derates, on the final database of run 15
 with the parasitics that sign-off extracted from it. The SS and FF rows are
-those of the project's clock-tree check (checks/clock_tree) on run 11. That
-check reads no typical corner, so the TT rows were measured for these notes
-with the same script in an OpenROAD session of its own, on run 11's final
-database with sign-off's TT SPEF. The same session at SS gave the check's SS
-figures exactly. The core_clk rows hold every flop, latch and macro clock pin
-on core_clk, and their spread is the block's skew. The macro figures rest on
+those of the project's clock-tree check (checks/clock_tree) on run 15. That
+check reads no typical corner, so the TT rows were measured with the same
+script in an OpenROAD session of its own (scripts/integration_figures.sh),
+on run 15's final database with sign-off's TT SPEF. The same session at SS
+gave the check's SS figures exactly. The core_clk rows hold every flop,
+latch and macro clock pin on core_clk, and their spread is the block's skew. The macro figures rest on
 the macro's typical-only view and are estimates.
 
 ============================== ====== ======= ============== ============== ========
 Group                          Corner Pins    Insertion, min Insertion, max Skew
 ============================== ====== ======= ============== ============== ========
-All core_clk pins              SS     8,453   271.3 ps       341.5 ps       70.2 ps
-All core_clk pins              TT     8,453   204.9 ps       267.6 ps       62.7 ps
-All core_clk pins              FF     8,453   169.5 ps       229.6 ps       60.1 ps
-Flops on axil_clk              SS     88      315.5 ps       318.8 ps       3.3 ps
-Flops on axil_clk              TT     88      238.6 ps       241.8 ps       3.2 ps
-Flops on axil_clk              FF     88      197.6 ps       200.9 ps       3.3 ps
-Bank 0 macros (rclk, wclk)     SS     18      302.0 ps       306.5 ps       4.5 ps
-Bank 0 macros (rclk, wclk)     TT     18      233.5 ps       238.3 ps       4.8 ps
-Bank 0 macros (rclk, wclk)     FF     18      197.1 ps       201.9 ps       4.8 ps
-Bank 1 macros (rclk, wclk)     SS     18      278.8 ps       282.6 ps       3.8 ps
-Bank 1 macros (rclk, wclk)     TT     18      210.0 ps       213.7 ps       3.7 ps
-Bank 1 macros (rclk, wclk)     FF     18      172.3 ps       175.9 ps       3.6 ps
+All core_clk pins              SS     8,453   283.3 ps       346.6 ps       63.3 ps
+All core_clk pins              TT     8,453   208.9 ps       267.1 ps       58.2 ps
+All core_clk pins              FF     8,453   169.8 ps       230.4 ps       60.6 ps
+Flops on axil_clk              SS     88      309.8 ps       313.0 ps       3.2 ps
+Flops on axil_clk              TT     88      230.6 ps       233.8 ps       3.2 ps
+Flops on axil_clk              FF     88      189.1 ps       192.3 ps       3.2 ps
+Bank 0 macros (rclk, wclk)     SS     18      305.9 ps       312.0 ps       6.1 ps
+Bank 0 macros (rclk, wclk)     TT     18      233.9 ps       239.8 ps       5.9 ps
+Bank 0 macros (rclk, wclk)     FF     18      195.6 ps       201.4 ps       5.8 ps
+Bank 1 macros (rclk, wclk)     SS     18      291.9 ps       312.4 ps       20.5 ps
+Bank 1 macros (rclk, wclk)     TT     18      218.8 ps       238.9 ps       20.1 ps
+Bank 1 macros (rclk, wclk)     FF     18      179.4 ps       199.3 ps       19.9 ps
 ============================== ====== ======= ============== ============== ========
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 The macro clock pins are planned about 30 ps ahead of the flops around them.
-Against the mean arrival of the capture registers beside each bank, bank 0's
-macros lead by 15 ps at SS, 10 ps at TT and 9 ps at FF, and bank 1's by
-50 ps, 45 ps and 44 ps (run 11).
+Against the mean arrival of the capture registers beside each bank, bank 1's
+macros lead by 34 ps at SS, 28 ps at TT and 26 ps at FF on run 15. Bank 0's
+macros have no lead there. Their mean arrival is 9 ps later than that of
+their capture registers at SS and 10 ps later at TT and FF (run 11 had a
+lead of 15 ps, 10 ps and 9 ps). Sign-off's timing holds these arrivals, and
+its setup and hold at bank 0's macros pass with them.
 
 3.3 Resets
 ----------
@@ -406,8 +422,8 @@ The data memory should hold mem_retC_tag and mem_retC_data at their last
 values while mem_retC_valid is low, and the core should hold desc_data while
 desc_valid is low. The block ignores those values, but the return bits reach
 every staging macro's write data and both bypass registers through their
-input and hold buffers, and random values there cost 4.5 mW in an idle
-block (run 11). The idle power figure of section 5 assumes that the buses are
+input and hold buffers, and random values there cost 4.8 mW in an idle
+block (run 15). The idle power figure of section 5 assumes that the buses are
 held.
 
 5. Power
@@ -416,7 +432,7 @@ held.
 The block's supply pins are its M7 straps. The chip's M8 straps cross them,
 and the block is fed where they cross. The block draws nothing on M8 or M9
 and routes no signal above M7. The feed is described by the figures below,
-read from the final database of run 11 and its sign-off run.
+read from the final database of run 15 and its sign-off run.
 
 =================================== ================================================
 Figure                              Value
@@ -429,12 +445,12 @@ Feed points                         Where the chip's M8 straps cross the M7 stra
                                     10.8 um (VDD at y = 4.16 um, VSS at
                                     y = 9.56 um, and every 10.8 um above). The
                                     points are 10.8 um apart along each strap.
-Feed points in the IR-drop check    196 on the 14 VDD straps and 182 on 14 of the
-                                    15 VSS straps (none on the strap at
-                                    x = 155.36 um)
-Static IR drop                      13.5 mV on VDD and 13.4 mV on VSS, 1.92% of
-                                    0.70 V on each rail (estimate), against the
-                                    specification's 3% (21 mV)
+Feed points in the IR-drop check    210 on the 14 VDD straps and 210 on the 15
+                                    VSS straps, 15 on each VDD strap and 14 on
+                                    each VSS strap
+Static IR drop                      11.9 mV on VDD (1.70% of 0.70 V) and
+                                    10.9 mV on VSS (1.56%), an estimate, against
+                                    the specification's 3% (21 mV)
 =================================== ================================================
 
 The block's IR-drop figure is the drop that sign-off reports from those feed
@@ -443,24 +459,25 @@ grid above the feed points is not in it, and the chip must budget it
 separately, because the two drops add. The figure rests on the macro power
 below and is an estimate for that reason.
 
-The power of run 11 is listed below. Sign-off computed it on the final netlist
+The power of run 15 is listed below. Sign-off computed it on the final netlist
 at TT (0.70 V, 25 C) with its extracted parasitics and the activity of the
 workload run (test=workload). The idle figures come from the project's idle
 power check on the same database, which simulates the workload and the idle
-block itself and reads 33.45 mW of standard-cell power at the workload.
+block itself and reads 33.76 mW of standard-cell power at the workload.
 
 =================================== ====================== ===================
 Figure                              Value                  Basis
 =================================== ====================== ===================
-Standard cells at the workload      32.8 mW                sign-off
+Standard cells at the workload      33.1 mW                sign-off
 Macros, own Liberty view            80.4 mW, 4.47 mW each  sign-off, estimate
 Macros, added by sign-off           21.6 mW, 1.2 mW each   specification's
                                                            estimate
-Block at the workload               134.8 mW, 102.0 mW of  estimate
+Block at the workload               135.1 mW, 102.0 mW of  estimate
                                     it in the macros
-Idle standard cells, buses held     1.28 mW, 3.8% of       checks/idle_power
-                                    33.45 mW
-Idle standard cells, buses random   5.79 mW, 17.2%         checks/idle_power
+Idle standard cells, buses held     1.24 mW, 3.7% of       checks/idle_power
+                                    33.76 mW
+Idle standard cells, buses random   6.04 mW, 17.8% of      checks/idle_power
+                                    33.87 mW
 =================================== ====================== ===================
 
 The two macro figures describe different things. The specification takes
@@ -468,10 +485,10 @@ The two macro figures describe different things. The specification takes
 estimate, and the block's sign-off limits carry it as the macro power setting
 (macro_mw). Sign-off adds that figure to each macro's own power, which it
 computes from the macro's typical-only Liberty view at the workload's
-activity. Each macro therefore counts 5.67 mW in the 134.8 mW, and the 18
+activity. Each macro therefore counts 5.67 mW in the 135.1 mW, and the 18
 macros 102.0 mW, where the specification's figure alone gives 21.6 mW. The
-IR-drop check of run 11 spread the same 134.8 mW over the cells and macros,
-with 5.67 mW in each macro. Its 1.92% therefore rests on nearly five times
+IR-drop check of run 15 spread the same 135.1 mW over the cells and macros,
+with 5.67 mW in each macro. Its 1.70% therefore rests on nearly five times
 the specification's macro power.
 
 6. Scan
@@ -484,11 +501,11 @@ gate, including the divider's, so every flop shifts on the one clock. A
 lockup latch stands wherever a chain passes from one gated clock branch to
 another, and it adds no shift cycle.
 
-The chains of run 11 are listed below, from the chain list that the flow
+The chains of run 15 are listed below, from the chain list that the flow
 wrote for that run. They hold 8,475 scan flops and 30 lockup latches. Every
 scan flop (SDFH) inverts from its scan input to QN, so a chain with an odd
 number of flops delivers its pattern inverted. The project's scan shift check
-shifted a pattern end to end through all 16 chains of run 11's final netlist.
+shifted a pattern end to end through all 16 chains of run 15's final netlist.
 
 ===== ====== ============== ===========
 Chain Flops  Lockup latches Pattern out
