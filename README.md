@@ -91,10 +91,13 @@ Other targets:
 | `make own-checks` | The project's own measurements of the targets that sign-off does not measure |
 | `make signoff` | Rebuilds everything, runs the full sign-off with `--record`, builds the hand-off views and runs the own checks, the views' read-back included |
 
-CI passed in 31 minutes (1,875 s) at commit 8c147a9, run on this machine
-beside a flow run, over its aim of 20 minutes. The function checks now run
-beside the flow (about 4 minutes), and global placement alone takes
-20 minutes (1,208 s) of the flow's 28.
+CI passed in 33 minutes (2,001 s) at commit bc1bd64, run on this machine
+beside the release run's routing, over its aim of 20 minutes. The function
+checks run beside the flow (about 4 minutes), and global placement alone
+takes 19 minutes (1,140 s in the release run) of the flow's 28.
+
+`scripts/integration_figures.sh BUILD` prints every figure of the
+integration notes from a build folder (runs/15_integration_figures.txt).
 
 Every stage saves its database in `build/slothbear_ldb/` and runs again only
 when the content of its inputs changes.
