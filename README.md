@@ -133,7 +133,11 @@ hold and slew at every corner, the clock tree's insertion and skew, every
 project check, and the hand-off views with their read-back check, all on
 run 15's layout. signoff/pending is empty. Open: the release run from a
 clean checkout (run 16) and Release 1.0, and the CI time, which is over
-its 20-minute aim.
+its 20-minute aim. Run 16 started at bc1bd64 on an empty build folder and
+had reached the repair round at this commit. Its layout differs from run
+15's from the tree repair on, because optimize_mirroring in the installed
+OpenROAD mirrored one cell more from identical inputs (runs/16), so run
+15's sign-off does not stand for it.
 
 The flow closes timing after routing in five steps (runs/10 to runs/15).
 The ECO round (5_3_eco) repairs slew and hold on the routed layout's
