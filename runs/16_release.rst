@@ -53,10 +53,45 @@ and in 4_2_cts_repair.
 Result
 ======
 
-When this record was written the run was in its repair round
-(5_5_repair), whose own view before its reroute read +5.2 ps of setup at
-SS and -5.9 ps of hold at FF, with 90 delay cells put in. Its sign-off
-verdict, the release-bar run (`signoff run --release`, started by a
-script once the verdict is SIGNOFF PASS, with its own output folder) and
-its hand-off views had not been given yet. They belong to this record
-once they are read.
+The later stages of run 16 closed with more margin than run 15's. The
+repair round read +4.3 ps of setup and -0.1 ps of hold after its reroute,
+and 5_7_hold_eco put 6 delay cells in (2 nets with a wire end on a gcell
+line inside a pin were routed again) and read +11.1 ps and +8.6 ps. The
+command's verdict on the final layout was:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 419 s
+   PASS  slack        36 of 36 items passed, 434 s
+   PASS  drc          3 of 3 items passed, 925 s
+   PASS  clocks       13 of 13 items passed, 2160 s
+   SIGNOFF PASS slothbear_ldb: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check was not applicable because the checkout had no lock folder
+beside it. Its signoff/ files are those that passed the lock in run 15.
+The figures against run 15 are:
+
+=============================== =============== ===============
+Figure                          Run 15          Run 16
+=============================== =============== ===============
+Setup, func SS                  +1.1 ps         +11.1 ps
+Setup, func TT / FF             +147.7 / +221.3 +146.5 / +215.8
+Setup, shift SS                 +4,197 ps       +4,204 ps
+Hold, func SS / TT              +26.5 / +13.2   +31.8 / +17.3
+Hold, FF, func / shift          +1.5 / +1.5     +8.3 / +8.0
+Worst slew, SS / FF             271.3 / 290.9   271.9 / 287.6
+Clock skew (sign-off figure)    60.7 ps         59.6 ps
+IR drop                         1.70%           1.72%
+Power, TT                       135.1 mW        135.1 mW
+DRC violations                  0               0
+Wire length                     583,401 um      582,062 um
+Cell area                       9,463.6 um2     9,453.7 um2
+=============================== =============== ===============
+
+The worst setup path runs from the descriptor register to the presence
+class register, and the worst hold path from mem_ret0_data[215] to a
+staging macro's write data, whose figures rest on the macro's typical-only
+view. The make's project checks, hand-off views and the release-bar run
+(`signoff run --release -j 8 --out build/signoff_release`, started at
+22:34 UTC on the same build) were still running when this record was
+written.

@@ -67,10 +67,13 @@ Run  RTL     Threads Stage reached         WNS (ps)  TNS (ps)  Hold (ps) Overflo
 16   2e4de83 4 / 12  global route, repair  -2.3      -2.3      not read  0         none    9,370 um2
 16   2e4de83 4 / 12  routed, extracted     -42.3     -843.4    -33.9     0         0       9,370 um2
 16   2e4de83 4 / 12  ECO round, extracted  -33.6     -552.2    -7.8      0         0       9,418 um2
+16   2e4de83 4 / 12  repair, extracted     +4.3      0         -0.1      0         0       9,453 um2
+16   2e4de83 4 / 12  hold ECO, extracted   +11.1     0         +8.6      0         0       9,454 um2
+16   2e4de83 4 / 12  hold ECO, sign-off    +11.1     0         +8.3      0         0       9,454 um2
 ==== ======= ======= ===================== ========= ========= ========= ========= ======= ===============
 
 runs/signoff.csv is written by the sign-off command's --record option and
-holds the figures of its run on run 15. The routed row of run 05 gives
+holds the figures of its run on run 16. The routed row of run 05 gives
 sign-off's figures on extracted parasitics,
 and its DRC column counts violations beyond the markers that stock blocks
 also show. The records are 01_first_synthesis.rst, 02_first_placement.rst,
@@ -99,5 +102,4 @@ register than sign-off's.
 Run 15 continues from run 14's 5_6_vt_swap database with the stage
 5_7_hold_eco, whose rows are its own extraction after its incremental
 route, read in sign-off's order, and sign-off's.
-Run 16 is the release run from a clean checkout of bc1bd64, listed up to
-the stages that it had finished when its rows were written.
+Run 16 is the release run from a clean checkout of bc1bd64.

@@ -8,15 +8,15 @@ slothbear_ldb,bench_line_writes_per_kcycle,2000
 slothbear_ldb,bench_present_latency_cycles,5
 slothbear_ldb,bench_workload_end_ns,3564
 slothbear_ldb,bench_workload_start_ns,189
-slothbear_ldb,cell_area_um2,9463.64
+slothbear_ldb,cell_area_um2,9453.67
 slothbear_ldb,core_area_um2,23585.6
 slothbear_ldb,die_area_um2,24931.1
 slothbear_ldb,excepted_endpoints,0
 slothbear_ldb,exceptions,2
-slothbear_ldb,hold_slack_ns,0.001541
+slothbear_ldb,hold_slack_ns,0.008012
 slothbear_ldb,period_ns,1.25
-slothbear_ldb,power_mw,135.092
-slothbear_ldb,setup_slack_ns,0.001109
+slothbear_ldb,power_mw,135.051
+slothbear_ldb,setup_slack_ns,0.011082
 slothbear_ldb,synth_cells,69942
 slothbear_ldb,timed_endpoints,39142
-slothbear_ldb,wire_length_um,583401
+slothbear_ldb,wire_length_um,582062

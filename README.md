@@ -13,20 +13,26 @@ offset in a rotating frame. The core is frozen only when a consumed line is
 still absent. The block is built flat in ASAP7 for 800 MHz, with about 69,000
 standard cells and 18 `fakeregfile_64x64` macros.
 
-![Final layout of run 15: the macro tier of both banks across the middle, read-out cells above, generators, request issue and presence below, M5 to M7 straps, and the pins coloured by edge](runs/layout.png)
+![Final layout of run 16: the macro tier of both banks across the middle, read-out cells above, generators, request issue and presence below, M5 to M7 straps, and the pins coloured by edge](runs/layout.png)
 
-**Status: not signed off yet.** The RTL was frozen at commit a301ef4 and
-changed once after freeze, at 2e4de83, for three clock-gate enables that the
-first tree's timing report showed short (runs/05). The latest full run is
-run 15, which ran `make signoff` at commit 0d994d1 on run 14's build with
-the routed hold stage 5_7_hold_eco added (runs/15). Every timing,
-electrical, clock, layout and function item of its sign-off passed, and so
-did every project check. Its verdict was still `SIGNOFF FAIL slothbear_ldb
-(not signed off): 27 passed; failed: slack`, because the pending row of
-run 14's hold miss no longer failed, and that row is now removed. The
-block counts as signed off only when the release run, `make signoff` from
-a clean checkout on an empty build folder, gives `SIGNOFF PASS`. That run
-(run 16) has not yet given its verdict.
+**Status: signed off.** The RTL was frozen at commit a301ef4 and changed
+once after freeze, at 2e4de83, for three clock-gate enables that the first
+tree's timing report showed short (runs/05). Run 16 ran `make signoff`
+from a clean checkout of commit bc1bd64 on an empty build folder, and its
+sign-off gave `SIGNOFF PASS slothbear_ldb: 27 passed` (runs/16). Its
+project checks and the release-bar run were still running at this commit.
+
+## Release 1.0
+
+Release 1.0 is commit bc1bd64, built and signed off by run 16 (runs/16).
+`make handoff` writes its views into build/slothbear_ldb/handoff/: the
+GDS, the LEF abstract, Liberty models at SS, TT and FF, the netlist, the
+SPEF, and the SDC of each mode at each corner with every port delay a
+plain number (integration notes, section 1). Closed: every sign-off check
+and the project's own checks as run on run 15's layout. Open: the project
+checks and the release-bar run (`signoff run --release`) on run 16's
+build had not finished at this commit, the integration notes still give
+run 15's figures, and CI takes 33 minutes against its 20-minute aim.
 
 ## Targets and results
 
@@ -40,10 +46,10 @@ figure and the run that gave it. Runs are described in `runs/`.
 | Freeze cycles, workload | 0 | 0 | bench test=workload |
 | Consume to result, line present | at most 6 cycles | 5 | checks/latency, eleven bench runs |
 | Freeze decision | one cycle, from registers | core_freeze driven by one register | checks/freeze_path |
-| Setup, func, SS 0.63 V 100 C, 5% OCV, 38 ps | slack at least 0 | +1.1 ps (run 14: +3.2 ps) | sign-off, runs/15 |
-| Setup, shift, SS | slack at least 0 | +4,197 ps | sign-off, runs/15 |
-| Hold, FF, 10 ps uncertainty | slack at least 0 | +1.5 ps func and shift (run 14: -6.6 ps); SS +26.5 ps, TT +13.2 ps | sign-off, runs/15 |
-| Slew | at most 320 ps | 0 pins over, 271.3 ps worst at SS and 290.9 ps at FF | sign-off electrical, runs/15 |
+| Setup, func, SS 0.63 V 100 C, 5% OCV, 38 ps | slack at least 0 | +11.1 ps (run 15: +1.1 ps) | sign-off, runs/16 |
+| Setup, shift, SS | slack at least 0 | +4,204 ps | sign-off, runs/16 |
+| Hold, FF, 10 ps uncertainty | slack at least 0 | +8.3 ps func, +8.0 ps shift (run 15: +1.5 ps); SS +31.8 ps, TT +17.3 ps | sign-off, runs/16 |
+| Slew | at most 320 ps | 0 pins over, 271.9 ps worst at SS and 287.6 ps at FF | sign-off electrical, runs/16 |
 | Starting utilization | 53% | 53.4% | runs/05 |
 | Aspect ratio, outline | at most 1.3, die at most 24,931.2 um2 | 1.00 (core 153.522 x 153.630 um), die 24,931.1 um2 | checks/layout, sign-off goal, runs/15 |
 | Clock insertion | at most 350 ps (420 ps behind the divider) | 347 ps at SS (313 ps behind the divider) | checks/clock_tree, runs/15 |
@@ -51,21 +57,21 @@ figure and the run that gave it. Runs are described in `runs/`.
 | Hold buffers | under 8% of cell area | 2.98%, the post-route rounds' delay cells included | checks/hold_buffers, runs/15 |
 | SLVT share | at most 35% of cells | 3.04% | checks/slvt_share, runs/15 |
 | Idle standard-cell power | at most 15% of the workload's | 3.7% with the core's and memory's data held while invalid (1.24 mW idle, 33.76 mW workload); 17.8% with those buses toggling at random | checks/idle_power, runs/15 |
-| Static IR drop | at most 3% per rail | 1.70% (estimate) | sign-off ir, runs/15 |
+| Static IR drop | at most 3% per rail | 1.72% (estimate) | sign-off ir, runs/16 |
 | Scan chains | every chain shifts a pattern | 16 of 16 chains, 529 or 530 flops each | checks/scan_shift |
 | Four-state reset | no control output unknown | 37 control bits known | checks/reset_x |
 | Cells | at most 96,000 | 69,942 synthesized | sign-off size, runs/15 |
-| DRC, antennas | clean | 0 violations (24,515 markers in rules that stock blocks break), no antenna rules in the kit | sign-off drc, runs/15 |
+| DRC, antennas | clean | 0 violations (24,445 markers in rules that stock blocks break), no antenna rules in the kit | sign-off drc, runs/16 |
 | LVS | no error beyond a stock block's | passed (metal and vias traced to cell pins; the kit has no LVS deck) | sign-off lvs |
-| Routing | no open, no rule violation | 0 opens, 0 router violations, 583,401 um of wire | sign-off routing, runs/15 |
+| Routing | no open, no rule violation | 0 opens, 0 router violations, 582,062 um of wire | sign-off routing, runs/16 |
 
 Figures that involve the macros rest on their typical-only view, and power
 and IR drop on the estimated 1.2 mW of each macro, so those figures are
-estimates. Sign-off figures are from the full run on the final layout of
-run 15 (RTL 2e4de83, flow of commit 0d994d1), with extracted parasitics,
-and the project checks read the same database with sign-off's
-parasitics. Hold is checked with the whole 10 ps hold uncertainty of the
-specification, and 1.5 ps of slack is left beyond it. The idle power limit is met
+estimates. Sign-off figures are from run 16 (RTL 2e4de83, commit bc1bd64),
+with extracted parasitics. The project checks' figures are from run 15's
+layout with sign-off's parasitics, until run 16's are recorded. Hold is
+checked with the whole 10 ps hold uncertainty of the specification, and
+8.0 ps of slack is left beyond it. The idle power limit is met
 under the condition that the integration notes state (section 4): the
 data memory and the core hold their data while valid is low. With random
 data on those buses the idle figure is 17.8%, over the limit.
@@ -131,13 +137,12 @@ eleven runs passing, coverage and mutants, the constraints of both modes,
 the flow to GDS with its post-route rounds, the scan enable tree, setup,
 hold and slew at every corner, the clock tree's insertion and skew, every
 project check, and the hand-off views with their read-back check, all on
-run 15's layout. signoff/pending is empty. Open: the release run from a
-clean checkout (run 16) and Release 1.0, and the CI time, which is over
-its 20-minute aim. Run 16 started at bc1bd64 on an empty build folder and
-had reached the repair round at this commit. Its layout differs from run
-15's from the tree repair on, because optimize_mirroring in the installed
-OpenROAD mirrored one cell more from identical inputs (runs/16), so run
-15's sign-off does not stand for it.
+run 15's layout, and the sign-off of run 16 from a clean checkout.
+signoff/pending is empty. Open: run 16's project checks and release-bar
+run, and the CI time, which is over its 20-minute aim. Run 16's layout
+differs from run 15's from the tree repair on, because optimize_mirroring
+in the installed OpenROAD mirrored one cell more from identical inputs
+(runs/16), so a rebuild does not repeat a layout exactly.
 
 The flow closes timing after routing in five steps (runs/10 to runs/15).
 The ECO round (5_3_eco) repairs slew and hold on the routed layout's
