@@ -91,7 +91,33 @@ Cell area                       9,463.6 um2     9,453.7 um2
 The worst setup path runs from the descriptor register to the presence
 class register, and the worst hold path from mem_ret0_data[215] to a
 staging macro's write data, whose figures rest on the macro's typical-only
-view. The make's project checks, hand-off views and the release-bar run
-(`signoff run --release -j 8 --out build/signoff_release`, started at
-22:34 UTC on the same build) were still running when this record was
-written.
+view.
+
+The make then built the hand-off views and ran the project checks on the
+same database, and every check passed:
+
+.. code-block:: text
+
+   CHECK clock_insertion PASS 335ps 350ps (divider 314ps 420ps)
+   CHECK clock_skew PASS 59ps 80ps
+   CHECK hold_buffers PASS 2.82% 8%
+   CHECK slvt_share PASS 2.69% 35%
+   CHECK layout PASS 1.001 1.3 (aspect ratio; utilization 58.5%)
+   CHECK scan_shift PASS 16 16 (chains shifting end to end)
+   CHECK idle_power PASS 3.6% 15%
+   CHECK handoff_readback PASS 1.0ps 6.0ps (3 corners, 0 unmatched or empty; abstract PASS 0; outline PASS)
+   CHECK latency PASS 5 6 (cycles, worst present line over 11 runs)
+   CHECK freeze_path PASS 0 0 (start points other than registers; 1 registers drive core_freeze)
+   CHECK reset_x PASS - -
+
+The release-bar run, `signoff run signoff/slothbear_ldb.toml --release -j 8
+--out build/signoff_release`, started at 22:34 UTC on the same build and
+gave:
+
+.. code-block:: text
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS slothbear_ldb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The integration notes still give run 15's figures. The generator was not
+run on run 16's build.
