@@ -32,8 +32,9 @@ SPEF, and the SDC of each mode at each corner with every port delay a
 plain number (integration notes, section 1). Closed: every sign-off check
 at the release bars and every project check, on run 16's layout. Open:
 the integration notes still give run 15's figures, a rebuild does not
-repeat the layout exactly (optimize_mirroring, runs/16), and CI takes 33
-minutes against its 20-minute aim.
+repeat the layout exactly (optimize_mirroring, runs/16), and CI time
+depends on the host (11.6 minutes here at 13ed96f, 33 minutes on an
+earlier host at bc1bd64, against a 20-minute aim).
 
 ## Targets and results
 
@@ -99,10 +100,12 @@ Other targets:
 | `make own-checks` | The project's own measurements of the targets that sign-off does not measure |
 | `make signoff` | Rebuilds everything, runs the full sign-off with `--record`, builds the hand-off views and runs the own checks, the views' read-back included |
 
-CI passed in 33 minutes (2,001 s) at commit bc1bd64, run on this machine
-beside the release run's routing, over its aim of 20 minutes. The function
-checks run beside the flow (about 4 minutes), and global placement alone
-takes 19 minutes (1,140 s in the release run) of the flow's 28.
+CI time depends on the host. `.ci/run` passed in 11.6 minutes (697 s) at
+commit 13ed96f, whose flow files are those of bc1bd64, with an empty build
+folder and beside run 17's placement, within its aim of 20 minutes. Global
+placement took 435 s of that. The same test at bc1bd64 on an earlier,
+slower host took 33 minutes (2,001 s), 1,140 s of it in global placement.
+The function checks run beside the flow and take about 3 minutes.
 
 `scripts/integration_figures.sh BUILD` prints every figure of the
 integration notes from a build folder (runs/15_integration_figures.txt).
@@ -140,8 +143,9 @@ the flow to GDS with its post-route rounds, the scan enable tree, setup,
 hold and slew at every corner, the clock tree's insertion and skew, every
 project check, and the hand-off views with their read-back check, all on
 run 15's layout, and the sign-off of run 16 from a clean checkout.
-signoff/pending is empty. Open: the integration notes' figures of run 16,
-and the CI time, which is over its 20-minute aim. Run 16's layout
+signoff/pending is empty. Open: the integration notes' figures of run 16.
+CI passed within its 20-minute aim at 13ed96f on this host, and over it on
+an earlier one. Run 16's layout
 differs from run 15's from the tree repair on, because optimize_mirroring
 in the installed OpenROAD mirrored one cell more from identical inputs
 (runs/16), so a rebuild does not repeat a layout exactly.
