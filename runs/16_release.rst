@@ -119,5 +119,6 @@ gave:
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS slothbear_ldb: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The integration notes still give run 15's figures. The generator was not
-run on run 16's build.
+The integration notes still gave run 15's figures at the end of this run,
+because the generator was not run on run 16's build. Run 17 rebuilt the
+same layout on another host, and the notes now give its figures (runs/17).

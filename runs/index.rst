@@ -70,10 +70,17 @@ Run  RTL     Threads Stage reached         WNS (ps)  TNS (ps)  Hold (ps) Overflo
 16   2e4de83 4 / 12  repair, extracted     +4.3      0         -0.1      0         0       9,453 um2
 16   2e4de83 4 / 12  hold ECO, extracted   +11.1     0         +8.6      0         0       9,454 um2
 16   2e4de83 4 / 12  hold ECO, sign-off    +11.1     0         +8.3      0         0       9,454 um2
+17   2e4de83 4 / 12  tree and repair       +0.6      0         +7.7      none      none    9,348 um2
+17   2e4de83 4 / 12  global route, repair  -2.3      -2.3      not read  0         none    9,370 um2
+17   2e4de83 4 / 12  routed, extracted     -42.3     -843.4    -33.9     0         0       9,370 um2
+17   2e4de83 4 / 12  ECO round, extracted  -33.6     -552.2    -7.8      0         0       9,418 um2
+17   2e4de83 4 / 12  repair, extracted     +4.3      0         -0.1      0         0       9,453 um2
+17   2e4de83 4 / 12  hold ECO, extracted   +11.1     0         +8.6      0         0       9,454 um2
+17   2e4de83 4 / 12  hold ECO, sign-off    +11.1     0         +8.3      0         0       9,454 um2
 ==== ======= ======= ===================== ========= ========= ========= ========= ======= ===============
 
 runs/signoff.csv is written by the sign-off command's --record option and
-holds the figures of its run on run 16. The routed row of run 05 gives
+holds the figures of its run on run 16, which run 17 wrote again unchanged. The routed row of run 05 gives
 sign-off's figures on extracted parasitics,
 and its DRC column counts violations beyond the markers that stock blocks
 also show. The records are 01_first_synthesis.rst, 02_first_placement.rst,
@@ -82,7 +89,8 @@ also show. The records are 01_first_synthesis.rst, 02_first_placement.rst,
 09_pin_hold_cells.rst, 10_full_rebuild.rst, 11_rerouted_repair.rst,
 11_handoff_readback.rst (the hand-off views of run 11 read back),
 12_scan_enable_tree.rst, 13_tree_branch_delay.rst,
-14_capture_swap_and_tree.rst, 15_hold_eco.rst and 16_release.rst. The last two rows of run 07 are
+14_capture_swap_and_tree.rst, 15_hold_eco.rst, 16_release.rst and
+17_release_repeat.rst. The last two rows of run 07 are
 the flow's own extraction of the detailed-routed layout, at the start and
 at the end of the second ECO round; their DRC column is the router's count. The first row of run 03 is the  
 placement of the RTL with the protocol-model rules, before the timing fixes,
@@ -103,3 +111,5 @@ Run 15 continues from run 14's 5_6_vt_swap database with the stage
 5_7_hold_eco, whose rows are its own extraction after its incremental
 route, read in sign-off's order, and sign-off's.
 Run 16 is the release run from a clean checkout of bc1bd64.
+Run 17 rebuilt it from a clean checkout of 13ed96f, whose flow files are
+bc1bd64's, on another host, and built the same layout.
