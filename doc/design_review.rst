@@ -82,33 +82,33 @@ The protocol models later found five more faults, one of them a new case of
 R1. They are listed with their rules in the specification, section 9.2.
 
 Three items were computed close to their limits but not shown to fail. They
-are listed below with the figures measured on the final layout of run 15,
+are listed below with the figures measured on the final layout of run 17,
 with the parasitics that sign-off extracted from it.
 
 ================== ============== =================== ======================= =======================
-Item               Plan           Limit               Run 15                  Measured by
+Item               Plan           Limit               Run 17                  Measured by
 ================== ============== =================== ======================= =======================
-Freeze decision    near 0 ps      0 ps, setup at SS   +10.8 ps                sign-off, func SS
+Freeze decision    near 0 ps      0 ps, setup at SS   +20.8 ps                sign-off, func SS
 slack                                                                         endpoint slacks
-Hold buffers at    5.5 to 8% of   under 8% of cell    2.98%, the ECO rounds'  checks/hold_buffers,
+Hold buffers at    5.5 to 8% of   under 8% of cell    2.82%, the ECO rounds'  checks/hold_buffers,
 the macro inputs   cell area      area                delay cells included    final database
 and on scan paths
-Clock insertion    300 to 340 ps  350 ps (420 ps      347 ps (313 ps behind   checks/clock_tree
+Clock insertion    300 to 340 ps  350 ps (420 ps      335 ps (314 ps behind   checks/clock_tree
                                   behind the divider) the divider), skew
-                                                      63 ps against 80 ps
+                                                      59 ps against 80 ps
 ================== ============== =================== ======================= =======================
 
 The freeze decision's slack was read from sign-off's endpoint slacks of the
 func mode at SS, not measured again. Its worst path runs from
-mem_ret0_tag[0] to the freeze replica beside read-out 0's root gate
-(advance_ro0_q). The same run gives +11.1 ps at the replica of read-out 1,
-+15.7 ps at the held-bundle flag (u_presence.hold_valid_q) and +12.8 ps at
-the copy at the west pin (u_presence.freeze_q). The block's worst setup
-path (+1.1 ps) starts at the same pin and ends at the enable of port 0's
-presence clock gate, which is not part of the freeze decision. The
-hold-buffer check counts the repair buffers and the ECO rounds' delay
-cells at short pins together (hold* and hold_pin_* instances), 3,347 cells
-and 282.0 um2 of the 9,463.6 um2 of standard cells.
+core_loop_start to the held-bundle flag (u_presence.hold_valid_q). The same
+run gives +21.2 ps at the copy at the west pin (u_presence.freeze_q),
++21.3 ps at the freeze replica beside read-out 0's root gate
+(advance_ro0_q) and +21.5 ps at that of read-out 1. The block's worst setup
+path (+11.1 ps) runs from the descriptor register to a presence class
+register, which is not part of the freeze decision. The hold-buffer check
+counts the repair buffers and the ECO rounds' delay cells at short pins
+together (hold* and hold_pin_* instances), 3,086 cells and 266.4 um2 of the
+9,453.7 um2 of standard cells.
 
 2. Second review
 ================

@@ -15,8 +15,10 @@ M9 grid. The ports and their cycle rules are in the Slothbear-LDB interface
 specification, and the port budgets, pin edges and layers in the
 specification, sections 3 and 5.1.
 
-The figures below are from run 15's final layout and its sign-off, unless
+The figures below are from run 17's final layout and its sign-off, unless
 another run is named, and the hand-off views are written from that layout.
+Run 17 rebuilt release 1.0 from a clean checkout and gave the same layout
+as run 16, the release run, so the figures are also those of run 16.
 scripts/integration_figures.sh prints every figure of these notes from a
 build folder, so that they can be brought up to date from any run.
 
@@ -73,33 +75,33 @@ and an output delay is the budget less it. A -max delay takes the late
 arrival and a -min delay the early one, both with the SDC's 5% derates and
 with the SDC's BUFx4 driving core_clk. Port delays against axil_clk carry
 -source_latency_included, because the arrival already holds axil_clk's
-insertion up to the divider's gate. The arrivals of run 15 are listed below.
+insertion up to the divider's gate. The arrivals of run 17 are listed below.
 
 ====== ========== ============ =========== ==========================================
 Mode   Clock      Corner       Early, late Reference register
 ====== ========== ============ =========== ==========================================
-func   core_clk   SS           271.1,      g_stream[0].u_sag.address_q[6]
-                               314.3 ps
-func   axil_clk   SS           272.0,      u_axil.write_data_q[18]
-                               311.5 ps
-func   core_clk   TT           207.5,      u_ret.g_port[0].bypass_q[419]
-                               237.1 ps
-func   axil_clk   TT           203.1,      u_axil.write_index_q[9]
-                               232.4 ps
-func   core_clk   FF           172.9,      g_stream[3].u_sag.depth_m1_q[2]
-                               198.0 ps
-func   axil_clk   FF           166.9,      u_axil.rdata_q[30]
-                               190.9 ps
-shift  scan_clk   SS           273.8,      u_presence.iteration_q[5]
-                               311.6 ps
-shift  scan_clk   TT           206.0,      g_stream[0].u_sag.address_q[10]
-                               238.5 ps
-shift  scan_clk   FF           172.7,      g_stream[7].u_sag.stride_q[30]
-                               198.1 ps
+func   core_clk   SS           265.8,      u_req.g_channel[0].generation_q[12]
+                               303.4 ps
+func   axil_clk   SS           273.0,      u_axil.rresp_q[0]
+                               312.5 ps
+func   core_clk   TT           200.9,      u_ret.g_port[1].bypass_q[196]
+                               230.1 ps
+func   axil_clk   TT           205.2,      u_axil.rresp_q[0]
+                               234.9 ps
+func   core_clk   FF           167.2,      u_ret.g_port[1].bypass_q[291]
+                               190.7 ps
+func   axil_clk   FF           169.2,      u_axil.rresp_q[0]
+                               193.7 ps
+shift  scan_clk   SS           266.1,      u_presence.armed_mask_q[122]
+                               303.3 ps
+shift  scan_clk   TT           200.7,      g_stream[7].u_sag.start_q[41]
+                               230.4 ps
+shift  scan_clk   FF           166.9,      g_stream[3].u_sag.address_q[34]
+                               191.1 ps
 ====== ========== ============ =========== ==========================================
 
 The 440 ps budget of the issue inputs, for example, is a -max input delay of
-754.3 ps in func_slow.sdc. The budgets hold as the specification gives them
+743.4 ps in func_slow.sdc. The budgets hold as the specification gives them
 when the chip clocks its registers next to the block at the block's
 reference arrival, that is at its own arrival at the block's core_clk pin
 plus the figure above. A chip register that is clocked later than that by
@@ -146,7 +148,7 @@ AXI4-Lite master and the s_axil_* ports, in both directions.
 
 The model holds the latest clock-to-output of each output. The earliest is
 shorter at FF, by 7 to 9 ps at nine outputs in ten, by at most 17 ps at any
-other output, and by 94.9 ps at desc_ready, which is driven through logic
+other output, and by 104.6 ps at desc_ready, which is driven through logic
 from several registers. These are the model's early clock-to-output less
 that of flat timing, from the read-back check of section 1.4. Hold at the
 chip's registers that capture the block's outputs must be checked with that
@@ -176,20 +178,20 @@ evaluates its driver at the chip's load alone, while flat timing drives that
 load through the block's output net. The 6 ps limit was set on run 11's
 layout, where the largest own capacitance of an output net was 2.0 fF
 (desc_ready) and the steepest output driver added 2.8 ps per fF at SS, which
-with the 5% late derate gave 5.9 ps. On run 15's layout the largest is
-1.55 fF (mem_req0_addr[17]) and the steepest driver adds 2.76 ps per fF at
-the SDC's 5 fF load (scan_out[9]), which gives 4.5 ps.
+with the 5% late derate gave 5.9 ps. On run 17's layout the largest is
+1.66 fF (desc_ready) and the steepest driver adds 2.78 ps per fF at the
+SDC's 5 fF load (mem_req1_addr[23]), which gives 4.8 ps.
 
-The check on run 15's hand-off views (RTL 2e4de83) gave the largest
+The check on run 17's hand-off views (RTL 2e4de83) gave the largest
 differences below.
 
-====== ============ ============ ========================= =======
-Corner Setup        Hold         Clock to output           Verdict
-====== ============ ============ ========================= =======
-SS     0.00 ps      0.00 ps      1.11 ps (mem_req1_tag[5]) PASS
-TT     0.00 ps      0.00 ps      1.06 ps (mem_req1_tag[5]) PASS
-FF     0.00 ps      0.00 ps      1.04 ps (core_freeze)     PASS
-====== ============ ============ ========================= =======
+====== ============ ============ =========================== =======
+Corner Setup        Hold         Clock to output             Verdict
+====== ============ ============ =========================== =======
+SS     0.00 ps      0.00 ps      1.04 ps (mem_req0_addr[23]) PASS
+TT     0.00 ps      0.00 ps      0.98 ps (mem_req0_addr[23]) PASS
+FF     0.00 ps      0.00 ps      1.00 ps (mem_req0_addr[23]) PASS
+====== ============ ============ =========================== =======
 
 2. Pins and port budgets
 ========================
@@ -200,7 +202,7 @@ FF     0.00 ps      0.00 ps      1.04 ps (core_freeze)     PASS
 Pins follow the data flow. The floorplan's pin script gives each group of
 ports its edge and its span, and the pin placer spaces the pins at least two
 tracks apart on M4 and M6 (west and east) or M5 and M7 (north and south). The
-map below is read from the final database of run 15. Positions are measured
+map below is read from the final database of run 17. Positions are measured
 from the south-west corner of the die (157.842 x 157.950 um), along the edge
 named, and the macro tier spans y = 54.0 to 110.1 um.
 
@@ -242,41 +244,43 @@ delays against its own registers. The minimum delay is 0 on every port, so an
 input must not change before that mean arrival. Inputs are driven by a
 BUFx4_ASAP7_75t_R, and outputs drive 5 fF (core_freeze 10 fF). The budgets of
 the functional mode are listed below, with the worst slack of any path that
-starts or ends at each group's ports on run 15 (setup at SS, hold at FF).
+starts or ends at each group's ports on run 17 (setup at SS, hold at FF).
 They were timed in a session that reads the final database, sign-off's SPEF
 and the block's SDC as sign-off does, and that gives sign-off's worst slack
-exactly (+1.1 ps of setup at SS and +1.5 ps of hold at FF).
+exactly (+11.1 ps of setup at SS and +8.3 ps of hold at FF).
 
 ================================ ==== ======== ======== =========== =========
 Ports                            Dir  Delay    Clock    Setup, SS   Hold, FF
 ================================ ==== ======== ======== =========== =========
-core_rst_n, core_iter,           in   440 ps   core_clk +4.2 ps     +17.9 ps
+core_rst_n, core_iter,           in   440 ps   core_clk +13.7 ps    +27.7 ps
 core_loop_*, core_cons*
-desc_valid, desc_data            in   440 ps   core_clk +305.8 ps   +21.8 ps
-mem_retC_valid, mem_retC_tag,    in   625 ps   core_clk +1.1 ps     +8.5 ps
+desc_valid, desc_data            in   440 ps   core_clk +317.1 ps   +10.8 ps
+mem_retC_valid, mem_retC_tag,    in   625 ps   core_clk +13.6 ps    +8.3 ps
 mem_retC_data
-mem_reqC_ready                   in   625 ps   core_clk +27.2 ps    +17.7 ps
-s_axil_* inputs                  in   1,250 ps axil_clk +603.0 ps   +42.9 ps
-scan_en, scan_in                 in   440 ps   core_clk +552.9 ps   +10.2 ps
-core_freeze                      out  690 ps   core_clk +256.2 ps   +106.6 ps
-res0_*, res1_*                   out  500 ps   core_clk +497.8 ps   +33.7 ps
-mem_reqC_valid, mem_reqC_addr,   out  560 ps   core_clk +262.0 ps   +71.7 ps
+mem_reqC_ready                   in   625 ps   core_clk +21.0 ps    +30.5 ps
+s_axil_* inputs                  in   1,250 ps axil_clk +603.0 ps   +41.9 ps
+scan_en, scan_in                 in   440 ps   core_clk +556.4 ps   +15.6 ps
+core_freeze                      out  690 ps   core_clk +217.3 ps   +121.6 ps
+res0_*, res1_*                   out  500 ps   core_clk +485.1 ps   +36.5 ps
+mem_reqC_valid, mem_reqC_addr,   out  560 ps   core_clk +279.8 ps   +77.1 ps
 mem_reqC_tag, mem_retC_ready
-s_axil_* outputs                 out  1,250 ps axil_clk +1,013.5 ps +51.4 ps
-desc_ready, axil_clk_phase,      out  500 ps   core_clk +314.9 ps   +33.4 ps
+s_axil_* outputs                 out  1,250 ps axil_clk +1,014.5 ps +51.5 ps
+desc_ready, axil_clk_phase,      out  500 ps   core_clk +269.9 ps   +41.3 ps
 scan_out
 ================================ ==== ======== ======== =========== =========
 
 The AXI4-Lite budgets are halves of the 2,500 ps axil_clk period. The worst
-hold slack of the issue inputs and of mem_reqC_ready ends at a tag macro's
-read or write enable, so it rests on the macro's typical-only view and is an
-estimate. The worst setup slack of the issue and return inputs ends at the
-enable of port 0's presence clock gate. The figures are not read from
+hold slack of the issue inputs ends at a data macro's read enable, and that
+of the return inputs at a data macro's write data, so both rest on the
+macro's typical-only view and are estimates. The worst setup slack of the
+issue inputs ends at a presence class register (from core_iter), and that of
+the return inputs at an error cause register of the register file (from
+mem_ret1_tag[2]). The figures are not read from
 sign-off's endpoint table, because it keeps only the worst path of each
 endpoint and would miss paths such as desc_valid to the descriptor clock
 gate's enable. In the shift mode every input and output has 5,000 ps of the
-10 ns scan_clk period, and sign-off on run 15 found a worst slack of
-+4,197 ps of setup at SS and +1.5 ps of hold at FF.
+10 ns scan_clk period, and sign-off on run 17 found a worst slack of
++4,204 ps of setup at SS and +8.0 ps of hold at FF.
 
 3. Clocks and resets
 ====================
@@ -312,12 +316,12 @@ is synchronous and needs no synchronizer.
 The block's tree has at most 350 ps insertion to every flop and macro clock
 pin (420 ps behind the divider) to match the core's own tree, and at most
 80 ps skew. The figures below are the latest rising arrival at each group's
-clock pins, propagated with the SDC's derates, on the final database of run 15
+clock pins, propagated with the SDC's derates, on the final database of run 17
 with the parasitics that sign-off extracted from it. The SS and FF rows are
-those of the project's clock-tree check (checks/clock_tree) on run 15. That
+those of the project's clock-tree check (checks/clock_tree) on run 17. That
 check reads no typical corner, so the TT rows were measured with the same
 script in an OpenROAD session of its own (scripts/integration_figures.sh),
-on run 15's final database with sign-off's TT SPEF. The same session at SS
+on run 17's final database with sign-off's TT SPEF. The same session at SS
 gave the check's SS figures exactly. The core_clk rows hold every flop,
 latch and macro clock pin on core_clk, and their spread is the block's skew. The macro figures rest on
 the macro's typical-only view and are estimates.
@@ -325,26 +329,26 @@ the macro's typical-only view and are estimates.
 ============================== ====== ======= ============== ============== ========
 Group                          Corner Pins    Insertion, min Insertion, max Skew
 ============================== ====== ======= ============== ============== ========
-All core_clk pins              SS     8,453   283.3 ps       346.6 ps       63.3 ps
-All core_clk pins              TT     8,453   208.9 ps       267.1 ps       58.2 ps
-All core_clk pins              FF     8,453   169.8 ps       230.4 ps       60.6 ps
-Flops on axil_clk              SS     88      309.8 ps       313.0 ps       3.2 ps
-Flops on axil_clk              TT     88      230.6 ps       233.8 ps       3.2 ps
-Flops on axil_clk              FF     88      189.1 ps       192.3 ps       3.2 ps
-Bank 0 macros (rclk, wclk)     SS     18      305.9 ps       312.0 ps       6.1 ps
-Bank 0 macros (rclk, wclk)     TT     18      233.9 ps       239.8 ps       5.9 ps
-Bank 0 macros (rclk, wclk)     FF     18      195.6 ps       201.4 ps       5.8 ps
-Bank 1 macros (rclk, wclk)     SS     18      291.9 ps       312.4 ps       20.5 ps
-Bank 1 macros (rclk, wclk)     TT     18      218.8 ps       238.9 ps       20.1 ps
-Bank 1 macros (rclk, wclk)     FF     18      179.4 ps       199.3 ps       19.9 ps
+All core_clk pins              SS     8,453   276.2 ps       335.1 ps       58.9 ps
+All core_clk pins              TT     8,453   207.8 ps       257.1 ps       49.3 ps
+All core_clk pins              FF     8,453   168.9 ps       216.3 ps       47.4 ps
+Flops on axil_clk              SS     88      310.5 ps       313.7 ps       3.2 ps
+Flops on axil_clk              TT     88      233.0 ps       236.4 ps       3.4 ps
+Flops on axil_clk              FF     88      191.7 ps       195.4 ps       3.7 ps
+Bank 0 macros (rclk, wclk)     SS     18      297.4 ps       303.0 ps       5.6 ps
+Bank 0 macros (rclk, wclk)     TT     18      227.5 ps       233.1 ps       5.6 ps
+Bank 0 macros (rclk, wclk)     FF     18      189.9 ps       195.3 ps       5.4 ps
+Bank 1 macros (rclk, wclk)     SS     18      290.9 ps       294.8 ps       3.9 ps
+Bank 1 macros (rclk, wclk)     TT     18      216.9 ps       220.9 ps       4.0 ps
+Bank 1 macros (rclk, wclk)     FF     18      176.8 ps       180.8 ps       4.0 ps
 ============================== ====== ======= ============== ============== ========
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
 The macro clock pins are planned about 30 ps ahead of the flops around them.
 Against the mean arrival of the capture registers beside each bank, bank 1's
-macros lead by 34 ps at SS, 28 ps at TT and 26 ps at FF on run 15. Bank 0's
-macros have no lead there. Their mean arrival is 9 ps later than that of
-their capture registers at SS and 10 ps later at TT and FF (run 11 had a
+macros lead by 33 ps at SS, 29 ps at TT and 28 ps at FF on run 17. Bank 0's
+macros have no lead there. Their mean arrival is 6 ps later than that of
+their capture registers at SS and 8 ps later at TT and FF (run 11 had a
 lead of 15 ps, 10 ps and 9 ps). Sign-off's timing holds these arrivals, and
 its setup and hold at bank 0's macros pass with them.
 
@@ -423,7 +427,7 @@ values while mem_retC_valid is low, and the core should hold desc_data while
 desc_valid is low. The block ignores those values, but the return bits reach
 every staging macro's write data and both bypass registers through their
 input and hold buffers, and random values there cost 4.8 mW in an idle
-block (run 15). The idle power figure of section 5 assumes that the buses are
+block (run 17). The idle power figure of section 5 assumes that the buses are
 held.
 
 5. Power
@@ -432,7 +436,7 @@ held.
 The block's supply pins are its M7 straps. The chip's M8 straps cross them,
 and the block is fed where they cross. The block draws nothing on M8 or M9
 and routes no signal above M7. The feed is described by the figures below,
-read from the final database of run 15 and its sign-off run.
+read from the final database of run 17 and its sign-off run.
 
 =================================== ================================================
 Figure                              Value
@@ -448,8 +452,8 @@ Feed points                         Where the chip's M8 straps cross the M7 stra
 Feed points in the IR-drop check    210 on the 14 VDD straps and 210 on the 15
                                     VSS straps, 15 on each VDD strap and 14 on
                                     each VSS strap
-Static IR drop                      11.9 mV on VDD (1.70% of 0.70 V) and
-                                    10.9 mV on VSS (1.56%), an estimate, against
+Static IR drop                      12 mV on VDD (1.72% of 0.70 V) and
+                                    11 mV on VSS (1.58%), an estimate, against
                                     the specification's 3% (21 mV)
 =================================== ================================================
 
@@ -459,11 +463,11 @@ grid above the feed points is not in it, and the chip must budget it
 separately, because the two drops add. The figure rests on the macro power
 below and is an estimate for that reason.
 
-The power of run 15 is listed below. Sign-off computed it on the final netlist
+The power of run 17 is listed below. Sign-off computed it on the final netlist
 at TT (0.70 V, 25 C) with its extracted parasitics and the activity of the
 workload run (test=workload). The idle figures come from the project's idle
 power check on the same database, which simulates the workload and the idle
-block itself and reads 33.76 mW of standard-cell power at the workload.
+block itself and reads 33.72 mW of standard-cell power at the workload.
 
 =================================== ====================== ===================
 Figure                              Value                  Basis
@@ -474,10 +478,10 @@ Macros, added by sign-off           21.6 mW, 1.2 mW each   specification's
                                                            estimate
 Block at the workload               135.1 mW, 102.0 mW of  estimate
                                     it in the macros
-Idle standard cells, buses held     1.24 mW, 3.7% of       checks/idle_power
-                                    33.76 mW
-Idle standard cells, buses random   6.04 mW, 17.8% of      checks/idle_power
-                                    33.87 mW
+Idle standard cells, buses held     1.23 mW, 3.6% of       checks/idle_power
+                                    33.72 mW
+Idle standard cells, buses random   6.01 mW, 17.8% of      checks/idle_power
+                                    33.81 mW
 =================================== ====================== ===================
 
 The two macro figures describe different things. The specification takes
@@ -487,8 +491,8 @@ estimate, and the block's sign-off limits carry it as the macro power setting
 computes from the macro's typical-only Liberty view at the workload's
 activity. Each macro therefore counts 5.67 mW in the 135.1 mW, and the 18
 macros 102.0 mW, where the specification's figure alone gives 21.6 mW. The
-IR-drop check of run 15 spread the same 135.1 mW over the cells and macros,
-with 5.67 mW in each macro. Its 1.70% therefore rests on nearly five times
+IR-drop check of run 17 spread the same 135.1 mW over the cells and macros,
+with 5.67 mW in each macro. Its 1.72% therefore rests on nearly five times
 the specification's macro power.
 
 6. Scan
@@ -501,11 +505,11 @@ gate, including the divider's, so every flop shifts on the one clock. A
 lockup latch stands wherever a chain passes from one gated clock branch to
 another, and it adds no shift cycle.
 
-The chains of run 15 are listed below, from the chain list that the flow
+The chains of run 17 are listed below, from the chain list that the flow
 wrote for that run. They hold 8,475 scan flops and 30 lockup latches. Every
 scan flop (SDFH) inverts from its scan input to QN, so a chain with an odd
 number of flops delivers its pattern inverted. The project's scan shift check
-shifted a pattern end to end through all 16 chains of run 15's final netlist.
+shifted a pattern end to end through all 16 chains of run 17's final netlist.
 
 ===== ====== ============== ===========
 Chain Flops  Lockup latches Pattern out

@@ -22,19 +22,30 @@ from a clean checkout of commit bc1bd64 on an empty build folder, and its
 sign-off gave `SIGNOFF PASS slothbear_ldb: 27 passed` (runs/16). Every
 project check passed on the same database, and the release-bar run
 (`signoff run --release`) gave `SIGNOFF PASS slothbear_ldb: 28 passed`.
+Run 17 repeated it on another host from commit 13ed96f, whose flow files
+are bc1bd64's, with the lock check applied. It built the same layout, and
+sign-off passed with the same figures (runs/17).
 
 ## Release 1.0
 
 Release 1.0 is commit bc1bd64, built and signed off by run 16 (runs/16).
-`make handoff` writes its views into build/slothbear_ldb/handoff/: the
+Run 17 rebuilt it from a clean checkout of 13ed96f, which differs from
+bc1bd64 only in runs/, doc/, scripts/ and this README, and gave the same
+layout and the same sign-off figures. Its release-bar run, with the lock
+and the record compared, gave `SIGNOFF PASS slothbear_ldb: 29 passed`
+(runs/17). `make handoff` writes its views into build/slothbear_ldb/handoff/: the
 GDS, the LEF abstract, Liberty models at SS, TT and FF, the netlist, the
 SPEF, and the SDC of each mode at each corner with every port delay a
-plain number (integration notes, section 1). Closed: every sign-off check
-at the release bars and every project check, on run 16's layout. Open:
-the integration notes still give run 15's figures, a rebuild does not
-repeat the layout exactly (optimize_mirroring, runs/16), and CI time
-depends on the host (11.6 minutes here at 13ed96f, 33 minutes on an
-earlier host at bc1bd64, against a 20-minute aim).
+plain number (integration notes, section 1). The integration notes give
+run 17's figures (runs/17_integration_figures.txt).
+
+Closed: every sign-off check at the release bars, every project check and
+the read-back of the hand-off views, on the layout of runs 16 and 17.
+Open: a rebuild with another OpenROAD build or on another host is not
+shown to repeat the layout, because optimize_mirroring once mirrored one
+cell more from identical inputs (run 14 against runs 16 and 17), and CI
+time depends on the host (11.6 minutes at 13ed96f on the host of run 17,
+33 minutes at bc1bd64 on an earlier host, against a 20-minute aim).
 
 ## Targets and results
 
@@ -53,16 +64,16 @@ figure and the run that gave it. Runs are described in `runs/`.
 | Hold, FF, 10 ps uncertainty | slack at least 0 | +8.3 ps func, +8.0 ps shift (run 15: +1.5 ps); SS +31.8 ps, TT +17.3 ps | sign-off, runs/16 |
 | Slew | at most 320 ps | 0 pins over, 271.9 ps worst at SS and 287.6 ps at FF | sign-off electrical, runs/16 |
 | Starting utilization | 53% | 53.4% | runs/05 |
-| Aspect ratio, outline | at most 1.3, die at most 24,931.2 um2 | 1.00 (core 153.522 x 153.630 um), die 24,931.1 um2 | checks/layout, sign-off goal, runs/15 |
-| Clock insertion | at most 350 ps (420 ps behind the divider) | 347 ps at SS (313 ps behind the divider) | checks/clock_tree, runs/15 |
-| Clock skew, macro pins included | at most 80 ps | 63 ps at SS | checks/clock_tree, runs/15 |
-| Hold buffers | under 8% of cell area | 2.98%, the post-route rounds' delay cells included | checks/hold_buffers, runs/15 |
-| SLVT share | at most 35% of cells | 3.04% | checks/slvt_share, runs/15 |
-| Idle standard-cell power | at most 15% of the workload's | 3.7% with the core's and memory's data held while invalid (1.24 mW idle, 33.76 mW workload); 17.8% with those buses toggling at random | checks/idle_power, runs/15 |
+| Aspect ratio, outline | at most 1.3, die at most 24,931.2 um2 | 1.00 (core 153.522 x 153.630 um), die 24,931.1 um2 | checks/layout, sign-off goal, runs/17 |
+| Clock insertion | at most 350 ps (420 ps behind the divider) | 335 ps at SS (314 ps behind the divider) | checks/clock_tree, runs/17 |
+| Clock skew, macro pins included | at most 80 ps | 59 ps at SS | checks/clock_tree, runs/17 |
+| Hold buffers | under 8% of cell area | 2.82%, the post-route rounds' delay cells included | checks/hold_buffers, runs/17 |
+| SLVT share | at most 35% of cells | 2.69% | checks/slvt_share, runs/17 |
+| Idle standard-cell power | at most 15% of the workload's | 3.6% with the core's and memory's data held while invalid (1.23 mW idle, 33.72 mW workload); 17.8% with those buses toggling at random | checks/idle_power, runs/17 |
 | Static IR drop | at most 3% per rail | 1.72% (estimate) | sign-off ir, runs/16 |
 | Scan chains | every chain shifts a pattern | 16 of 16 chains, 529 or 530 flops each | checks/scan_shift |
 | Four-state reset | no control output unknown | 37 control bits known | checks/reset_x |
-| Cells | at most 96,000 | 69,942 synthesized | sign-off size, runs/15 |
+| Cells | at most 96,000 | 69,942 synthesized | sign-off size, runs/17 |
 | DRC, antennas | clean | 0 violations (24,445 markers in rules that stock blocks break), no antenna rules in the kit | sign-off drc, runs/16 |
 | LVS | no error beyond a stock block's | passed (metal and vias traced to cell pins; the kit has no LVS deck) | sign-off lvs |
 | Routing | no open, no rule violation | 0 opens, 0 router violations, 582,062 um of wire | sign-off routing, runs/16 |
@@ -70,9 +81,8 @@ figure and the run that gave it. Runs are described in `runs/`.
 Figures that involve the macros rest on their typical-only view, and power
 and IR drop on the estimated 1.2 mW of each macro, so those figures are
 estimates. Sign-off figures are from run 16 (RTL 2e4de83, commit bc1bd64),
-with extracted parasitics. The project checks' figures in this table are
-from run 15's layout; on run 16's they read 335 ps insertion, 59 ps skew,
-2.82% hold buffers, 2.69% SLVT and 3.6% idle power, all passing. Hold is
+with extracted parasitics, and run 17 gave the same. The project checks'
+figures are from run 17, and run 16 gave the same. Hold is
 checked with the whole 10 ps hold uncertainty of the specification, and
 8.0 ps of slack is left beyond it. The idle power limit is met
 under the condition that the integration notes state (section 4): the
@@ -108,7 +118,7 @@ slower host took 33 minutes (2,001 s), 1,140 s of it in global placement.
 The function checks run beside the flow and take about 3 minutes.
 
 `scripts/integration_figures.sh BUILD` prints every figure of the
-integration notes from a build folder (runs/15_integration_figures.txt).
+integration notes from a build folder (runs/17_integration_figures.txt).
 
 Every stage saves its database in `build/slothbear_ldb/` and runs again only
 when the content of its inputs changes.
@@ -141,14 +151,14 @@ table, both protocol models, the RTL at full size, the testbench with all
 eleven runs passing, coverage and mutants, the constraints of both modes,
 the flow to GDS with its post-route rounds, the scan enable tree, setup,
 hold and slew at every corner, the clock tree's insertion and skew, every
-project check, and the hand-off views with their read-back check, all on
-run 15's layout, and the sign-off of run 16 from a clean checkout.
-signoff/pending is empty. Open: the integration notes' figures of run 16.
-CI passed within its 20-minute aim at 13ed96f on this host, and over it on
-an earlier one. Run 16's layout
-differs from run 15's from the tree repair on, because optimize_mirroring
-in the installed OpenROAD mirrored one cell more from identical inputs
-(runs/16), so a rebuild does not repeat a layout exactly.
+project check, the hand-off views with their read-back check, and the
+integration notes, all on the layout that runs 16 and 17 built from clean
+checkouts. signoff/pending is empty. Open: CI passed within its 20-minute
+aim at 13ed96f on the host of run 17, and over it on an earlier one. Run
+16's layout differs from run 15's from the tree repair on, because
+optimize_mirroring in the installed OpenROAD mirrored one cell more from
+identical inputs (runs/16). Run 17 on another host repeated run 16
+exactly, but a rebuild is not shown to repeat the layout in general.
 
 The flow closes timing after routing in five steps (runs/10 to runs/15).
 The ECO round (5_3_eco) repairs slew and hold on the routed layout's
