@@ -119,3 +119,7 @@ placement and passed in 697 s, within its 20-minute aim:
    --- signoff_early passed
    3 passed, 0 failed
    real    11m37.421s
+
+At d9315a5, which adds this record and the notes' new figures, `.ci/run`
+passed in 807 s from an empty build with an empty environment and HOME,
+with nothing beside it (global placement 522 s).

@@ -115,6 +115,9 @@ commit 13ed96f, whose flow files are those of bc1bd64, with an empty build
 folder and beside run 17's placement, within its aim of 20 minutes. Global
 placement took 435 s of that. The same test at bc1bd64 on an earlier,
 slower host took 33 minutes (2,001 s), 1,140 s of it in global placement.
+At d9315a5, which differs from 13ed96f only in runs/, doc/ and this
+README, it passed in 13.5 minutes (807 s) from an empty build with an
+empty environment and HOME, on the same host with nothing beside it.
 The function checks run beside the flow and take about 3 minutes.
 
 `scripts/integration_figures.sh BUILD` prints every figure of the
