@@ -88,3 +88,4 @@ bench:
 	tb/run.sh
 include checks/checks.mk
 include flow/backend.mk
+include eco/isolation/isolation.mk

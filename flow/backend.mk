@@ -8,7 +8,7 @@ CLOCK         := $(BLOCK)/clock.tcl
 SIGNOFF_JOBS  ?= 8
 SIGNOFF_OUT   ?= build/signoff/$(FLOW_BLOCK)
 
-.PHONY: cts route eco final gds handoff signoff feed-points
+.PHONY: cts route eco final gds handoff handoff-views signoff signoff-release feed-points
 
 # ==========================================================================
 # Clock tree and repair
@@ -68,9 +68,13 @@ gds: final
 # Hand-off views
 # ==========================================================================
 
-# Each mode's SDC and each corner's timing model are written in sessions
-# of their own, the two modes of a corner side by side
 handoff: final
+	$(MAKE) handoff-views
+
+# Each mode's SDC and each corner's timing model are written in sessions
+# of their own, the two modes of a corner side by side. The views are
+# written from the final database of FLOW_BUILD, release or ECO.
+handoff-views:
 	$(STAGE) 7_1_extract openroad flow/stages/7_1_extract.tcl $(OPENROAD) flow/stages/extract.tcl \
 	    $(BUILD)/final.odb
 	for corner in slow typical fast; do \
@@ -91,13 +95,22 @@ handoff: final
 # ==========================================================================
 
 # The sign-off command, the hand-off views and the project's own checks
-# all run on the final layout; the target fails if any of them fails
-signoff: final
+# all run on the final layout; the target fails if any of them fails.
+# Release 1.0 is judged on idle power with the buses held while invalid,
+# the condition of its integration notes.
+signoff-release: final
 	status=0; \
 	signoff run signoff/$(FLOW_BLOCK).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) --record || status=1; \
 	$(call scan_enable_report,final,$(SIGNOFF_OUT)/parasitics/SS.spef) || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks IDLE_POWER_CASES=held || status=1; \
+	exit $$status
+
+# Release 1.0, then the isolation ECO on its layout, each signed off
+signoff:
+	status=0; \
+	$(MAKE) signoff-release || status=1; \
+	$(MAKE) isolation-signoff || status=1; \
 	exit $$status
 
 # Feed points of the IR-drop check, from the final database's M7 straps;

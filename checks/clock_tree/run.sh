@@ -7,7 +7,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 source checks/common/common.sh
 
-out=build/checks/clock_tree
+out=$check_out/clock_tree
 mkdir -p "$out"
 rm -f "$out"/*.tsv "$out"/summary.txt
 database=$(pick_database "${1:-}") || { echo "CHECK clock_insertion FAIL unread 350ps"; echo "CHECK clock_skew FAIL unread 80ps"; exit 1; }

@@ -1,9 +1,14 @@
 # ==========================================================================
 # common.sh
-# Database choice and verdict line of the own checks
+# Folders, database choice and verdict lines of the own checks
 # ==========================================================================
 
+# Layout, output and sign-off folders, the release's by default. They are
+# exported because the Tcl sessions read the last two.
 build_dir=${FLOW_BUILD:-build/slothbear_ldb}
+check_out=${CHECK_OUT:-build/checks}
+signoff_dir=${CHECK_SIGNOFF:-build/signoff/slothbear_ldb}
+export CHECK_OUT=$check_out CHECK_SIGNOFF=$signoff_dir
 final_database=$build_dir/final.odb
 
 # The named database, else final.odb, else the latest stage database.
@@ -22,15 +27,19 @@ pick_database() {
     echo "$database"
 }
 
-# Print the verdict line that the tool wrote, or a failure when it wrote none
+# Print every verdict line of the name that the tool wrote, or a failure
+# when it wrote none. A label keeps only the lines that contain it, so that
+# a check with several judged cases is read one case at a time.
 verdict() {
-    local name=$1 limit=$2 log=$3
-    local line
-    line=$(grep -E "^CHECK $name (PASS|FAIL) " "$log" | tail -n 1 || true)
-    if [ -z "$line" ]; then
-        echo "CHECK $name FAIL unread $limit"
+    local name=$1 limit=$2 log=$3 label=${4:-}
+    local lines
+    lines=$(awk -v name="$name" -v label="$label" '
+        $1 == "CHECK" && $2 == name && ($3 == "PASS" || $3 == "FAIL") && (label == "" || index($0, label))
+        ' "$log" 2>/dev/null || true)
+    if [ -z "$lines" ]; then
+        echo "CHECK $name FAIL unread $limit${label:+ $label}"
         return 1
     fi
-    echo "$line"
-    [[ $line == "CHECK $name PASS "* ]]
+    echo "$lines"
+    ! grep -q "^CHECK $name FAIL " <<<"$lines"
 }

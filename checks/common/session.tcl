@@ -5,7 +5,9 @@
 
 source flow/slothbear_ldb/setup.tcl
 
-set signoff_parasitics build/signoff/slothbear_ldb/parasitics
+set check_out          [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : "build/checks"}]
+set signoff_dir        [expr {[info exists ::env(CHECK_SIGNOFF)] ? $::env(CHECK_SIGNOFF) : "build/signoff/$design"}]
+set signoff_parasitics $signoff_dir/parasitics
 
 # Every threshold flavour and the macro at one corner (SS, TT or FF); the
 # macro has a typical view only, so it is read at every corner
@@ -33,7 +35,7 @@ proc database_is_routed {} {
 # Sign-off's SPEF where it belongs to this database, else an extraction of
 # the routed wires, else an estimate from placement. Returns the source.
 proc read_check_parasitics {database corner} {
-    global signoff_parasitics platform_dir
+    global signoff_parasitics platform_dir check_out
     set spef $signoff_parasitics/$corner.spef
     if {[file tail $database] eq "final.odb" && [file exists $spef]
             && [file mtime $spef] >= [file mtime $database]} {
@@ -44,7 +46,7 @@ proc read_check_parasitics {database corner} {
     source $platform_dir/setRC.tcl
     if {[database_is_routed]} {
         set rules $platform_dir/rcx_patterns.rules
-        set spef build/checks/parasitics/[file rootname [file tail $database]].$corner.[pid].spef
+        set spef $check_out/parasitics/[file rootname [file tail $database]].$corner.[pid].spef
         file mkdir [file dirname $spef]
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $rules

@@ -7,7 +7,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 source checks/common/common.sh
 
-out=build/checks/freeze_path
+out=$check_out/freeze_path
 mkdir -p "$out"
 design=${1:-$build_dir/1_synth.v}
 [ -f "$design" ] || { echo "netlist $design: no such file"; echo "CHECK freeze_path FAIL unread 0"; exit 1; }

@@ -7,7 +7,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 source checks/common/common.sh
 
-out=build/checks/handoff_readback
+out=$check_out/handoff_readback
 mkdir -p "$out"
 rm -f "$out"/*.tsv "$out"/*.log "$out"/*.txt "$out"/*.v
 limit=6.0
@@ -20,7 +20,7 @@ fail() {
 # Inputs
 database=$(pick_database "${1:-}") || fail "no database"
 handoff=${CHECK_HANDOFF:-$build_dir/handoff}
-parasitics=${CHECK_PARASITICS:-build/signoff/slothbear_ldb/parasitics}
+parasitics=${CHECK_PARASITICS:-$signoff_dir/parasitics}
 pairs=${CHECK_CORNERS:-SS=slow TT=typical FF=fast}
 lef=$handoff/slothbear_ldb.lef
 gds=$handoff/slothbear_ldb.gds

@@ -7,7 +7,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 source checks/common/common.sh
 
-out=build/checks/hold_buffers
+out=$check_out/hold_buffers
 mkdir -p "$out"
 database=$(pick_database "${1:-}") || { echo "CHECK hold_buffers FAIL unread 8%"; exit 1; }
 

@@ -7,7 +7,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 source checks/common/common.sh
 
-out=build/checks/idle_power
+out=$check_out/idle_power
 mkdir -p "$out"
 rm -f "$out"/*.vcd "$out"/power_*.log "$out"/verdict.txt
 fail() {
@@ -15,6 +15,15 @@ fail() {
     echo "CHECK idle_power FAIL unread 15%"
     exit 1
 }
+
+# Judged cases, both by default
+declare -A case_labels=([held]="buses held while invalid" [toggling]="buses toggling while invalid")
+read -ra judged <<<"${IDLE_POWER_CASES:-held toggling}"
+[ ${#judged[@]} -gt 0 ] || fail "IDLE_POWER_CASES names no case"
+for case in "${judged[@]}"; do
+    [ -n "${case_labels[$case]:-}" ] || fail "IDLE_POWER_CASES names '$case', which is neither held nor toggling"
+done
+
 database=$(pick_database "${1:-}") || fail "no database"
 estimate=""
 if [ "$database" != "$final_database" ]; then
@@ -76,10 +85,10 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 --trace-vcd --trace-undersc
     $(cat tb/files.f) checks/idle_power/power_top.sv >"$out/build.log" 2>&1 \
     || { grep -m 5 '%Error' "$out/build.log"; fail "bench build failed, see $out/build.log"; }
 
-# The verdict reads the runs in which the core and the data memory hold
-# their data and tags while valid is low, the condition that the
-# integration notes state for the idle figure. The same runs with those
-# buses toggling at random are measured too and printed beside it.
+# Both cases are always run and measured. In the held case the core and the
+# data memory hold their data and tags while valid is low, the condition
+# that release 1.0's integration notes state for the idle figure. In the
+# toggling case those buses change at random while invalid.
 cases=(held toggling)
 declare -A case_args=([held]=+hold_idle_data [toggling]=)
 
@@ -131,15 +140,26 @@ for name in "${names[@]}"; do
 done
 
 echo "database: $database"
-awk -v idle="$power_held_idle" -v workload="$power_held_workload" \
-    -v toggling_idle="$power_toggling_idle" -v toggling_workload="$power_toggling_workload" -v note="$estimate" 'BEGIN {
-    if (workload <= 0 || toggling_workload <= 0) { print "workload power is zero"; exit }
-    share = 100 * idle / workload
-    printf "standard cells without the macros, buses held while invalid: idle %.4f mW, workload %.4f mW%s\n", idle, workload, note
-    printf "standard cells without the macros, buses toggling while invalid: idle %.4f mW, workload %.4f mW, %.1f%%%s\n", \
-        toggling_idle, toggling_workload, 100 * toggling_idle / toggling_workload, note
-    printf "CHECK idle_power %s %.1f%% 15%%%s\n", share <= 15 ? "PASS" : "FAIL", share, note
-}' >"$out/verdict.txt"
+: >"$out/verdict.txt"
+for case in "${cases[@]}"; do
+    idle=power_${case}_idle
+    workload=power_${case}_workload
+    judge=0
+    [[ " ${judged[*]} " == *" $case "* ]] && judge=1
+    awk -v idle="${!idle}" -v workload="${!workload}" -v label="${case_labels[$case]}" -v judge="$judge" \
+        -v note="$estimate" 'BEGIN {
+        if (workload <= 0) { printf "%s: workload power is zero\n", label; exit }
+        share = 100 * idle / workload
+        printf "standard cells without the macros, %s: idle %.4f mW, workload %.4f mW, %.1f%%%s%s\n",
+            label, idle, workload, share, judge ? "" : " (measured, not judged)", note
+        if (judge) printf "CHECK idle_power %s %.1f%% 15%% %s%s\n", share <= 15 ? "PASS" : "FAIL", share, label, note
+    }' >>"$out/verdict.txt"
+done
 grep -v '^CHECK' "$out/verdict.txt" || true
 rm -f "$out"/*.vcd
-verdict idle_power 15% "$out/verdict.txt"
+
+status=0
+for case in "${judged[@]}"; do
+    verdict idle_power 15% "$out/verdict.txt" "${case_labels[$case]}" || status=1
+done
+exit $status

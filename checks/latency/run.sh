@@ -5,8 +5,9 @@
 # ==========================================================================
 set -euo pipefail
 cd "$(dirname "$0")/../.."
+source checks/common/common.sh
 
-out=build/checks/latency
+out=$check_out/latency
 mkdir -p "$out"
 limit=6
 
@@ -17,7 +18,7 @@ runs=$(python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.
 # A folder of logs by argument, else the newer of the testbench's own logs
 # and sign-off's
 own=${1:-build/tb}
-signoff=build/signoff/slothbear_ldb/bench
+signoff=$signoff_dir/bench
 logs=()
 source=$own
 if [ $# -eq 0 ] && [ -f "$signoff/run.test=workload.log" ] && [ "$signoff/run.test=workload.log" -nt "$own/workload.log" ]; then

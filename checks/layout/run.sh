@@ -7,7 +7,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 source checks/common/common.sh
 
-out=build/checks/layout
+out=$check_out/layout
 mkdir -p "$out"
 database=$(pick_database "${1:-}") || { echo "CHECK layout FAIL unread 1.3"; exit 1; }
 

@@ -8,8 +8,9 @@
 # until its reset acts.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
+source checks/common/common.sh
 
-out=${RESET_X_OUT:-build/checks/reset_x}
+out=${RESET_X_OUT:-$check_out/reset_x}
 rtl=${RESET_X_RTL:-rtl}
 mkdir -p "$out"
 

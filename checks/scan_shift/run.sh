@@ -7,7 +7,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 source checks/common/common.sh
 
-out=build/checks/scan_shift
+out=$check_out/scan_shift
 mkdir -p "$out"
 rm -f "$out"/sim.log
 fail() {

@@ -7,7 +7,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 source checks/common/common.sh
 
-out=build/checks/slvt_share
+out=$check_out/slvt_share
 mkdir -p "$out"
 database=$(pick_database "${1:-}") || { echo "CHECK slvt_share FAIL unread 35%"; exit 1; }
 

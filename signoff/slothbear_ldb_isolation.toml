@@ -1,0 +1,35 @@
+# ==========================================================================
+# slothbear_ldb_isolation.toml
+# Sign-off configuration of the return isolation ECO
+# ==========================================================================
+
+include = ["signoff/slothbear_ldb.limits.toml", "signoff/slothbear_ldb.sources.toml",
+           "signoff/slothbear_ldb.common.toml"]
+name    = "slothbear_ldb-isolation"
+design  = "eco/isolation/design.json"
+
+[files]
+synth = "build/slothbear_ldb_isolation/1_synth.v"
+odb   = "build/slothbear_ldb_isolation/final.odb"
+gds   = "build/slothbear_ldb_isolation/final.gds"
+
+# Release 1.0's routed layout before fill
+[frozen]
+start  = "build/slothbear_ldb/5_7_hold_eco.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "a functional ECO on the signed-off layout of release 1.0: new cells are placed around the released ones, which stay where they are"
+
+# Return isolation probe
+# The probe requires the data macros' write data to be zero in every cycle
+# in which the return channel's valid is low. The design's own bench cannot
+# see this, because the block ignores idle return data.
+[[extra_bench]]
+top       = "slothbear_ldb_tb"
+files     = ["model/ldb_ref_model.sv", "tb/ldb_tb_pkg.sv", "tb/slothbear_ldb_tb.sv",
+             "eco/isolation/tb/ldb_tb_isolation_probe.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=workload +watch_isolation",
+             "+test=late_returns +watch_isolation",
+             "+test=resets +watch_isolation",
+             "+test=idle +watch_isolation"]
