@@ -138,3 +138,77 @@ S4    A consume that no stream will fill froze     high     Fixed. Such a consum
       the core until reset.                                 void and completes with resP_err set and a
                                                             VOID error (2.5, 2.6).
 ===== ============================================ ======== ============================================ ==========================
+
+3. Return isolation ECO
+=======================
+
+Release 1.1 forces each return data bit low at its east pin while its
+channel's mem_retC_valid is low, with one AND gate per bit and a buffer tree
+from each valid pin (specification, section 7.2). The change was reviewed
+against the requirements in the same way as the plan, from the
+specification, the interface specification, the integration notes and the
+RTL patch. Its figures come from release 1.0's routed layout of run 17 with
+the parasitics that sign-off extracted from it, and from the SS library
+tables. The faults found are listed below with their severity, the fix or
+the reason for none, and the check or run that must cover each one. None of
+these checks had been run on the ECO's database when the table was written.
+
+===== ============================================ ======== ============================================ ==========================
+Case  Failing case                                 Severity Fix                                          Covered by
+===== ============================================ ======== ============================================ ==========================
+I1    mem_ret1_valid is at y = 11.9 um on the east medium   The root buffer of each tree is placed       sign-off timing, func at
+      edge, and channel 1's data pins, beside               beside its valid pin and that pin's input    SS, paths from
+      which its gates stand, at y = 112.3 to                buffer, so that the port net gains only one  mem_ret0_valid and
+      142.2 um. A trunk hung on the pin itself              buffer input (about 1.4 ps at SS). Channel   mem_ret1_valid
+      adds about 100 um of wire to a port that the          1's trunk runs north from that buffer
+      SDC drives with a BUFx4_ASAP7_75t_R. With             through the east strip.
+      the 13.7 ohm and 0.234 fF per um extracted
+      on channel 0's longest port net, the pin's
+      input buffer is then reached about 47 ps
+      later at SS, against +38.9 ps of setup from
+      that pin into the return checks. Channel 0's
+      gates lie within 39 um of its pin, where the
+      same trunk costs about 23 ps against
+      +35.4 ps.
+I2    A data bit that the ECO leaves ungated       low      The ECO script checks that it inserted 1,024 the probe bench of the
+      changes no result, so the testbench passes.           gates, one on each data port, each fed by    ECO, sign-off equivalence
+      Sign-off's mutant check replaces a mutant             its own channel's valid. The probe bench of  against the patched RTL
+      that removes the gating without counting it,          the ECO checks that every gate output is low
+      because it changes only a macro's pins while          in each cycle with valid low and equals its
+      idle. One such bit moves the idle figure by           pin otherwise.
+      about 4 uW (4.24 mW over 1,024 bits), far
+      inside the 15% target.
+I3    The patch leaves the tags ungated because    low      The decision stands for those endpoints,     sign-off timing, func at
+      they feed the freeze decision. Their                  because an AND2 takes at least 17 ps at SS   SS, mem_retC_tag endpoints
+      tightest paths at SS end elsewhere, at the            even in SLVT. The patch's comment must name
+      RETURN error cause register (+13.6 ps from            them, as the specification does (section
+      mem_ret1_tag) and at a presence clock-gate            7.2).
+      enable (+13.7 ps from mem_ret0_tag), while
+      the freeze decision's worst slack is
+      +20.8 ps.
+I4    The integration notes (section 4) still ask  low      The notes give the hold as the condition of  checks/idle_power on the
+      the data memory and the core to hold the              release 1.0, and carry release 1.1's idle    ECO's final database, held
+      tags, the return data and the descriptor              figures from the ECO's run with the buses    and toggling cases
+      data while their valid is low, and tie the            toggling.
+      idle figure to that. For release 1.1 the
+      interface specification (section 3.2) asks
+      no hold.
+===== ============================================ ======== ============================================ ==========================
+
+Two items were computed close to their limits but not shown to fail. They
+are listed below with the release 1.0 figures that bound them.
+
+==================== ============================================== ================== ==========================
+Item                 Release 1.0 figures                            Limit              Measured by
+==================== ============================================== ================== ==========================
+Channel 1 tree       100 to 130 um from mem_ret1_valid to its 512   tree and gate      sign-off timing, func at
+                     gates. The worst data bit of the channel has   within each bit's  SS
+                     +166.8 ps of setup at SS.                      own setup slack
+Channel 0 long nets  229 bits reach a wire repeater 93 um from the  320 ps of slew     sign-off slew and
+                     pin on average and 152 um at most, with up to                     capacitance, func at SS
+                     35.6 fF of wire, which the gate now drives in
+                     place of the port. An AND2x2_ASAP7_75t_L gives
+                     about 220 ps of transition into that load at
+                     SS. The three longest have about +250 ps of
+                     setup at SS.
+==================== ============================================== ================== ==========================

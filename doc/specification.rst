@@ -638,14 +638,15 @@ block's M7 straps, at the pitch stated in the integration notes.
 
 The power targets are listed below. Standard-cell power comes from the
 workload run on the final netlist with extracted parasitics, and idle power
-from the idle run (test=idle) in the same way. Both runs hold the core's and
-the data memory's data and tags while their valid is low, as the integration
-notes ask of the chip.
+from the idle run (test=idle) in the same way. Idle power is measured in two
+cases. In the first, the core holds desc_data and the data memory holds
+mem_retC_tag and mem_retC_data while their valid is low. In the second, these
+buses toggle at random while their valid is low.
 
 =================================== ==================================== ===================
 Target                              Limit                                Measured
 =================================== ==================================== ===================
-Idle standard-cell power, clock     at most 15% of the workload's        see runs/
+Idle standard-cell power, clock     at most 15% of the workload's        below
 running, no loop active             standard-cell power
 Static IR drop, each rail           at most 3% of the supply (21 mV at   sign-off, see runs/
                                     0.70 V, typical corner)
@@ -656,6 +657,53 @@ Macro power                         1.2 mW each, 21.6 mW for 18          estimat
 The root gates carry the idle target. The IR-drop figure rests on the macro
 power estimate and is an estimate for that reason. It is the block's own drop
 from its feed points, and the chip grid above them is the chip's budget.
+
+Release 1.0 meets the idle target with the buses held, and that is the
+condition of its idle figure, which its integration notes ask of the chip.
+With the buses toggling, release 1.0 misses the target, because the return
+data buses reach the write data of the sixteen data macros and both bypass
+registers through their input, wire and hold buffers. The increase over the
+held case is divided by input bus below. Each figure is the standard-cell
+power of the bus's fanout cone up to the first registers and macros, in the
+idle run at TT on the final layout of run 17.
+
+================== ========================== ====================
+Input bus          Toggling less held         Release 1.1
+================== ========================== ====================
+mem_ret0_data      2.72 mW                    gated at the pins
+mem_ret1_data      1.52 mW                    gated at the pins
+mem_ret0_tag       0.22 mW                    not gated
+mem_ret1_tag       0.21 mW                    not gated
+desc_data          0.11 mW                    not gated
+core_cons*_slot    0.00 mW                    not gated
+================== ========================== ====================
+
+Release 1.1 is to meet the target with the buses toggling. Each bit of
+mem_retC_data passes through an AND gate with mem_retC_valid next to its east
+pin, ahead of release 1.0's first cell on that bit, so an idle channel holds
+its return data low inside the block. A buffer tree from each valid pin drives
+the 512 gates of its channel. No flop is added, and the scan chains stay those
+of release 1.0.
+
+The tags are not gated. Their worst setup slack at SS on release 1.0 is
++13.6 ps (mem_ret1_tag to the RETURN error cause register) and +13.7 ps
+(mem_ret0_tag to a presence clock-gate enable), and an AND2 gate takes at
+least 17 ps at SS even in SLVT. They cost 0.43 mW when toggling. The
+descriptor data has setup slack to spare (+537 ps at SS), but it costs only
+0.11 mW and is not gated either. Together these buses cost 0.54 mW, 1.6% of
+the workload's standard-cell power. Release 1.0's cones therefore put release
+1.1's idle power with the buses toggling near 1.8 mW, about 5% of the
+workload's (estimate, without the gates and trees that the change adds).
+
+The idle figures are listed below. Release 1.1 has no final database yet
+(runs/18), so its figures are not measured.
+
+========================== ============================ ============================================================
+Idle standard-cell power   Release 1.0 (run 17)         Release 1.1
+========================== ============================ ============================================================
+Buses held                 1.23 mW, 3.6% of 33.72 mW    not measured (runs/18)
+Buses toggling             6.01 mW, 17.8% of 33.81 mW   not measured (runs/18)
+========================== ============================ ============================================================
 
 8. Test
 =======

@@ -77,6 +77,7 @@ Run  RTL     Threads Stage reached         WNS (ps)  TNS (ps)  Hold (ps) Overflo
 17   2e4de83 4 / 12  repair, extracted     +4.3      0         -0.1      0         0       9,453 um2
 17   2e4de83 4 / 12  hold ECO, extracted   +11.1     0         +8.6      0         0       9,454 um2
 17   2e4de83 4 / 12  hold ECO, sign-off    +11.1     0         +8.3      0         0       9,454 um2
+18   ECO     4 / 12  isolation, placed     +11.1     0         -35.9     not ended not run not read
 ==== ======= ======= ===================== ========= ========= ========= ========= ======= ===============
 
 runs/signoff.csv is written by the sign-off command's --record option and
@@ -113,3 +114,6 @@ route, read in sign-off's order, and sign-off's.
 Run 16 is the release run from a clean checkout of bc1bd64.
 Run 17 rebuilt it from a clean checkout of 13ed96f, whose flow files are
 bc1bd64's, on another host, and built the same layout.
+Run 18 is the return isolation ECO on run 17's 5_7_hold_eco database. Its
+rows are placement estimates (the hold figure is a gate output timed with
+no wire), and its incremental global route did not end.

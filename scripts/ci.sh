@@ -43,6 +43,11 @@ else
     passed=$((passed + 1))
 fi
 
+# The isolation ECO's patched RTL against the same bench and its probe
+step isolation_source eco/isolation/apply.sh
+step signoff_isolation signoff run signoff/slothbear_ldb_isolation.toml --only lock,design,bench \
+    --out "$logs/signoff_isolation" -j 8
+
 # Constraints and taps on the placed database
 if [ -f "$placed" ]; then
     step signoff_early signoff run "$config" --early "$placed" --out "$logs/signoff_early"

@@ -33,3 +33,28 @@ plusargs  = ["+test=workload +watch_isolation",
              "+test=late_returns +watch_isolation",
              "+test=resets +watch_isolation",
              "+test=idle +watch_isolation"]
+
+# Size of the ECO
+# 1,024 gates and two enable trees of 37 buffers each make 1,098 cells,
+# with room for about a hundred hold or repair cells on the touched paths.
+# The gates' pins change 2,126 nets, and every other net of a cell within
+# 1 um of a touched cell is routed again with them (8,252 in all).
+[[goal]]
+figure = "cells_added"
+max    = 1200
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 8500

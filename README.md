@@ -47,6 +47,28 @@ cell more from identical inputs (run 14 against runs 16 and 17), and CI
 time depends on the host (11.6 minutes at 13ed96f on the host of run 17,
 33 minutes at bc1bd64 on an earlier host, against a 20-minute aim).
 
+## Release 1.1 (not built)
+
+Release 1.1 is to remove release 1.0's condition on idle power, which holds
+only while the data memory and the core hold their buses while invalid. It
+gates each return data bit with its channel's valid at the east pins, by a
+functional ECO on release 1.0's routed layout. The RTL change is
+eco/isolation/rtl.patch, which `make isolation` applies to a copy,
+synthesizes with the release's script and brings into the layout
+(eco/isolation/eco.tcl). Its sign-off configuration is
+signoff/slothbear_ldb_isolation.toml, with release 1.0's 5_7_hold_eco
+database as its `[frozen]` start. `make signoff` signs off release 1.0 and
+then builds and signs off the ECO (`make isolation-signoff`).
+
+Closed: the patch, its synthesis, and the function groups of sign-off on the
+ECO configuration (lock, design, bench, coverage, mutants), with a probe
+bench that fails on release 1.0's RTL.
+Open: the ECO is not routed and not signed off. Its first attempt (runs/18)
+placed the 1,098 added cells with every released cell locked, but the
+incremental global route did not end in 3 hours and was stopped. Until a
+routed ECO layout passes sign-off and checks/idle_power with the buses
+toggling, release 1.0 and its integration rule stand.
+
 ## Targets and results
 
 The targets of the specification are listed below against the latest measured
@@ -178,7 +200,6 @@ that route it removes the wires of every net with a zero-extension M2
 wire end on a gcell line inside one of its own pins, which stopped the
 earlier incremental routes with DRT-1231 (runs/12). On run 15's layout
 that was 3 nets, and the route ended with no violation and no DRT-1231.
-The same procedure serves a metal-only ECO after release.
 
 In run 06 the setup misses were the paths that the plan names as the
 tightest, in cycle C0: the return tags (625 ps input delay) into the presence
