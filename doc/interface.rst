@@ -270,7 +270,8 @@ A descriptor is accepted at the end of a cycle with desc_valid and desc_ready
 both high. desc_ready is low in the cycle after each accepted descriptor, in
 every cycle with core_freeze high, and while the core_clk domain is in reset
 (section 6). A descriptor accepted in cycle t is checked in cycle t+1 and, if
-it passes, configures its stream at the end of cycle t+1.
+it passes, configures its stream at the end of cycle t+1. desc_data is ignored
+while desc_valid is low and need not be held (section 3.2).
 
 A descriptor accepted in the same cycle as a bundle with core_loop_end, or
 before that bundle completes, belongs to the ending loop and is unconfigured
@@ -342,6 +343,28 @@ slot.
 A return and a consume of one slot in one cycle: the line is present, and the
 consume's result is the returned data (taken from the bypass register). This
 does not hold when the consume's own bundle releases the slot (section 2.4).
+
+mem_retC_tag and mem_retC_data are ignored while mem_retC_valid is low, and
+desc_data is ignored while desc_valid is low. The data memory and the core
+need not hold them, and they may change in any cycle. What each of these
+inputs reaches inside the block while it is ignored is listed below.
+
+=============== ================== ============================================================
+Input           Ignored while      Inside the block
+=============== ================== ============================================================
+mem_retC_data   mem_retC_valid low Forced low at the pins in release 1.1, so that no staging
+                                   macro or bypass register input changes. Passed on unchanged
+                                   in release 1.0.
+mem_retC_tag    mem_retC_valid low Not gated. Reaches the return checks and the write address
+                                   of the port's staging macros, which act only on a taken
+                                   return.
+desc_data       desc_valid low     Not gated. Reaches the input of the descriptor register,
+                                   which loads only an accepted descriptor.
+=============== ================== ============================================================
+
+Results, registers and counters are the same whether these inputs are held or
+change. Only the idle power differs (Slothbear-LDB specification, section
+7.2).
 
 4. Descriptor format
 ====================

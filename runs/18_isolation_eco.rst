@@ -19,16 +19,20 @@ standard-cell power of its fanout cone up to the first registers and
 macros, in the idle run of the bench on run 17's final netlist at TT. The
 increase from the held case to the toggling case is listed below.
 
-============== ================== =====================
-Input bus      Toggling less held Decision
-============== ================== =====================
-mem_ret0_data  2.72 mW            gated
-mem_ret1_data  1.52 mW            gated
-mem_ret0_tag   0.22 mW            not gated (freeze path)
-mem_ret1_tag   0.21 mW            not gated (freeze path)
-desc_data      0.11 mW            not gated
-core_cons slots 0.00 mW           not gated
-============== ================== =====================
+=============== ================== ==========================
+Input bus       Toggling less held Decision
+=============== ================== ==========================
+mem_ret0_data   2.72 mW            gated
+mem_ret1_data   1.52 mW            gated
+mem_ret0_tag    0.22 mW            not gated, +13.7 ps at SS
+mem_ret1_tag    0.21 mW            not gated, +13.6 ps at SS
+desc_data       0.11 mW            not gated
+core_cons slots 0.00 mW            not gated
+=============== ================== ==========================
+
+The tags' worst setup slack at SS is +13.6 ps (to the RETURN error cause
+register) and +13.7 ps (to a presence clock-gate enable), less than an AND2
+gate's delay at SS.
 
 Release 1.0 idles at 1.23 mW held and 6.01 mW toggling, against 33.7 mW in
 the workload. Without the two return data buses the toggling case is near
@@ -80,7 +84,16 @@ likely cause is congestion at the east edge, where the 1,024 gates stand in
 the columns beside the data pins among release 1.0's input and hold buffers.
 That was not measured: no congestion map was written before the stop.
 
-5. Not run
+5. Release 1.0 rebuilt
+----------------------
+
+Beside the ECO attempt, ``make signoff`` ran from a clean checkout of
+056fa9c on an empty build folder. Its 5_7_hold_eco.odb is byte-identical to
+run 17's, and its sign-off gave ``SIGNOFF PASS slothbear_ldb: 28 passed``.
+The run was paused after 5_7_hold_eco while the ECO's placement and route
+ran, and resumed after the route was stopped.
+
+6. Not run
 ----------
 
 No detailed route, fill, GDS, sign-off beyond the function groups, hand-off

@@ -15,8 +15,8 @@ diff -ru a/rtl/slothbear_ldb.sv b/rtl/slothbear_ldb.sv
    // --------------------------------------------------------------------------
 +  // Return data is forced low at the pins while its valid is low, so that an
 +  // idle channel's bus toggles none of the nets to the sixteen staging macros
-+  // and the two bypass registers. The tags are not gated, because they feed
-+  // the freeze decision, the tightest path from the return pins.
++  // and the two bypass registers. The tags are not gated, because their
++  // paths from the pins have the least setup slack of the return paths.
 +  assign return_line[0] = mem_ret0_data & {512{mem_ret0_valid}};
 +  assign return_line[1] = mem_ret1_data & {512{mem_ret1_valid}};
 +

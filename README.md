@@ -67,7 +67,10 @@ Open: the ECO is not routed and not signed off. Its first attempt (runs/18)
 placed the 1,098 added cells with every released cell locked, but the
 incremental global route did not end in 3 hours and was stopped. Until a
 routed ECO layout passes sign-off and checks/idle_power with the buses
-toggling, release 1.0 and its integration rule stand.
+toggling, release 1.0 and its integration rule stand. Beside that attempt,
+`make signoff` from a clean checkout of 056fa9c rebuilt release 1.0 with a
+5_7_hold_eco database byte-identical to run 17's and gave `SIGNOFF PASS
+slothbear_ldb: 28 passed` (runs/18).
 
 ## Targets and results
 
