@@ -161,15 +161,15 @@ I1    mem_ret1_valid is at y = 11.9 um on the east medium   The root buffer of e
       which its gates stand, at y = 112.3 to                buffer, so that the port net gains only one  mem_ret0_valid and
       142.2 um. A trunk hung on the pin itself              buffer input (about 1.4 ps at SS). Channel   mem_ret1_valid
       adds about 100 um of wire to a port that the          1's trunk runs north from that buffer
-      SDC drives with a BUFx4_ASAP7_75t_R. With             through the east strip.
-      the 13.7 ohm and 0.234 fF per um extracted
+      SDC drives with a BUFx4_ASAP7_75t_R. With             through the east strip. The ECO script of
+      the 13.7 ohm and 0.234 fF per um extracted            run 18 places a BUFx12f root there.
       on channel 0's longest port net, the pin's
-      input buffer is then reached about 47 ps
-      later at SS, against +38.9 ps of setup from
-      that pin into the return checks. Channel 0's
-      gates lie within 39 um of its pin, where the
-      same trunk costs about 23 ps against
-      +35.4 ps.
+      input buffer (input11072) switches about
+      47 ps later at SS, against +38.9 ps of setup
+      from that pin to the RETURN error cause
+      register. Channel 0's gates lie within 39 um
+      of its pin, where the same trunk costs about
+      23 ps against +35.4 ps.
 I2    A data bit that the ECO leaves ungated       low      The ECO script checks that it inserted 1,024 the probe bench of the
       changes no result, so the testbench passes.           gates, one on each data port, each fed by    ECO, sign-off equivalence
       Sign-off's mutant check replaces a mutant             its own channel's valid. The probe bench of  against the patched RTL
@@ -212,3 +212,8 @@ Channel 0 long nets  229 bits reach a wire repeater 93 um from the  320 ps of sl
                      SS. The three longest have about +250 ps of
                      setup at SS.
 ==================== ============================================== ================== ==========================
+
+Run 18 placed a first tree of BUFx4 cells and read +4.7 ps of setup at SS on
+a path from mem_ret1_valid through the tree and a gate into a staging macro,
+and larger buffers gave the slack back (runs/18). Both figures were taken
+before the ECO was routed.
