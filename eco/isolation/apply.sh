@@ -6,7 +6,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=${FLOW_BUILD:-build/slothbear_ldb_isolation}
+# Its own variable: the top Makefile exports FLOW_BUILD for the release build
+build=${ISOLATION_BUILD:-build/slothbear_ldb_isolation}
 source=$build/source
 
 # The copy is made afresh each time, and a file is replaced only where its

@@ -15,7 +15,7 @@ ISOLATION_STAGE    = FLOW_BUILD=$(ISOLATION_BUILD) ECO_RELEASE_BUILD=$(BUILD) $(
 # ==========================================================================
 
 isolation-source:
-	FLOW_BUILD=$(ISOLATION_BUILD) eco/isolation/apply.sh
+	ISOLATION_BUILD=$(ISOLATION_BUILD) eco/isolation/apply.sh
 
 # The copy follows from the release's RTL and the patch alone
 isolation-synth: isolation-source
