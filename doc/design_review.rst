@@ -150,8 +150,9 @@ specification, the interface specification, the integration notes and the
 RTL patch. Its figures come from release 1.0's routed layout of run 17 with
 the parasitics that sign-off extracted from it, and from the SS library
 tables. The faults found are listed below with their severity, the fix or
-the reason for none, and the check or run that must cover each one. None of
-these checks had been run on the ECO's database when the table was written.
+the reason for none, and the check or run that must cover each one. Rows I1
+to I4 were written before the ECO was routed, and rows I5 and I6 come from
+its routed layouts (runs/19).
 
 ===== ============================================ ======== ============================================ ==========================
 Case  Failing case                                 Severity Fix                                          Covered by
@@ -193,6 +194,24 @@ I4    The integration notes (section 4) still ask  low      The notes give the h
       idle figure to that. For release 1.1 the
       interface specification (section 3.2) asks
       no hold.
+I5    Release 1.0 put a hold cell (HB4xp67) first  high     The gate goes after the hold cell where the  the ECO's global route,
+      on 704 data bits, against the east edge. A            port drives one hold cell (704 bits), so     which stops on overflow;
+      gate ahead of it stands west of it, and the           that an idle bit switches that cell and two  sign-off timing, func at
+      bit's wires run east and back: the global             short nets. The tree's buffers are SLVT, and SS and FF, paths from
+      route overflowed 164 times in the pin bands           channel 1's 117 um trunk gets two BUFx12f    mem_retC_valid and
+      (run 19). Each enable path also passed the            repeaters. The gates keep the synthesized    mem_retC_data;
+      data's hold cells after the gate, and                 LVT; a gate on a path within 3 ps of failing checks/idle_power,
+      channel 1's worst, through two HB4xp67 (244           hold at FF takes RVT (two gates in run 19,   toggling case
+      ps at SS), had -48.5 ps of setup at SS after          on bits whose gate drives a long wire).
+      routing.
+I6    Routing again the other nets of every cell   medium   Only the changed nets and the nets of cells  sign-off timing, func at
+      on a changed net and of its neighbours                within 1 um of an added cell lose their      SS, every path; sign-off
+      (release 1.0's rule) reached 8,250 nets, as           wires, and of those a net whose driver had   frozen, nets_rerouted
+      far as the wire repeaters of the long data            less than 30 ps of setup slack at SS in
+      bits. Their new routes came back longer: the          release 1.0 keeps its wire (11 nets; 4,156
+      net of _097356_ grew from 9.1 to 18.5 fF,             routed again in run 19). Cells on paths
+      and the path from core_iter lost 50 ps of             within 5 ps of failing setup take SLVT.
+      setup at SS (+13.7 to -36.7 ps).
 ===== ============================================ ======== ============================================ ==========================
 
 Two items were computed close to their limits but not shown to fail. They

@@ -680,8 +680,11 @@ core_cons*_slot    0.00 mW                    not gated
 
 Release 1.1 is to meet the target with the buses toggling. Each bit of
 mem_retC_data passes through an AND gate with mem_retC_valid next to its east
-pin, ahead of release 1.0's first cell on that bit, so an idle channel holds
-its return data low inside the block. A buffer tree from each valid pin drives
+pin, so an idle channel holds its return data low inside the block. The gate
+stands ahead of release 1.0's first cell on that bit, or right after it where
+the port's only cell is one of release 1.0's hold cells (704 of the 1,024
+bits). The hold cell then still toggles with an idle bus, with the two short
+nets around it. A buffer tree from each valid pin drives
 the 512 gates of its channel. No flop is added, and the scan chains stay those
 of release 1.0.
 

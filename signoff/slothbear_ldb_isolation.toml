@@ -36,9 +36,12 @@ plusargs  = ["+test=workload +watch_isolation",
 
 # Size of the ECO
 # 1,024 gates and two enable trees of 37 buffers each make 1,098 cells,
-# with room for about a hundred hold or repair cells on the touched paths.
-# The gates' pins change 2,126 nets, and every other net of a cell within
-# 1 um of a touched cell is routed again with them (8,252 in all).
+# with room for about a hundred trunk, hold or repair cells on the touched
+# paths (run 19 added two trunk repeaters: 1,100). The gates' pins change
+# about 2,130 nets, and the nets of every cell within 1 um of an added cell
+# are routed again with them. Run 18's wider rule, which also took the
+# other nets of every cell on a changed net and their neighbours, reached
+# 8,252 nets.
 [[goal]]
 figure = "cells_added"
 max    = 1200
@@ -51,10 +54,13 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
+# Setup on the rerouted paths is repaired by threshold swap alone (stage
+# 8_3_isolation_setup), which changes a cell's master but not its place or
+# wires: 105 cells in run 19's third layout
 [[goal]]
 figure = "cells_resized"
-max    = 0
+max    = 200
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 8500
+max    = 5000

@@ -7,7 +7,7 @@ source flow/$::env(FLOW_BLOCK)/setup.tcl
 source flow/lib/openroad.tcl
 source flow/lib/backend.tcl
 
-open_stage 8_1_isolation
+open_stage 8_3_isolation_setup
 
 filler_placement $filler_cells
 check_placement

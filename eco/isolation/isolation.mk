@@ -27,11 +27,17 @@ isolation-synth: isolation-source
 # ==========================================================================
 
 isolation: isolation-synth eco
-	$(ISOLATION_STAGE) 8_1_isolation openroad eco/isolation/eco.tcl eco/isolation/cones.tcl $(BACKEND) $(SDC) \
-	    flow/lib/eco.tcl flow/lib/route_hazards.tcl flow/lib/fanout_tree.tcl flow/stages/extract.tcl \
+	$(ISOLATION_STAGE) 8_1_isolation_place openroad eco/isolation/place.tcl eco/isolation/cones.tcl $(BACKEND) $(SDC) \
+	    flow/lib/eco.tcl flow/lib/fanout_tree.tcl \
 	    $(ISOLATION_BUILD)/1_synth.v $(BUILD)/5_7_hold_eco.odb $(BUILD)/5_7_hold_eco.spef
+	$(ISOLATION_STAGE) 8_2_isolation_route openroad eco/isolation/route.tcl $(BACKEND) $(SDC) \
+	    flow/lib/eco.tcl flow/lib/route_hazards.tcl flow/stages/extract.tcl \
+	    $(ISOLATION_BUILD)/8_1_isolation_place.odb $(ISOLATION_BUILD)/8_1_isolation_place.changed_nets.txt \
+	    $(BUILD)/5_7_hold_eco.spef
+	$(ISOLATION_STAGE) 8_3_isolation_setup openroad eco/isolation/setup.tcl $(BACKEND) $(SDC) flow/lib/eco.tcl \
+	    $(ISOLATION_BUILD)/8_2_isolation_route.odb $(ISOLATION_BUILD)/8_2_isolation_route.spef
 	$(ISOLATION_STAGE) 6_1_fill openroad eco/isolation/fill.tcl $(BACKEND) \
-	    $(ISOLATION_BUILD)/8_1_isolation.odb
+	    $(ISOLATION_BUILD)/8_3_isolation_setup.odb
 	$(ISOLATION_STAGE) 6_2_final openroad flow/stages/6_2_final.tcl $(BACKEND) \
 	    flow/gds_pins.py flow/layout_final_image.py $(ISOLATION_BUILD)/6_1_fill.odb
 
