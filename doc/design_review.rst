@@ -151,7 +151,7 @@ RTL patch. Its figures come from release 1.0's routed layout of run 17 with
 the parasitics that sign-off extracted from it, and from the SS library
 tables. The faults found are listed below with their severity, the fix or
 the reason for none, and the check or run that must cover each one. Rows I1
-to I4 were written before the ECO was routed, and rows I5 and I6 come from
+to I4 were written before the ECO was routed, and rows I5 to I7 come from
 its routed layouts (runs/19).
 
 ===== ============================================ ======== ============================================ ==========================
@@ -212,6 +212,16 @@ I6    Routing again the other nets of every cell   medium   Only the changed net
       net of _097356_ grew from 9.1 to 18.5 fF,             routed again in run 19). Cells on paths
       and the path from core_iter lost 50 ps of             within 5 ps of failing setup take SLVT.
       setup at SS (+13.7 to -36.7 ps).
+I7    On the 320 bits whose port drives no hold    high     Each such bit gets a BUFx2 input buffer at   sign-off electrical,
+      cell, the gate stood at the pin and drove             its pin and an AND2x4 gate beside it (320    port_buffers and slew at
+      the port's released wire. Sign-off failed             buffers). A neighbour's net whose driver had SS
+      port_buffers (an input port meeting logic             over 200 ps of transition at SS in release
+      with no buffer), and the AND2x2 left 324 ps           1.0 keeps its wire.
+      of transition at SS at the end of
+      mem_ret0_data[209]'s wire, against 320 ps
+      (run 19). A neighbour's long net routed
+      again, mem_addr[75], went from 216 to 326 ps
+      at its driver.
 ===== ============================================ ======== ============================================ ==========================
 
 Two items were computed close to their limits but not shown to fail. They

@@ -422,13 +422,21 @@ Latency        The LATENCY register holds the latency that the compiler
                which its return is on the pins.
 ============== ==============================================================
 
-The data memory should hold mem_retC_tag and mem_retC_data at their last
-values while mem_retC_valid is low, and the core should hold desc_data while
-desc_valid is low. The block ignores those values, but the return bits reach
-every staging macro's write data and both bypass registers through their
-input and hold buffers, and random values there cost 4.8 mW in an idle
-block (run 17). The idle power figure of section 5 assumes that the buses are
-held.
+Release 1.0: the data memory should hold mem_retC_tag and mem_retC_data at
+their last values while mem_retC_valid is low, and the core should hold
+desc_data while desc_valid is low. The block ignores those values, but the
+return bits reach every staging macro's write data and both bypass
+registers through their input and hold buffers, and random values there
+cost 4.8 mW in an idle block (run 17). Release 1.0's idle power figure in
+section 5 assumes that the buses are held.
+
+Release 1.1 asks no such hold. It forces each return data bit low at its
+pin while its channel's valid is low (interface specification, section 3),
+and meets the idle target with the buses toggling at random (section 5,
+run 19). Its port budgets and views are its own: scripts/integration_figures.sh
+gives them for its build (runs/19_integration_figures.txt). Its worst hold
+at FF, +1.4 ps beyond the 10 ps uncertainty, is on mem_ret0_data[221], and
+the return inputs' worst setup at SS is +7.3 ps (mem_ret0_tag[2]).
 
 5. Power
 ========
@@ -482,6 +490,20 @@ Idle standard cells, buses held     1.23 mW, 3.6% of       checks/idle_power
                                     33.72 mW
 Idle standard cells, buses random   6.01 mW, 17.8% of      checks/idle_power
                                     33.81 mW
+=================================== ====================== ===================
+
+Release 1.1's figures come from the same checks on its final database of run
+19 and its sign-off run, in the same way.
+
+=================================== ====================== ===================
+Figure                              Value                  Basis
+=================================== ====================== ===================
+Block at the workload               136.0 mW               estimate
+Idle standard cells, buses held     1.23 mW, 3.5% of       checks/idle_power
+                                    34.87 mW
+Idle standard cells, buses random   2.10 mW, 6.0% of       checks/idle_power
+                                    34.97 mW
+Static IR drop, VDD                 12 mV (1.72%)          sign-off, estimate
 =================================== ====================== ===================
 
 The two macro figures describe different things. The specification takes

@@ -354,9 +354,9 @@ Input           Ignored while      Inside the block
 =============== ================== ============================================================
 mem_retC_data   mem_retC_valid low Forced low at the pins in release 1.1, so that no staging
                                    macro or bypass register input changes. Each bit's gate
-                                   stands at its pin, or after the hold cell that release 1.0
-                                   placed first on the bit (704 bits). Passed on unchanged in
-                                   release 1.0.
+                                   stands after the hold cell that release 1.0 placed first
+                                   on the bit (704 bits) or after an input buffer at its pin
+                                   (320 bits). Passed on unchanged in release 1.0.
 mem_retC_tag    mem_retC_valid low Not gated. Reaches the return checks and the write address
                                    of the port's staging macros, which act only on a taken
                                    return.

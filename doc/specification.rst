@@ -678,13 +678,14 @@ desc_data          0.11 mW                    not gated
 core_cons*_slot    0.00 mW                    not gated
 ================== ========================== ====================
 
-Release 1.1 is to meet the target with the buses toggling. Each bit of
+Release 1.1 meets the target with the buses toggling. Each bit of
 mem_retC_data passes through an AND gate with mem_retC_valid next to its east
-pin, so an idle channel holds its return data low inside the block. The gate
-stands ahead of release 1.0's first cell on that bit, or right after it where
+pin, so an idle channel holds its return data low inside the block. Where
 the port's only cell is one of release 1.0's hold cells (704 of the 1,024
-bits). The hold cell then still toggles with an idle bus, with the two short
-nets around it. A buffer tree from each valid pin drives
+bits), the gate stands right after it. On the other 320 bits an input buffer
+at the pin comes first, and the gate drives the bit's released wire. The
+hold cell or input buffer then still toggles with an idle bus, with the two
+short nets around it. A buffer tree from each valid pin drives
 the 512 gates of its channel. No flop is added, and the scan chains stay those
 of release 1.0.
 
@@ -696,16 +697,17 @@ descriptor data has setup slack to spare (+537 ps at SS), but it costs only
 0.11 mW and is not gated either. Together these buses cost 0.54 mW, 1.6% of
 the workload's standard-cell power. Release 1.0's cones therefore put release
 1.1's idle power with the buses toggling near 1.8 mW, about 5% of the
-workload's (estimate, without the gates and trees that the change adds).
+workload's (estimate, without the gates and trees that the change adds). Run
+19 measured 2.10 mW, 6.0%, on release 1.1's final database.
 
-The idle figures are listed below. Release 1.1 has no final database yet
-(runs/18), so its figures are not measured.
+The idle figures are listed below, from checks/idle_power on each release's
+final database.
 
 ========================== ============================ ============================================================
 Idle standard-cell power   Release 1.0 (run 17)         Release 1.1
 ========================== ============================ ============================================================
-Buses held                 1.23 mW, 3.6% of 33.72 mW    not measured (runs/18)
-Buses toggling             6.01 mW, 17.8% of 33.81 mW   not measured (runs/18)
+Buses held                 1.23 mW, 3.6% of 33.72 mW    1.23 mW, 3.5% of 34.87 mW (run 19)
+Buses toggling             6.01 mW, 17.8% of 33.81 mW   2.10 mW, 6.0% of 34.97 mW (run 19)
 ========================== ============================ ============================================================
 
 8. Test

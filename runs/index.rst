@@ -78,6 +78,11 @@ Run  RTL     Threads Stage reached         WNS (ps)  TNS (ps)  Hold (ps) Overflo
 17   2e4de83 4 / 12  hold ECO, extracted   +11.1     0         +8.6      0         0       9,454 um2
 17   2e4de83 4 / 12  hold ECO, sign-off    +11.1     0         +8.3      0         0       9,454 um2
 18   ECO     4 / 12  isolation, placed     +11.1     0         -35.9     not ended not run not read
+19   ECO     4 / 12  isolation B, routed   -48.5     -717.8    +2.1      0         0       not read
+19   ECO     4 / 12  isolation C, swapped  -3.3      -3.3      +3.4      0         0       not read
+19   ECO     4 / 12  isolation D, swapped  +6.3      0         +4.6      0         0       not read
+19   ECO     4 / 12  isolation E, swapped  +5.0      0         +0.8      0         0       9,598 um2
+19   ECO     4 / 12  isolation E, sign-off +7.3      0         +1.4      0         0       9,598 um2
 ==== ======= ======= ===================== ========= ========= ========= ========= ======= ===============
 
 runs/signoff.csv is written by the sign-off command's --record option and
@@ -117,3 +122,8 @@ bc1bd64's, on another host, and built the same layout.
 Run 18 is the return isolation ECO on run 17's 5_7_hold_eco database. Its
 rows are placement estimates (the hold figure is a gate output timed with
 no wire), and its incremental global route did not end.
+Run 19 routed the return isolation ECO in five layouts (A to E,
+runs/19_isolation_route.rst); A overflowed at global route and was not
+routed. Its rows are the ECO stages' own extraction, read in sign-off's
+order, and for layout E sign-off's. Its RTL is release 1.0's with
+eco/isolation/rtl.patch applied.

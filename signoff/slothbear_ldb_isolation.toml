@@ -35,16 +35,20 @@ plusargs  = ["+test=workload +watch_isolation",
              "+test=idle +watch_isolation"]
 
 # Size of the ECO
-# 1,024 gates and two enable trees of 37 buffers each make 1,098 cells,
-# with room for about a hundred trunk, hold or repair cells on the touched
-# paths (run 19 added two trunk repeaters: 1,100). The gates' pins change
-# about 2,130 nets, and the nets of every cell within 1 um of an added cell
-# are routed again with them. Run 18's wider rule, which also took the
-# other nets of every cell on a changed net and their neighbours, reached
-# 8,252 nets.
+# 1,024 gates and two enable trees of 37 buffers each make 1,098 cells.
+# Sign-off's port_buffers asks for a buffer between each input port and
+# logic, so the 320 bits whose gate stands at the pin get an input buffer
+# there, and channel 1's trunk takes two repeaters: 1,420 cells, with room
+# for about fifty hold or repair cells on the touched paths. The gates' pins
+# change about 2,450 nets, and the nets of every cell within 1 um of an
+# added cell are routed again with them, less the critical and long ones
+# (4,784 nets in run 19's fifth layout, whose route found them before its
+# sign-off). Run 18's wider rule, which also
+# took the other nets of every cell on a changed net and their neighbours,
+# reached 8,252 nets.
 [[goal]]
 figure = "cells_added"
-max    = 1200
+max    = 1500
 
 [[goal]]
 figure = "cells_removed"
@@ -63,4 +67,4 @@ max    = 200
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 5000
+max    = 6000

@@ -72,8 +72,8 @@ foreach inst [$block getInsts] {
 #   channel 1's worst path from mem_ret1_valid ran through a gate ahead of
 #   two HB4xp67 (117 and 127 ps at SS) and had -48.5 ps at SS.
 # The hold cell then still switches with an idle bus. A bit whose port
-# drives anything else gets its gate at the pin. Each gate is legalized into
-# the nearest free sites.
+# drives anything else gets an input buffer at its pin and its gate beside
+# it. Each added cell is legalized into the nearest free sites.
 proc isolation_head {port} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
@@ -150,6 +150,8 @@ proc isolation_trunk {root root_net span prefix} {
 
 set core [$block getCoreArea]
 set after_hold 0
+set input_buffers 0
+set input_master [$db findMaster BUFx2_ASAP7_75t_L]
 foreach {bus valid width} $buses {
     set enable_net [odb::dbNet_create $block isolation_${valid}]
     set enable_pins {}
@@ -166,15 +168,32 @@ foreach {bus valid width} $buses {
         }
 
         set name isolation_${bus}_${bit}_gate
-        set gate [odb::dbInst_create $block $master $name]
         if {$hold_cell ne ""} {
+            set gate [odb::dbInst_create $block $master $name]
             lassign [$hold_cell getLocation] x y
             $gate setLocation [expr {$x - [$master getWidth]}] $y
             incr after_hold
         } else {
+            # At the pin the port meets an input buffer first, as sign-off's
+            # port_buffers asks, and the gate, now driving the port's
+            # released wire, is the AND2x4 twin: in run 19 the AND2x2 left
+            # 324 ps of transition at SS at the end of mem_ret0_data[209]'s
+            # wire (limit 320 ps; 164 ps from the port's driving cell in
+            # release 1.0)
+            regsub {^AND2x2_} $master_name AND2x4_ strong_name
+            set master [$db findMaster $strong_name]
+            set gate [odb::dbInst_create $block $master $name]
+            set input [odb::dbInst_create $block $input_master isolation_${bus}_${bit}_input]
             set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
             set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [$master getHeight] / 2}]
-            $gate setLocation [expr {[$core xMax] - [$master getWidth]}] $y
+            set x [expr {[$core xMax] - [$input_master getWidth]}]
+            $input setLocation $x $y
+            $input setPlacementStatus PLACED
+            $gate setLocation [expr {$x - [$master getWidth]}] $y
+            [$input findITerm A] connect $head
+            set head [odb::dbNet_create $block isolation_${bus}_${bit}_input_net]
+            [$input findITerm Y] connect $head
+            incr input_buffers
         }
         $gate setPlacementStatus PLACED
         [$gate findITerm $data_pin] connect $head
@@ -204,7 +223,7 @@ foreach {bus valid width} $buses {
     build_fanout_tree $root_net BUFx6f_ASAP7_75t_SL 16 BUFx12f_ASAP7_75t_SL 8 isolation_${valid}
     isolation_trunk $root $root_net $trunk_span isolation_${valid}
 }
-puts "isolation: [expr {[dict size [instance_names]] - [dict size $before_names]}] cells added, $after_hold gates after the hold cell at their pin"
+puts "isolation: [expr {[dict size [instance_names]] - [dict size $before_names]}] cells added, $after_hold gates after the hold cell at their pin, $input_buffers input buffers"
 
 # Only the new cells move
 legalize_changes $before_masters

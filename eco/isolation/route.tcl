@@ -40,10 +40,28 @@ set_false_path -from [get_clocks axil_clk] -to [get_clocks core_clk]
 # tag's path to a presence gate enable from +13.7 to -3.5 ps at SS, all its
 # cells SLVT already). A neighbour's net whose driver had less than
 # keep_slack of setup slack in release 1.0 therefore keeps its wire, unless
-# its pins changed. The pin-hazard pass below still clears such a wire if
+# its pins changed. So does a long one, whose driver's transition at SS was
+# over keep_slew: the output net of mem_addr[75], routed again beside the
+# gates, went from 216 to 326 ps of transition at its driver (limit 320). The pin-hazard pass below still clears such a wire if
 # it would stop the route with DRT-1231.
 set changed [split [string trim [exec cat $build_dir/8_1_isolation_place.changed_nets.txt]] \n]
 set keep_slack 30
+set keep_slew  200
+proc driver_slew {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slew 0
+        foreach edge {rise fall} {
+            set value [get_property $pin slew_max_$edge]
+            if {[string is double -strict $value]} {
+                set slew [expr {max($slew, $value)}]
+            }
+        }
+        return $slew
+    }
+    return 0
+}
 proc driver_setup_slack {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -60,7 +78,7 @@ proc driver_setup_slack {net} {
     }
     return 1e30
 }
-proc isolation_unroute {changed reach keep_slack} {
+proc isolation_unroute {changed reach keep_slack keep_slew} {
     set block [ord::get_db_block]
     set halo [expr {round($reach * 1000)}]
     set nets {}
@@ -103,7 +121,7 @@ proc isolation_unroute {changed reach keep_slack} {
                 if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
                 set name [$net getName]
                 if {[dict exists $nets $name] || [dict exists $kept $name]} continue
-                if {[driver_setup_slack $net] < $keep_slack} {
+                if {[driver_setup_slack $net] < $keep_slack || [driver_slew $net] > $keep_slew} {
                     dict set kept $name 1
                     continue
                 }
@@ -118,9 +136,9 @@ proc isolation_unroute {changed reach keep_slack} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "isolation: [llength $added] added cells, $near cells within $reach um of one, [dict size $nets] nets to route, [dict size $kept] critical neighbour nets kept"
+    puts "isolation: [llength $added] added cells, $near cells within $reach um of one, [dict size $nets] nets to route, [dict size $kept] critical or long neighbour nets kept"
 }
-isolation_unroute $changed 1.0 $keep_slack
+isolation_unroute $changed 1.0 $keep_slack $keep_slew
 puts "isolation: [llength $changed] nets with changed pins"
 
 # ==========================================================================

@@ -47,30 +47,54 @@ cell more from identical inputs (run 14 against runs 16 and 17), and CI
 time depends on the host (11.6 minutes at 13ed96f on the host of run 17,
 33 minutes at bc1bd64 on an earlier host, against a 20-minute aim).
 
-## Release 1.1 (not built)
+## Release 1.1
 
-Release 1.1 is to remove release 1.0's condition on idle power, which holds
-only while the data memory and the core hold their buses while invalid. It
-gates each return data bit with its channel's valid at the east pins, by a
-functional ECO on release 1.0's routed layout. The RTL change is
-eco/isolation/rtl.patch, which `make isolation` applies to a copy,
-synthesizes with the release's script and brings into the layout
-(eco/isolation/eco.tcl). Its sign-off configuration is
+Release 1.1 removes release 1.0's condition on idle power, which holds only
+while the data memory and the core hold their buses while invalid. It gates
+each return data bit with its channel's valid at the east pins, by a
+functional ECO on release 1.0's routed layout (specification, section 7.2;
+interface specification, section 3). The RTL change is
+eco/isolation/rtl.patch, which `make isolation` applies to a copy of rtl/,
+synthesizes with the release's script and brings into release 1.0's
+5_7_hold_eco database in three stages: 8_1_isolation_place (1,024 gates,
+320 input buffers and two enable trees, placed with every released cell
+locked), 8_2_isolation_route (the changed nets routed around the kept
+wires) and 8_3_isolation_setup (hold and setup by threshold swap on the
+changed paths), then fill and the final database and GDS in
+build/slothbear_ldb_isolation/. Its sign-off configuration is
 signoff/slothbear_ldb_isolation.toml, with release 1.0's 5_7_hold_eco
-database as its `[frozen]` start. `make signoff` signs off release 1.0 and
-then builds and signs off the ECO (`make isolation-signoff`).
+database as its `[frozen]` start and its own goals.
 
-Closed: the patch, its synthesis, and the function groups of sign-off on the
-ECO configuration (lock, design, bench, coverage, mutants), with a probe
-bench that fails on release 1.0's RTL.
-Open: the ECO is not routed and not signed off. Its first attempt (runs/18)
-placed the 1,098 added cells with every released cell locked, but the
-incremental global route did not end in 3 hours and was stopped. Until a
-routed ECO layout passes sign-off and checks/idle_power with the buses
-toggling, release 1.0 and its integration rule stand. Beside that attempt,
-`make signoff` from a clean checkout of 056fa9c rebuilt release 1.0 with a
-5_7_hold_eco database byte-identical to run 17's and gave `SIGNOFF PASS
-slothbear_ldb: 28 passed` (runs/18).
+| Command | Builds |
+|---|---|
+| `make final`, `make handoff` | Release 1.0 in build/slothbear_ldb/, as released |
+| `make isolation`, `make isolation-handoff` | Release 1.1 in build/slothbear_ldb_isolation/, from release 1.0's 5_7_hold_eco database |
+| `make isolation-checks` | The project's checks on release 1.1, into build/checks_isolation/ |
+| `make signoff` | Release 1.0 and its sign-off and checks, then release 1.1 and its sign-off, views and checks |
+
+Run 19 built and signed off release 1.1 (runs/19): `SIGNOFF PASS
+slothbear_ldb-isolation: 29 passed` with `--record`, and `SIGNOFF PASS
+slothbear_ldb-isolation: 30 passed` at the release bars. Every project check
+passed on its layout. Idle standard-cell power is 3.5% of the workload's
+with the buses held (1.23 mW of 34.87 mW) and 6.0% with them toggling at
+random (2.10 mW of 34.97 mW), against at most 15%. Setup at SS is +7.3 ps
+and hold at FF +1.4 ps (release 1.0: +11.1 and +8.3 ps). The `[frozen]`
+comparison with release 1.0's 5_7_hold_eco database kept ports, pins, pin
+order, outline, clock tree and placement: 1,420 cells added, none removed,
+resized or moved, 4,669 nets rerouted. In the same session release 1.0's
+configuration at the release bars gave `SIGNOFF PASS slothbear_ldb: 29
+passed` on run 17's build.
+
+Closed: the patch, the ECO stages, sign-off at the release bars, every
+project check with the idle target met in both bus cases, the hand-off
+views with their read-back, and the review rows I1 to I7 (design review,
+section 3).
+Open: release 1.1 was built on run 17's build folder, whose 5_7_hold_eco
+database run 18 rebuilt byte-identical from a clean checkout; one `make
+signoff` from a clean checkout on an empty build folder, which rebuilds
+both releases, has not been run. Hold at FF has +1.4 ps beyond the full
+10 ps uncertainty, on a long data bit of channel 0, against 8.3 ps in
+release 1.0. CI was not run on this commit.
 
 ## Targets and results
 
@@ -112,7 +136,8 @@ checked with the whole 10 ps hold uncertainty of the specification, and
 8.0 ps of slack is left beyond it. The idle power limit is met
 under the condition that the integration notes state (section 4): the
 data memory and the core hold their data while valid is low. With random
-data on those buses the idle figure is 17.8%, over the limit.
+data on those buses the idle figure is 17.8%, over the limit. Release 1.1
+meets it without that condition (section Release 1.1, runs/19).
 
 ## Use
 
@@ -122,7 +147,9 @@ The test command, which CI runs, is
 
 It runs `signoff run signoff/slothbear_ldb.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with the constraint, supply, floorplan and
-scan checks (`make ci-flow`), and `signoff run --early` on the placed database.
+scan checks (`make ci-flow`), `signoff run signoff/slothbear_ldb_isolation.toml
+--only lock,design,bench` on release 1.1's patched RTL copy (34 s alone), and
+`signoff run --early` on the placed database.
 Other targets:
 
 | Command | What it does |
