@@ -215,5 +215,10 @@ One ``make signoff`` from a clean checkout on an empty build folder, which
 rebuilds release 1.0 and then the ECO, was not run: release 1.0 takes
 about 3.5 hours to rebuild on this machine. The ECO here starts from run
 17's build, whose 5_7_hold_eco database run 18's clean rebuild reproduced
-byte for byte. CI was not run on this commit; its new ECO step (lock,
-design and bench on the ECO configuration) took 34 s alone.
+byte for byte.
+
+CI (``.ci/run``) passed at 91072a7 in 923 s, from a fresh clone with an
+empty build folder and an empty environment and HOME, with 5 steps passed
+and none failed. Its new ECO step (the patched copy, then lock, design and
+bench on the ECO configuration) passed; alone, the sign-off part of it took
+34 s.

@@ -24,7 +24,10 @@ project check passed on the same database, and the release-bar run
 (`signoff run --release`) gave `SIGNOFF PASS slothbear_ldb: 28 passed`.
 Run 17 repeated it on another host from commit 13ed96f, whose flow files
 are bc1bd64's, with the lock check applied. It built the same layout, and
-sign-off passed with the same figures (runs/17).
+sign-off passed with the same figures (runs/17). Release 1.1, a
+functional ECO on release 1.0's layout that gates the idle return data at
+the pins, gave `SIGNOFF PASS slothbear_ldb-isolation: 30 passed` at the
+release bars (runs/19).
 
 ## Release 1.0
 
@@ -49,8 +52,10 @@ time depends on the host (11.6 minutes at 13ed96f on the host of run 17,
 
 ## Release 1.1
 
-Release 1.1 removes release 1.0's condition on idle power, which holds only
-while the data memory and the core hold their buses while invalid. It gates
+Release 1.1 is commit 91072a7, whose ECO stages, sign-off configuration and
+figures are those of run 19 (runs/19). It removes release 1.0's condition
+on idle power, which holds only while the data memory and the core hold
+their buses while invalid. It gates
 each return data bit with its channel's valid at the east pins, by a
 functional ECO on release 1.0's routed layout (specification, section 7.2;
 interface specification, section 3). The RTL change is
@@ -94,7 +99,9 @@ database run 18 rebuilt byte-identical from a clean checkout; one `make
 signoff` from a clean checkout on an empty build folder, which rebuilds
 both releases, has not been run. Hold at FF has +1.4 ps beyond the full
 10 ps uncertainty, on a long data bit of channel 0, against 8.3 ps in
-release 1.0. CI was not run on this commit.
+release 1.0. CI passed at 91072a7 in 15.4 minutes (923 s) from a fresh
+clone with an empty build folder and an empty environment and HOME, on
+this machine with nothing beside it; the ECO's step took 34 s of that.
 
 ## Targets and results
 
