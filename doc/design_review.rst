@@ -151,8 +151,9 @@ RTL patch. Its figures come from release 1.0's routed layout of run 17 with
 the parasitics that sign-off extracted from it, and from the SS library
 tables. The faults found are listed below with their severity, the fix or
 the reason for none, and the check or run that must cover each one. Rows I1
-to I4 were written before the ECO was routed, and rows I5 to I7 come from
-its routed layouts (runs/19).
+to I4 were written before the ECO was routed, rows I5 to I7 come from its
+routed layouts (runs/19), and rows I8 and I9 from the paths of its final
+layout (runs/20).
 
 ===== ============================================ ======== ============================================ ==========================
 Case  Failing case                                 Severity Fix                                          Covered by
@@ -222,6 +223,30 @@ I7    On the 320 bits whose port drives no hold    high     Each such bit gets a
       (run 19). A neighbour's long net routed
       again, mem_addr[75], went from 216 to 326 ps
       at its driver.
+I8    The ECO's new return data nets run beside    low      None in release 1.1: every limit is met. A   sign-off timing, func at
+      release 1.0's unchanged wires. Sign-off's             later ECO on this layout should keep new     SS, mem_retC_tag
+      extraction of layout E gives the core_clk             wires off the tracks beside the core_clk     endpoints; clock insertion
+      port's wire 1.7 fF more (2.7 fF of coupling           port's wire and beside the tag nets, for     (checks/clock_tree)
+      to isolation_mem_ret0_data_378 alone), and            example by routing them with a spacing rule,
+      the net of mem_ret0_tag[2]'s wire repeater            since the clock_tree freeze keeps the wire
+      1.7 fF more (1.5 fF to net1861, routed                but not its neighbours.
+      again). The clock arrivals rose by up to 5
+      ps, the port budgets' reference register by
+      4.3 ps at SS, and the tag's path to a
+      presence clock gate lost 6.9 ps of setup at
+      SS (+14.2 to +7.3 ps; runs/20).
+I9    On the 320 bits with an input buffer, the    medium   The stage 8_3 swap gives an RVT gate to a    sign-off timing, func and
+      BUFx2 and the AND2x4 drive the bit's long             bit within 3 ps of failing hold at FF (two   shift at FF, mem_ret0_data
+      released wire faster than the port did                gates). The limit is met with 1.4 ps beyond  endpoints
+      through the SDC's BUFx4 driving cell. On              the 10 ps uncertainty. A larger margin needs
+      mem_ret0_data[221] the port to its wire               a slower gate or a hold cell on those bits,
+      repeater took 60.6 ps at FF in release 1.0            which release 1.1 does not have; the margin
+      (35 fF, 171 ps of slew at the repeater) and           is listed as a weakness.
+      54.2 ps in release 1.1 (78 ps of slew), and
+      the repeater 33.2 against 26.0 ps. With the
+      bank 0 macros clocked 3.2 ps later, hold
+      into the macro's write data fell from +16.4
+      to +1.4 ps at FF (runs/20).
 ===== ============================================ ======== ============================================ ==========================
 
 Two items were computed close to their limits but not shown to fail. They

@@ -21,6 +21,7 @@ Run 17 rebuilt release 1.0 from a clean checkout and gave the same layout
 as run 16, the release run, so the figures are also those of run 16.
 scripts/integration_figures.sh prints every figure of these notes from a
 build folder, so that they can be brought up to date from any run.
+Section 8 gives the figures in which release 1.1 differs.
 
 1. Hand-off views
 =================
@@ -433,8 +434,8 @@ section 5 assumes that the buses are held.
 Release 1.1 asks no such hold. It forces each return data bit low at its
 pin while its channel's valid is low (interface specification, section 3),
 and meets the idle target with the buses toggling at random (section 5,
-run 19). Its port budgets and views are its own: scripts/integration_figures.sh
-gives them for its build (runs/19_integration_figures.txt). Its worst hold
+run 19). Its port budgets and views are its own, and section 8 gives the
+figures in which it differs from release 1.0. Its worst hold
 at FF, +1.4 ps beyond the 10 ps uncertainty, is on mem_ret0_data[221], and
 the return inputs' worst setup at SS is +7.3 ps (mem_ret0_tag[2]).
 
@@ -571,3 +572,131 @@ The arcs from inputs that end at a staging macro (the consume slots at the
 read address, the return pins at the write address and data) rest on the
 macro's typical-only view, derated by 10% on both sides at every corner, and
 are estimates.
+
+8. Release 1.1 figures
+======================
+
+Sections 1 to 7 give release 1.0's figures (run 17). Release 1.1 is the same
+layout with the return isolation cells of the specification, section 7.2,
+and its hand-off views are written from its own final database
+(build/slothbear_ldb_isolation/handoff) in the same way. The figures below
+are those of release 1.1 that differ from release 1.0's, from
+scripts/integration_figures.sh on run 19's release 1.1 build
+(runs/19_integration_figures.txt). Every other figure of sections 1 to 7 is
+the same in both releases: the die, the LEF and GDS size, the pin map, the
+model's arcs (1,267 inputs and 1,190 outputs), the M7 straps and feed
+points, and the 16 scan chains with 8,475 scan flops and 30 lockup latches.
+
+8.1 Reference arrivals (section 1.2)
+------------------------------------
+
+====== ========== ====== =========== ==========================================
+Mode   Clock      Corner Early, late Reference register
+====== ========== ====== =========== ==========================================
+func   core_clk   SS     270.1,      u_req.g_channel[1].out_entry_q[27]
+                         307.7 ps
+func   axil_clk   SS     275.6,      u_axil.rresp_q[0]
+                         315.3 ps
+func   core_clk   TT     203.7,      g_stream[4].u_sag.start_q[47]
+                         233.0 ps
+func   axil_clk   TT     206.3,      u_axil.rresp_q[0]
+                         236.1 ps
+func   core_clk   FF     169.3,      u_ret.g_port[1].bypass_q[220]
+                         193.4 ps
+func   axil_clk   FF     169.8,      u_axil.rresp_q[0]
+                         194.4 ps
+shift  scan_clk   SS     270.1,      u_req.g_channel[0].skid_entry_q[9]
+                         307.9 ps
+shift  scan_clk   TT     202.3,      g_stream[1].u_sag.address_q[20]
+                         234.5 ps
+shift  scan_clk   FF     169.3,      u_ret.g_port[0].bypass_q[201]
+                         193.4 ps
+====== ========== ====== =========== ==========================================
+
+The 440 ps budget of the issue inputs is a -max input delay of 747.7 ps in
+release 1.1's func_slow.sdc. The arrivals are 2 to 4 ps later than release
+1.0's, because the ECO's new return data nets run beside the core_clk port's
+unchanged wire and add 1.7 fF of coupling to it (runs/20).
+
+8.2 Timing model and read-back (sections 1.3 and 1.4)
+-----------------------------------------------------
+
+The early clock-to-output at FF is shorter than the model's by 6.8 to
+9.0 ps at nine outputs in ten, by at most 16.8 ps at any other output, and
+by 104.3 ps at desc_ready. The largest own capacitance of an output net is
+1.66 fF (desc_ready) and the steepest output driver adds 2.87 ps per fF at
+SS, which gives 5.0 ps against the read-back check's 6 ps. The read-back
+check on release 1.1's views gave 0.00 ps of setup and hold difference at
+every corner and at most 1.03 ps of clock-to-output (mem_req0_addr[23], SS):
+PASS.
+
+8.3 Port slack (section 2.2)
+----------------------------
+
+Timed as in section 2.2, on release 1.1's final database with its sign-off
+SPEF; the session gave sign-off's worst slack exactly (+7.3 ps of setup at
+SS and +1.4 ps of hold at FF).
+
+================================ ==== ======== ======== =========== =========
+Ports                            Dir  Delay    Clock    Setup, SS   Hold, FF
+================================ ==== ======== ======== =========== =========
+core_rst_n, core_iter,           in   440 ps   core_clk +13.0 ps    +26.5 ps
+core_loop_*, core_cons*
+desc_valid, desc_data            in   440 ps   core_clk +314.7 ps   +12.4 ps
+mem_retC_valid, mem_retC_tag,    in   625 ps   core_clk +7.3 ps     +1.4 ps
+mem_retC_data
+mem_reqC_ready                   in   625 ps   core_clk +22.3 ps    +30.0 ps
+s_axil_* inputs                  in   1,250 ps axil_clk +602.0 ps   +41.9 ps
+scan_en, scan_in                 in   440 ps   core_clk +556.3 ps   +13.8 ps
+core_freeze                      out  690 ps   core_clk +218.6 ps   +120.1 ps
+res0_*, res1_*                   out  500 ps   core_clk +489.9 ps   +36.7 ps
+mem_reqC_valid, mem_reqC_addr,   out  560 ps   core_clk +277.5 ps   +76.1 ps
+mem_reqC_tag, mem_retC_ready
+s_axil_* outputs                 out  1,250 ps axil_clk +1,014.4 ps +51.5 ps
+desc_ready, axil_clk_phase,      out  500 ps   core_clk +271.6 ps   +40.0 ps
+scan_out
+================================ ==== ======== ======== =========== =========
+
+The return inputs' worst setup ends at a presence clock gate's enable, from
+mem_ret0_tag[2], and their worst hold at a data macro's write data, from
+mem_ret0_data[221] through its input buffer and isolation gate; the hold
+figure rests on the macro's typical-only view and is an estimate. In the
+shift mode sign-off found +4,203 ps of setup at SS and +1.5 ps of hold at
+FF, on the same return data path. The return data inputs thus keep 1.4 ps
+at FF beyond the SDC's minimum delay of 0 and its 10 ps hold uncertainty
+(release 1.0: 8.3 ps), so the data memory must not change them before the
+mean register arrival, as section 2.2 asks of every input.
+
+8.4 Insertion and skew (section 3.2)
+------------------------------------
+
+============================== ====== ======= ============== ============== ========
+Group                          Corner Pins    Insertion, min Insertion, max Skew
+============================== ====== ======= ============== ============== ========
+All core_clk pins              SS     8,453   280.8 ps       338.8 ps       58.0 ps
+All core_clk pins              TT     8,453   208.7 ps       259.7 ps       51.0 ps
+All core_clk pins              FF     8,453   169.4 ps       218.6 ps       49.2 ps
+Flops on axil_clk              SS     88      313.4 ps       316.5 ps       3.1 ps
+Flops on axil_clk              TT     88      234.1 ps       237.5 ps       3.4 ps
+Flops on axil_clk              FF     88      192.4 ps       196.1 ps       3.7 ps
+Bank 0 macros (rclk, wclk)     SS     18      302.8 ps       308.4 ps       5.6 ps
+Bank 0 macros (rclk, wclk)     TT     18      231.3 ps       236.8 ps       5.5 ps
+Bank 0 macros (rclk, wclk)     FF     18      193.1 ps       198.5 ps       5.4 ps
+Bank 1 macros (rclk, wclk)     SS     18      292.5 ps       296.4 ps       3.9 ps
+Bank 1 macros (rclk, wclk)     TT     18      217.1 ps       221.0 ps       3.9 ps
+Bank 1 macros (rclk, wclk)     FF     18      176.6 ps       180.6 ps       4.0 ps
+============================== ====== ======= ============== ============== ========
+
+The tree's cells and wires are release 1.0's. Against the mean arrival of
+the capture registers beside each bank, bank 1's macros lead by 36 ps at
+SS, 32 ps at TT and 31 ps at FF, and bank 0's macros are 7 ps later than
+their registers at SS and 8 ps later at TT and FF.
+
+8.5 Power (section 5)
+---------------------
+
+Release 1.1's power figures are in section 5. Its static IR drop is 12 mV on
+VDD (1.72%) and 11 mV on VSS (1.57%), an estimate, and its standard cells
+draw 34.0 mW at the workload (sign-off). An idle block with the buses
+toggling at random draws 0.87 mW more than with them held, against 4.79 mW
+in release 1.0.

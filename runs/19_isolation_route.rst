@@ -193,7 +193,8 @@ and it fell from +38.9 to +22.3 ps because the root buffer of channel 1's
 tree loads the pin's net, as review row I1 expected. The mem_retC_data
 setup figures now include the enable paths through the trees. The tags'
 setup fell by 3 to 6 ps although their critical nets beside the gates kept
-their wires; the cause was not traced. The worst hold of the block, +1.4 ps at
+their wires; the cause was not traced in this run (runs/20 traces it to
+coupling from the ECO's new wires). The worst hold of the block, +1.4 ps at
 FF, is a long data bit of channel 0 through its input buffer, its RVT
 gate and its released wire repeater into a staging macro. It is inside the
 specification's 10 ps hold uncertainty, which sign-off applies in full,
@@ -203,7 +204,7 @@ but it leaves almost no margin beyond it, against 8.3 ps in release 1.0.
 ---------
 
 runs/isolation_layout.png is layout E's final picture (6_2_final). It does
-not mark the added cells, which the ECO places in the two return pin bands
+not mark the added cells (runs/isolation_cells.png of run 20 does), which the ECO places in the two return pin bands
 at the east edge (channel 0 at y = 19 to 51 um, channel 1 at y = 113 to
 142 um), with channel 1's trunk repeaters between the mem_ret1_valid pin at
 y = 11.9 um and the channel's branches.

@@ -1,0 +1,106 @@
+.. ==========================================================================
+.. 20_release_rebuild.rst
+.. Run 20: both releases from one make signoff, and release 1.1's margins
+.. ==========================================================================
+
+=======================================================================
+Run 20: both releases from one make signoff, and release 1.1's margins
+=======================================================================
+
+1. Paths of release 1.1 against release 1.0
+===========================================
+
+Run 19 left two of release 1.1's margins without a cause: the tags' setup at
+SS fell by 3 to 6 ps, and the worst hold at FF fell from +8.3 to +1.4 ps.
+Both were traced on run 19's builds, release 1.0 of run 17 and layout E,
+each final database with its sign-off SPEF, in a session of one corner that
+reads the SDC after the parasitics, as scripts/boundary_slack.tcl does
+(report_checks -format full_clock_expanded, functional mode).
+
+1.1 Tag setup at SS
+-------------------
+
+The worst tag path runs from mem_ret0_tag[2] to the enable of
+u_presence.g_present[0].u_gate_present.u_icg in both releases, through the
+same cells. Its slack fell from +14.2 to +7.3 ps:
+
+================================================ ============ ============ =======
+Item                                             Release 1.0  Release 1.1  Change
+================================================ ============ ============ =======
+Input delay (625 ps plus the reference's late    928.4 ps     932.7 ps     +4.3 ps
+arrival)
+Port to clock gate enable                        419.0 ps     424.0 ps     +5.0 ps
+Capture clock at the clock gate                  1,439.2 ps   1,441.5 ps   +2.3 ps
+Slack                                            +14.2 ps     +7.3 ps      -6.9 ps
+================================================ ============ ============ =======
+
+The core_clk port's wire is the same in both releases (its DEF routing is
+identical), but sign-off's extraction gives its net 13.2 fF against
+11.5 fF. Layout E adds coupling to the ECO's new channel 0 data nets that
+run beside it: 2.7 fF to isolation_mem_ret0_data_378 alone, and smaller
+amounts to isolation_mem_ret0_data_383, _223 and _249. The port net's late
+delay rose from 34.9 to 38.9 ps, which moves every clock arrival and the
+port budgets' reference register (u_req.g_channel[1].out_entry_q[27] at
+307.7 ps, against u_req.g_channel[0].generation_q[12] at 303.4 ps). The
+launch side takes the late delay and the capture side the early one, so the
+check loses 2.0 ps net. On the data side, the net of the tag's wire
+repeater (wire1809) went from 10.9 to 12.6 fF, with 1.5 fF of new coupling
+to net1861, a release net routed again by the ECO, and that wire and the
+buffer it drives took 3.1 ps more.
+
+1.2 Return data hold at FF
+--------------------------
+
+The worst hold path runs from mem_ret0_data[221] to the write data of
+u_stage0.g_bank[3].u_data.u_macro. The bit is one of the 320 whose port
+drives no hold cell, so layout E gives it a BUFx2 input buffer at the pin
+and an AND2x4 gate (RVT since stage 8_3) ahead of its released wire
+repeater:
+
+.. code-block:: text
+
+   release 1.0                               Cap   Slew  Delay   Time
+                        0.0  167.2 ^ input external delay
+     1   34.8   58.2   60.6  227.8 ^ mem_ret0_data[221] (in)
+               171.1    0.0  227.8 ^ wire2087/A (BUFx16f_ASAP7_75t_R)
+     2   12.3   15.2   33.2  261.0 ^ wire2087/Y (BUFx16f_ASAP7_75t_R)
+                             266.3   data arrival time
+                             249.9   data required time
+                              16.4   slack (MET)
+
+   release 1.1
+                        0.0  169.3 ^ input external delay
+     1    2.5    9.3    2.6  171.9 ^ mem_ret0_data[221] (in)
+     1    1.6    7.3   11.5  183.4 ^ isolation_mem_ret0_data_221_input/Y (BUFx2_ASAP7_75t_L)
+     1   21.6   40.9   18.1  201.8 ^ isolation_mem_ret0_data_221_gate/Y (AND2x4_ASAP7_75t_R)
+                78.2   21.7  223.5 ^ wire2087/A (BUFx16f_ASAP7_75t_R)
+     2   12.3   12.8   26.0  249.4 ^ wire2087/Y (BUFx16f_ASAP7_75t_R)
+                             254.5   data arrival time
+                             253.1   data required time
+                               1.4   slack (MET)
+
+In release 1.0 the SDC's BUFx4_ASAP7_75t_R driving cell drove the bit's
+35 fF wire from the port, which took 60.6 ps and left 171 ps of slew at the
+repeater. In release 1.1 the buffer and the AND2x4 drive it in 54.2 ps with
+78 ps of slew, and the repeater is 7.2 ps faster. The data path is 13.9 ps
+shorter, and the bank 0 macro's write clock comes 3.2 ps later (the core_clk
+port's coupling of section 1.1), against a 2.1 ps later reference arrival.
+The bit lost 15.0 ps of hold. Release 1.0's worst hold, +8.3 ps from
+mem_ret0_data[215], was on another bit of the same kind. The shift mode's
+worst hold at FF, +1.5 ps in sign-off's report (release 1.0: +8.0 ps), is
+the same path.
+
+Both are review rows I8 and I9. Neither breaks a limit, and release 1.1
+keeps them; the hold margin is listed as a weakness in the README.
+
+1.3 Picture of the added cells
+------------------------------
+
+runs/isolation_cells.png is layout E's final layout with the 1,420 added
+cells marked by kind, written by scripts/isolation_cells_image.py from the
+final DEF: 704 gates after a pin hold cell (red), 320 input buffers with
+their 320 gates (orange) and the 76 buffers of the two enable trees (blue).
+The gates stand in the two east pin bands. One gate, that of
+mem_ret0_data[354], stands 29 um inside the edge, after the pin hold cell
+that release 1.0 placed 28 um from its pin, so that bit's pin net (about
+40 um of wire in the final DEF) still toggles on an idle bus.
