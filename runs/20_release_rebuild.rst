@@ -7,7 +7,88 @@
 Run 20: both releases from one make signoff, and release 1.1's margins
 =======================================================================
 
-1. Paths of release 1.1 against release 1.0
+1. One make signoff for both releases
+=====================================
+
+Run 20 ran ``make signoff`` from a clean checkout of commit a06d0da on an
+empty build folder, with the default SIGNOFF_JOBS of 8, 4 threads a stage
+and 12 in detailed route. It started at 20:43 UTC and ended at 01:34 UTC
+with exit status 0, after 4 h 51 min (17,433 s): 3 h 37 min for release
+1.0, its sign-off, views and checks, then 1 h 14 min for the isolation ECO
+(8_2_isolation_route 1,500 s), its sign-off, views and checks. The
+flow, RTL, constraints, checks, ECO and sign-off files of a06d0da are those
+of 91072a7, release 1.1's commit.
+
+Every stage database of both releases is byte-identical to run 17's
+(release 1.0) and run 19's (layout E), from 1_synth.v to final.odb. The
+final GDS files differ only in the date fields of their library and
+structure headers (1 BGNLIB and 154 or 155 BGNSTR records of about 13
+million), sign-off's SPEF files only in their \*DATE line, and both final
+pictures are the committed runs/layout.png and runs/isolation_layout.png
+byte for byte. The ``--record`` runs left runs/signoff.csv unchanged.
+
+=================================================== ====================================================
+Run                                                 Verdict
+=================================================== ====================================================
+make signoff: signoff/slothbear_ldb.toml --record   SIGNOFF PASS slothbear_ldb: 28 passed; not
+                                                    applicable: frozen, antenna, rebuilt, levels,
+                                                    faults, record
+make signoff: release 1.0 project checks            all 11 PASS (idle power 3.6%, buses held)
+make signoff: signoff/slothbear_ldb_isolation.toml  SIGNOFF PASS slothbear_ldb-isolation: 29 passed;
+--record                                            not applicable: antenna, rebuilt, levels, faults,
+                                                    record
+make signoff: release 1.1 project checks            all 12 PASS (idle power 3.5% held, 6.0% toggling)
+signoff run signoff/slothbear_ldb.toml --release    SIGNOFF PASS slothbear_ldb: 29 passed, 1,888 s;
+-j 4, started 00:13 beside the ECO                  not applicable: frozen, antenna, rebuilt,
+                                                    levels, faults
+signoff run signoff/slothbear_ldb_isolation.toml    SIGNOFF PASS slothbear_ldb-isolation: 30 passed,
+--release -j 4, started 00:58 beside the ECO's      1,931 s; not applicable: antenna, rebuilt,
+sign-off and checks                                 levels, faults
+=================================================== ====================================================
+
+The ECO's ``[frozen]`` comparison gave run 19's figures: ports, pins, pin
+order, outline, clock tree and placement kept (0 changes each), 1,420 cells
+added, none removed, resized or moved, and 4,669 nets rerouted. Sign-off's
+figures equal run 19's: setup +7.3 ps at SS, hold +1.4 ps at FF, 136.05 mW,
+9,597.7 um2 of cells and 595,854 um of wire for release 1.1, and +11.1 ps
+of setup, +8.0 ps of hold (the worst over both modes), 135.05 mW and
+582,062 um of wire for release 1.0. The project checks gave:
+
+.. code-block:: text
+
+   release 1.0 (build/checks)
+   CHECK reset_x PASS - -
+   CHECK latency PASS 5 6 (cycles, worst present line over 11 runs)
+   CHECK freeze_path PASS 0 0 (start points other than registers; 1 registers drive core_freeze)
+   CHECK hold_buffers PASS 2.82% 8%
+   CHECK slvt_share PASS 2.69% 35%
+   CHECK layout PASS 1.001 1.3 (aspect ratio; utilization 58.5%)
+   CHECK clock_insertion PASS 335ps 350ps (divider 314ps 420ps)
+   CHECK clock_skew PASS 59ps 80ps
+   CHECK scan_shift PASS 16 16 (chains shifting end to end)
+   CHECK idle_power PASS 3.6% 15% buses held while invalid
+   CHECK handoff_readback PASS 1.0ps 6.0ps (3 corners, 0 unmatched or empty; abstract PASS 0; outline PASS)
+
+   release 1.1 (build/checks_isolation)
+   CHECK reset_x PASS - -
+   CHECK latency PASS 5 6 (cycles, worst present line over 11 runs)
+   CHECK freeze_path PASS 0 0 (start points other than registers; 1 registers drive core_freeze)
+   CHECK hold_buffers PASS 2.78% 8%
+   CHECK slvt_share PASS 2.74% 35%
+   CHECK layout PASS 1.001 1.3 (aspect ratio; utilization 59.1%)
+   CHECK clock_insertion PASS 339ps 350ps (divider 316ps 420ps)
+   CHECK clock_skew PASS 58ps 80ps
+   CHECK scan_shift PASS 16 16 (chains shifting end to end)
+   CHECK idle_power PASS 3.5% 15% buses held while invalid
+   CHECK idle_power PASS 6.0% 15% buses toggling while invalid
+   CHECK handoff_readback PASS 1.0ps 6.0ps (3 corners, 0 unmatched or empty; abstract PASS 0; outline PASS)
+
+Since the databases and the parasitics are those of runs 17 and 19, the
+integration figures of runs/17_integration_figures.txt and
+runs/19_integration_figures.txt hold for run 20's builds;
+scripts/integration_figures.sh was not run again.
+
+2. Paths of release 1.1 against release 1.0
 ===========================================
 
 Run 19 left two of release 1.1's margins without a cause: the tags' setup at
@@ -17,7 +98,7 @@ each final database with its sign-off SPEF, in a session of one corner that
 reads the SDC after the parasitics, as scripts/boundary_slack.tcl does
 (report_checks -format full_clock_expanded, functional mode).
 
-1.1 Tag setup at SS
+2.1 Tag setup at SS
 -------------------
 
 The worst tag path runs from mem_ret0_tag[2] to the enable of
@@ -48,7 +129,7 @@ repeater (wire1809) went from 10.9 to 12.6 fF, with 1.5 fF of new coupling
 to net1861, a release net routed again by the ECO, and that wire and the
 buffer it drives took 3.1 ps more.
 
-1.2 Return data hold at FF
+2.2 Return data hold at FF
 --------------------------
 
 The worst hold path runs from mem_ret0_data[221] to the write data of
@@ -84,7 +165,7 @@ In release 1.0 the SDC's BUFx4_ASAP7_75t_R driving cell drove the bit's
 repeater. In release 1.1 the buffer and the AND2x4 drive it in 54.2 ps with
 78 ps of slew, and the repeater is 7.2 ps faster. The data path is 13.9 ps
 shorter, and the bank 0 macro's write clock comes 3.2 ps later (the core_clk
-port's coupling of section 1.1), against a 2.1 ps later reference arrival.
+port's coupling of section 2.1), against a 2.1 ps later reference arrival.
 The bit lost 15.0 ps of hold. Release 1.0's worst hold, +8.3 ps from
 mem_ret0_data[215], was on another bit of the same kind. The shift mode's
 worst hold at FF, +1.5 ps in sign-off's report (release 1.0: +8.0 ps), is
@@ -93,7 +174,7 @@ the same path.
 Both are review rows I8 and I9. Neither breaks a limit, and release 1.1
 keeps them; the hold margin is listed as a weakness in the README.
 
-1.3 Picture of the added cells
+2.3 Picture of the added cells
 ------------------------------
 
 runs/isolation_cells.png is layout E's final layout with the 1,420 added

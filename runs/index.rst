@@ -83,6 +83,8 @@ Run  RTL     Threads Stage reached         WNS (ps)  TNS (ps)  Hold (ps) Overflo
 19   ECO     4 / 12  isolation D, swapped  +6.3      0         +4.6      0         0       not read
 19   ECO     4 / 12  isolation E, swapped  +5.0      0         +0.8      0         0       9,598 um2
 19   ECO     4 / 12  isolation E, sign-off +7.3      0         +1.4      0         0       9,598 um2
+20   2e4de83 4 / 12  hold ECO, sign-off    +11.1     0         +8.3      0         0       9,454 um2
+20   ECO     4 / 12  isolation E, sign-off +7.3      0         +1.4      0         0       9,598 um2
 ==== ======= ======= ===================== ========= ========= ========= ========= ======= ===============
 
 runs/signoff.csv is written by the sign-off command's --record option and
@@ -127,3 +129,7 @@ runs/19_isolation_route.rst); A overflowed at global route and was not
 routed. Its rows are the ECO stages' own extraction, read in sign-off's
 order, and for layout E sign-off's. Its RTL is release 1.0's with
 eco/isolation/rtl.patch applied.
+Run 20 ran make signoff from a clean checkout of a06d0da on an empty build
+folder, and every stage database of both releases came out byte for byte
+as runs 17 and 19 had built it (runs/20_release_rebuild.rst); its rows are
+sign-off's.

@@ -27,7 +27,11 @@ are bc1bd64's, with the lock check applied. It built the same layout, and
 sign-off passed with the same figures (runs/17). Release 1.1, a
 functional ECO on release 1.0's layout that gates the idle return data at
 the pins, gave `SIGNOFF PASS slothbear_ldb-isolation: 30 passed` at the
-release bars (runs/19).
+release bars (runs/19). Run 20 ran `make signoff` from a clean checkout of
+a06d0da on an empty build folder: it rebuilt both releases, every stage
+database byte for byte as runs 17 and 19 had built it, signed both off and
+passed every project check, and `signoff run --release` then passed on each
+configuration (runs/20).
 
 ## Release 1.0
 
@@ -90,16 +94,31 @@ resized or moved, 4,669 nets rerouted. In the same session release 1.0's
 configuration at the release bars gave `SIGNOFF PASS slothbear_ldb: 29
 passed` on run 17's build.
 
-Closed: the patch, the ECO stages, sign-off at the release bars, every
-project check with the idle target met in both bus cases, the hand-off
-views with their read-back, and the review rows I1 to I7 (design review,
-section 3).
-Open: release 1.1 was built on run 17's build folder, whose 5_7_hold_eco
-database run 18 rebuilt byte-identical from a clean checkout; one `make
-signoff` from a clean checkout on an empty build folder, which rebuilds
-both releases, has not been run. Hold at FF has +1.4 ps beyond the full
-10 ps uncertainty, on a long data bit of channel 0, against 8.3 ps in
-release 1.0. CI passed at 91072a7 in 15.4 minutes (923 s) from a fresh
+Run 20 ran `make signoff` from a clean checkout of a06d0da (whose flow,
+RTL, ECO and sign-off files are 91072a7's) on an empty build folder in
+4 h 51 min: 3 h 37 min for release 1.0 and 1 h 14 min for the ECO. Every
+stage database of both releases equals run 17's and run 19's byte for
+byte; the GDS files differ only in their header dates. Both sign-offs
+passed with `--record` and left runs/signoff.csv unchanged, every project
+check passed on both layouts, and the release-bar runs that followed gave
+`SIGNOFF PASS slothbear_ldb: 29 passed` and `SIGNOFF PASS
+slothbear_ldb-isolation: 30 passed` (runs/20).
+
+Closed: the patch, the ECO stages, sign-off at the release bars from one
+`make signoff` on a clean checkout, every project check with the idle
+target met in both bus cases, the hand-off views with their read-back, and
+the review rows I1 to I9 (design review, section 3). The integration notes
+give release 1.1's differing figures in section 8, and
+runs/isolation_cells.png marks the added cells.
+Open, as weaknesses of a layout that meets every limit: hold at FF has
++1.4 ps beyond the full 10 ps uncertainty (shift mode +1.5 ps), on a long
+data bit of channel 0 whose input buffer and gate drive its wire faster
+than the SDC's driving cell did from the port, against 8.3 ps in release
+1.0 (review row I9). The ECO's new wires couple to the unchanged core_clk
+port wire and to tag nets, which moved the clock arrivals by up to 5 ps
+and took 3 to 7 ps of setup from the tag paths (review row I8). One data
+bit, mem_ret0_data[354], keeps about 40 um of ungated pin net up to the
+hold cell that release 1.0 placed 28 um inside the edge (runs/20). CI passed at 91072a7 in 15.4 minutes (923 s) from a fresh
 clone with an empty build folder and an empty environment and HOME, on
 this machine with nothing beside it; the ECO's step took 34 s of that.
 
@@ -221,6 +240,9 @@ aim at 13ed96f on the host of run 17, and over it on an earlier one. Run
 optimize_mirroring in the installed OpenROAD mirrored one cell more from
 identical inputs (runs/16). Run 17 on another host repeated run 16
 exactly, but a rebuild is not shown to repeat the layout in general.
+Release 1.1 is closed and open as its section says; run 20 rebuilt both
+releases from one `make signoff` on this host and repeated runs 17 and 19
+exactly.
 
 The flow closes timing after routing in five steps (runs/10 to runs/15).
 The ECO round (5_3_eco) repairs slew and hold on the routed layout's
