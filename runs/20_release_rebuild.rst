@@ -185,3 +185,13 @@ The gates stand in the two east pin bands. One gate, that of
 mem_ret0_data[354], stands 29 um inside the edge, after the pin hold cell
 that release 1.0 placed 28 um from its pin, so that bit's pin net (about
 40 um of wire in the final DEF) still toggles on an idle bus.
+
+3. CI
+=====
+
+``.ci/run`` ran at 30ea161, which adds this record to the files of run 20,
+from a fresh clone with an empty build folder and an empty HOME, on this
+machine with nothing beside it, and passed in 939 s (5 passed, 0 failed),
+within its 20-minute aim. A run with the whole environment emptied
+(env -i) stopped at synthesis, because the flow reads $FLOW_HOME, which the
+machine sets for every user.
