@@ -120,9 +120,10 @@ and took 3 to 7 ps of setup from the tag paths (review row I8). One data
 bit, mem_ret0_data[354], keeps about 40 um of ungated pin net up to the
 hold cell that release 1.0 placed 28 um inside the edge (runs/20).
 CI passed at 91072a7 in 15.4 minutes (923 s) from a fresh clone with an
-empty build folder and an empty HOME, on this machine with nothing beside
-it; the ECO's step took 34 s of that. At 30ea161 it passed in 15.7 minutes
-(939 s) in the same way (runs/20).
+empty build folder and an empty environment and HOME, on this machine with
+nothing beside it; the ECO's step took 34 s of that. At 30ea161 it passed
+in 15.7 minutes (939 s) from a fresh clone with an empty build folder and
+an empty HOME (runs/20).
 
 ## Targets and results
 
