@@ -14,13 +14,6 @@ set_clock_uncertainty -setup 38 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
 
 # ==========================================================================
-# Mode
-# ==========================================================================
-
-# Shift mode holds scan enable high, which also opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
-
-# ==========================================================================
 # Drivers, loads and derates
 # ==========================================================================
 
@@ -44,6 +37,8 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
 
+# Scan enable is an input like the others and is held by no case analysis,
+# so that its change between shift and capture is timed at this clock
 set_input_delay  {*}$scan_outside -max 5000 [all_inputs -no_clocks]
 set_input_delay  {*}$scan_outside -min    0 [all_inputs -no_clocks]
 set_output_delay {*}$scan_outside -max 5000 [all_outputs]

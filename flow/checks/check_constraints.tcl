@@ -29,13 +29,6 @@ set warnings [regexp -all -nocase -line {^.*warning.*$} $sdc_log]
 puts $sdc_log
 result sdc_read "$sdc, $warnings warnings" [expr {!$read_fault && $warnings == 0}]
 
-# OpenSTA passes no clock edge through a clock gate whose test enable is held
-# at 1, so in shift mode every register behind a gate would read as
-# unconstrained. The endpoints are checked there with scan enable free.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports $scan_enable]
-    puts "check_setup in shift mode with $scan_enable free"
-}
 estimate_parasitics -placement
 tee -quiet -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -generated_clocks -loops}
 set findings [regexp -all -nocase -line {^.*warning.*$} $setup_log]

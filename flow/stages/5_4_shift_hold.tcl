@@ -17,16 +17,13 @@ source flow/lib/eco.tcl
 # axil_clk's own registers, which the divider puts later. The AXI4-Lite
 # write inputs were short of hold in shift mode alone (run 10 sign-off), so
 # this session reads the shift constraints. Its cells are routed with the
-# functional round's in 5_5_repair. Scan enable is left free, as in the
-# functional sessions, because an ICG with its test enable held at 1 passes
-# no clock edge here and its registers would go untimed.
+# functional round's in 5_5_repair.
 set routed_spef $build_dir/5_3_eco.spef
 
 open_stage 5_3_eco
 read_extracted $routed_spef
 set ::clock_tree_built 1
 read_sdc $shift_sdc
-unset_case_analysis [get_ports $scan_enable]
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
@@ -49,16 +46,11 @@ global_route -start_incremental
 
 # Only paths from the AXI4-Lite inputs. Every other input and every
 # register path has the same clock in both modes and is repaired in the
-# functional sessions, where its setup is known. The shift SDC chooses its
-# reference register while scan enable is still held at 1, when no gated
-# register has a clock here, and at the fast corner that register's clock
-# arrives 162 ps after the port. With every input this session then put
-# 1,031 delay cells on the return and issue paths (run 11), where sign-off
-# had found shift-mode misses at the AXI4-Lite inputs alone (run 10). The shift
-# clock's setup says nothing of the functional one, so every pin takes an
-# HB1 (up to 120 ps at SS). The AXI4-Lite inputs arrive 1,250 ps before the
-# end of axil_clk's period, and after placement the longest of their paths
-# had 678 ps of functional setup slack.
+# functional sessions, where its setup is known. The shift clock's setup
+# says nothing of the functional one, so every pin takes an HB1 (up to
+# 120 ps at SS). The AXI4-Lite inputs arrive 1,250 ps before the end of
+# axil_clk's period, and after placement the longest of their paths had
+# 678 ps of functional setup slack.
 set eco_hold_margin 10
 set hold_cells_by_reserve {
     HB1xp67_ASAP7_75t_R 0

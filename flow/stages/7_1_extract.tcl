@@ -18,7 +18,7 @@ file delete $spef
 
 # Sequential libraries without the enable condition on the clock gates'
 # GCLK arc, as sign-off reads them. With it, a gate whose test enable is
-# held at 1 passes no edge, and shift mode loses every gated register.
+# held at 1 passes no edge in OpenSTA.
 foreach corner {SS TT FF} {
     foreach vt $vt_flavours {
         set lib [lsearch -inline [vt_libs $vt $corner] *_SEQ_*]
