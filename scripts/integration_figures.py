@@ -161,7 +161,7 @@ def timing_model(build):
     handoff = build / "slothbear_ldb/handoff"
     counted = None
     for corner, view in CORNERS:
-        pins = liberty_pins(handoff / f"slothbear_ldb_{view}.lib")
+        pins = liberty_pins(handoff / f"slothbear_ldb_{view}_late.lib")
         inputs = [name for name, (direction, kinds, _) in pins.items()
                   if direction == "input" and name not in ("VDD", "VSS", "core_clk")]
         outputs = [name for name, (direction, _, _) in pins.items() if direction == "output"]
@@ -174,7 +174,7 @@ def timing_model(build):
         emit(f"liberty {corner} outputs with clock to output", f"{figures[2]} of {figures[3]}")
         emit(f"liberty {corner} inputs without arcs", figures[4])
         emit(f"liberty {corner} outputs without arcs", figures[5])
-        need(counted is None or counted == figures, f"slothbear_ldb_{view}.lib: arcs differ from the other corners")
+        need(counted is None or counted == figures, f"slothbear_ldb_{view}_late.lib: arcs differ from the other corners")
         counted = figures
         if view == "slow":
             outputs = set(driven)
@@ -188,7 +188,7 @@ def timing_model(build):
                     segment = max(0, min(len(index) - 2, sum(1 for point in index if point <= loads[name]) - 1))
                     slope = (values[segment + 1] - values[segment]) / (index[segment + 1] - index[segment])
                     slopes.append((slope, name, kind, loads[name]))
-            need(slopes, "slothbear_ldb_slow.lib: no clock-to-output table")
+            need(slopes, "slothbear_ldb_slow_late.lib: no clock-to-output table")
             steepest = max(slopes)
 
     readback = build / "checks/handoff_readback"
@@ -211,7 +211,7 @@ def timing_model(build):
         ordered = sorted(gaps.values())
         largest = max(gaps, key=gaps.get)
         rest = sorted(value for name, value in gaps.items() if name != largest)
-        emit(f"early clock to output shorter, {corner}",
+        emit(f"early clock to output, model less flat, {corner}",
              f"{len(ordered)} outputs, median {statistics.median(ordered):.1f} ps,"
              f" 5% to 95% {rest[int(0.05 * len(rest))]:.1f} to {rest[int(0.95 * len(rest)) - 1]:.1f} ps,"
              f" next largest {rest[-1]:.1f} ps, largest {gaps[largest]:.1f} ps ({largest})")
@@ -259,7 +259,7 @@ def readback_differences(build):
     for corner, _ in CORNERS:
         need(corner in rows, f"{path}: no row of corner {corner}")
         worst = {}
-        for kind, column in (("setup", 3), ("hold", 4), ("clock to output", 5)):
+        for kind, column in (("setup", 3), ("hold", 4), ("clock to output", 5), ("early clock to output", 6)):
             values = [(number(row[column], path), row) for row in rows[corner] if row[column] != "-"]
             need(values, f"{path}: no {kind} figure at {corner}")
             worst[kind] = max(values, key=lambda item: item[0])
@@ -268,9 +268,11 @@ def readback_differences(build):
         need(corner_worst, f"checks/handoff_readback/{corner}_summary.txt: no WORST line")
         passed = number(corner_worst.group(1), "summary") <= limit and corner_worst.group(2) == "0"
         output = worst["clock to output"][1][7]
-        emit(f"read-back {corner} setup, hold, clock to output",
+        early_output = worst["early clock to output"][1][7]
+        emit(f"read-back {corner} setup, hold, late and early clock to output",
              f"{worst['setup'][0]:.2f} ps, {worst['hold'][0]:.2f} ps,",
-             f"{worst['clock to output'][0]:.2f} ps ({output}), {'PASS' if passed else 'FAIL'}")
+             f"{worst['clock to output'][0]:.2f} ps ({output}),",
+             f"{worst['early clock to output'][0]:.2f} ps ({early_output}), {'PASS' if passed else 'FAIL'}")
     emit("read-back verdict", verdict.group(0))
 
 

@@ -41,7 +41,7 @@ for corner in SS TT FF; do
     reports+=("$checks/handoff_readback/${corner}_summary.txt")
 done
 for view in slow typical fast; do
-    reports+=("$flow/handoff/slothbear_ldb_$view.lib")
+    reports+=("$flow/handoff/slothbear_ldb_${view}_late.lib" "$flow/handoff/slothbear_ldb_${view}_early.lib")
     for mode in func shift; do
         reports+=("$flow/handoff/${mode}_$view.sdc" "$flow/logs/7_2_sdc_${mode}_$view.log")
     done

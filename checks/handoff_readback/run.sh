@@ -30,7 +30,8 @@ done
 for pair in $pairs; do
     corner=${pair%%=*}
     view=${pair#*=}
-    for file in "$parasitics/$corner.spef" "$handoff/slothbear_ldb_$view.lib" "$handoff/func_$view.sdc"; do
+    for file in "$parasitics/$corner.spef" "$handoff/slothbear_ldb_${view}_late.lib" "$handoff/slothbear_ldb_${view}_early.lib" \
+        "$handoff/func_$view.sdc"; do
         [ -s "$file" ] || fail "missing $file"
     done
 done
@@ -76,7 +77,8 @@ for pair in $pairs; do
         CHECK_SDC=$handoff/func_$view.sdc CHECK_TABLE=$out/${corner}_flat.tsv \
         openroad -no_init -no_splash -exit checks/handoff_readback/timing.tcl >"$out/${corner}_flat.log" 2>&1 &
     flat=$!
-    CHECK_SIDE=model CHECK_LEF=$lef CHECK_MODEL=$handoff/slothbear_ldb_$view.lib \
+    CHECK_SIDE=model CHECK_LEF=$lef CHECK_MODEL_LATE=$handoff/slothbear_ldb_${view}_late.lib \
+        CHECK_MODEL_EARLY=$handoff/slothbear_ldb_${view}_early.lib \
         CHECK_SDC=$handoff/func_$view.sdc CHECK_TABLE=$out/${corner}_model.tsv CHECK_WRAPPER=$out/${corner}_wrapper.v \
         openroad -no_init -no_splash -exit checks/handoff_readback/timing.tcl >"$out/${corner}_model.log" 2>&1 \
         || { tail -n 5 "$out/${corner}_model.log"; wait $flat || true; fail "$corner: model not timed"; }
@@ -90,9 +92,7 @@ for pair in $pairs; do
     done
 done
 
-# Difference of the model from flat timing for each port and figure.
-# Setup, hold and the late clock-to-output are judged. The early
-# clock-to-output is shown only, because the model holds the late one.
+# Difference of the model from flat timing for each port and figure
 for pair in $pairs; do
     corner=${pair%%=*}
     awk -F'\t' -v corner="$corner" '
@@ -102,12 +102,14 @@ for pair in $pairs; do
                 if (port ~ /^mem_ret[01]_/) return substr(port, 1, 9) " in"
                 if (port ~ /^(core|desc)_/) return substr(port, 1, 5) " in"
                 if (port ~ /^s_axil_/) return "s_axil_ in"
+                if (port ~ /^scan_/) return "scan_ in"
             } else {
                 if (port ~ /^(core_freeze|desc_ready|axil_clk_phase)$/) return port " out"
                 if (port ~ /^mem_ret[01]_ready$/) return "mem_ret_ready out"
                 if (port ~ /^mem_req[01]_/) return substr(port, 1, 9) " out"
                 if (port ~ /^res[01]_/) return substr(port, 1, 5) " out"
                 if (port ~ /^s_axil_/) return "s_axil_ out"
+                if (port ~ /^scan_/) return "scan_ out"
             }
             return input ? "other in" : "other out"
         }
@@ -122,26 +124,20 @@ for pair in $pairs; do
                 kind = substr(part[2], 1, index(part[2], "_") - 1)
                 name = group(part[1], kind == "setup" || kind == "hold")
                 if (!(key in flat) || !(key in model)) {
-                    if (kind != "early") {
-                        printf "unmatched: %s %s only in the %s\n", part[1], part[2], key in flat ? "flat timing" : "model"
-                        bad++
-                    }
+                    printf "unmatched: %s %s only in the %s\n", part[1], part[2], key in flat ? "flat timing" : "model"
+                    bad++
                     continue
                 }
                 gap = model[key] - flat[key]
-                if (kind == "early") {
-                    if (!(name in early) || gap > early[name]) early[name] = gap
-                    continue
-                }
                 gap = gap < 0 ? -gap : gap
                 if (!((name, part[1]) in ports)) { ports[name, part[1]] = 1; count[name]++ }
                 if (!((name, kind) in worst) || gap > worst[name, kind]) worst[name, kind] = gap
                 if (!(name in largest) || gap > largest[name]) { largest[name] = gap; at[name] = part[1] " " part[2] }
                 if (gap > overall) overall = gap
             }
-            split("core_ in,desc_ in,mem_ret0_ in,mem_ret1_ in,mem_req_ready in,s_axil_ in,core_freeze out," \
+            split("core_ in,desc_ in,mem_ret0_ in,mem_ret1_ in,mem_req_ready in,s_axil_ in,scan_ in,core_freeze out," \
                   "desc_ready out,res0_ out,res1_ out,mem_req0_ out,mem_req1_ out,mem_ret_ready out,s_axil_ out," \
-                  "axil_clk_phase out", required, ",")
+                  "scan_ out,axil_clk_phase out", required, ",")
             for (i = 1; i in required; i++) {
                 if (!(required[i] in count)) { printf "empty: no port of %s compared\n", required[i]; bad++ }
             }
@@ -150,7 +146,7 @@ for pair in $pairs; do
                     (name, "setup") in worst ? sprintf("%.2f", worst[name, "setup"]) : "-",
                     (name, "hold") in worst ? sprintf("%.2f", worst[name, "hold"]) : "-",
                     (name, "late") in worst ? sprintf("%.2f", worst[name, "late"]) : "-",
-                    name in early ? sprintf("%+.2f", early[name]) : "-", at[name] | "sort -k3,3 -k2,2"
+                    (name, "early") in worst ? sprintf("%.2f", worst[name, "early"]) : "-", at[name] | "sort -k3,3 -k2,2"
             }
             close("sort -k3,3 -k2,2")
             printf "WORST %s %.2f %d\n", corner, overall, bad
@@ -165,8 +161,8 @@ summaries=()
 for pair in $pairs; do
     summaries+=("$out/${pair%%=*}_summary.txt")
 done
-echo "model less flat timing, largest difference over each interface's ports (early: signed, shown only)"
-printf "%-6s %-20s %6s %9s %9s %9s %9s  %s\n" corner interface ports setup_ps hold_ps clk_q_ps early_ps "largest at"
+echo "model against flat timing, largest difference over each interface's ports"
+printf "%-6s %-20s %6s %9s %9s %9s %9s  %s\n" corner interface ports setup_ps hold_ps late_ps early_ps "largest at"
 grep -hv '^WORST' "${summaries[@]}" || true
 echo "abstract: ${abstract#ABSTRACT }; outline of LEF and GDS: $outline"
 echo "database: $database"

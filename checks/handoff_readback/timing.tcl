@@ -15,7 +15,8 @@ suppress_message STA 1111
 # ==========================================================================
 
 # Flat: the final layout with sign-off's parasitics. Model: a wrapper whose
-# ports carry the block's names, with the block as its one instance.
+# ports carry the block's names, with the block as its one instance, timed
+# late with the late view and early with the early view.
 if {$side eq "flat"} {
     foreach vt $vt_flavours {
         foreach lib [vt_libs $vt $::env(CHECK_CORNER)] {
@@ -28,7 +29,8 @@ if {$side eq "flat"} {
 } elseif {$side eq "model"} {
     read_lef $tech_lef
     read_lef $::env(CHECK_LEF)
-    read_liberty $::env(CHECK_MODEL)
+    read_liberty -max $::env(CHECK_MODEL_LATE)
+    read_liberty -min $::env(CHECK_MODEL_EARLY)
     set master [[ord::get_db] findMaster $design]
     if {$master eq "NULL"} {
         error "no macro $design in $::env(CHECK_LEF)"
@@ -97,6 +99,9 @@ foreach line [split $text \n] {
 if {[llength [all_clocks]] != 1} {
     error "expected one clock from $::env(CHECK_SDC), found [llength [all_clocks]]"
 }
+
+# Scan enable free, as in the model
+unset_case_analysis [get_ports $scan_enable]
 set clock [lindex [all_clocks] 0]
 set period [get_property $clock period]
 

@@ -58,6 +58,10 @@ close $out
 read_sdc $model_sdc
 file delete $model_sdc
 
+# Scan enable is timed as data, as in the shift mode, so that the chip can
+# time its change between shift and capture against its own scan clock
+unset_case_analysis [get_ports $scan_enable]
+
 if {[llength [all_clocks]] != 1} {
     error "the model constraints hold [llength [all_clocks]] clocks, not one"
 }
@@ -102,22 +106,68 @@ foreach port [all_inputs -no_clocks] {
 }
 
 set raw $handoff/${design}_$corner.raw.lib
-write_timing_model -library_name ${design}_$corner -cell_name $design $raw
+write_timing_model -library_name ${design}_${corner}_late -cell_name $design $raw
+
+# ==========================================================================
+# Early clock-to-output
+# ==========================================================================
+
+# The generator writes each output's latest clock-to-output, which a chip's
+# hold check must not use. The early view lowers each output's delay table
+# by the gap between its latest and earliest clock-to-output in flat
+# timing, underated and at the SDC's load. The transition tables are the
+# latest path's.
+unset_timing_derate
+foreach line [split $text \n] {
+    if {[regexp {^set_load\M} $line]} {
+        eval $line
+    }
+}
+read_spef $handoff/${design}_$corner.spef
+
+set gaps {}
+foreach port [all_outputs] {
+    set pin [sta::get_port_pin_error pin $port]
+    foreach edge {rise fall} {
+        set late [get_property $pin arrival_max_$edge]
+        set early [get_property $pin arrival_min_$edge]
+        if {[string is double -strict $late] && abs($late) < 1e6} {
+            if {$early > $late + 1e-3} {
+                error "[get_full_name $port] arrives early at $early ps, after its latest $late ps"
+            }
+            dict set gaps [get_full_name $port] $edge [expr {$late - $early}]
+        }
+    }
+}
+
+# ==========================================================================
+# Late and early views
+# ==========================================================================
 
 set in [open $raw]
-set out [open $handoff/${design}_$corner.lib w]
+set late_out [open $handoff/${design}_${corner}_late.lib w]
+set early_out [open $handoff/${design}_${corner}_early.lib w]
 set port ""
 set type ""
 set edge ""
+set table ""
 set written 0
+set lowered 0
 while {[gets $in line] >= 0} {
-    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> port]} {
+    set early_line ""
+    if {[regexp {^\s*library \(} $line]} {
+        set early_line [string map [list ${design}_${corner}_late ${design}_${corner}_early] $line]
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> port]} {
         set type ""
     } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
         if {[regexp {^(setup|hold)_} $type] && $type ni {setup_rising hold_rising}} {
             error "$port has a $type check, which the derated checks do not cover"
         }
     } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
+    } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+        set table delay
+    } elseif {[regexp {^\s*(rise|fall)_transition\(} $line]} {
+        set table transition
     } elseif {$type in {setup_rising hold_rising} && [regexp {^(\s*values\(")[^"]*("\);)$} $line -> head tail]} {
         if {![dict exists $checks $port $type $edge]} {
             error "$port has a $type arc ($edge) but no derated required time"
@@ -125,11 +175,22 @@ while {[gets $in line] >= 0} {
         set line [format {%s%.5f%s} $head [dict get $checks $port $type $edge] $tail]
         dict unset checks $port $type $edge
         incr written
+    } elseif {$type eq "rising_edge" && $table eq "delay" && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
+        if {![dict exists $gaps $port $edge]} {
+            error "$port has a clock-to-output arc ($edge) but no flat arrival"
+        }
+        set gap [dict get $gaps $port $edge]
+        set values [lmap value [split $values ,] {format %.5f [expr {[string trim $value] - $gap}]}]
+        set early_line "$head[join $values ,]$tail"
+        dict unset gaps $port $edge
+        incr lowered
     }
-    puts $out $line
+    puts $late_out $line
+    puts $early_out [expr {$early_line eq "" ? $line : $early_line}]
 }
 close $in
-close $out
+close $late_out
+close $early_out
 file delete $raw
 
 set missing {}
@@ -143,4 +204,14 @@ dict for {port types} $checks {
 if {[llength $missing]} {
     error "[llength $missing] derated required times have no arc in the model: [lrange $missing 0 9]"
 }
+set unused {}
+dict for {port edges} $gaps {
+    dict for {edge gap} $edges {
+        lappend unused "$port $edge"
+    }
+}
+if {[llength $unused]} {
+    error "[llength $unused] outputs with a flat arrival have no clock-to-output arc: [lrange $unused 0 9]"
+}
 puts "checks written from derated required times: $written"
+puts "clock-to-output tables lowered to the earliest arrival: $lowered"
