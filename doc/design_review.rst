@@ -54,12 +54,19 @@ R7    A master that took axil_clk_phase as high    high     axil_clk_phase is hi
       in the cycle beginning with an axil_clk               cycle that ends with an axil_clk rising      test=resets
       edge sampled ARREADY a cycle late, and both           edge, a replica of the divider gate's
       sides waited forever.                                 enable (6.1).
-R8    Root gates closed during core_rst_n, so      high     Every gate's enable is forced on in reset,   four-state reset
-      request, read-out and return flops stayed             root gates stay on while a descriptor is     simulation, sign-off
-      unknown after reset. A stopped divider kept           loaded, a stage is valid or a slot is        gate-level simulation
-      an AXI4-Lite reset during a core reset from           outstanding, the divider stops with the      from all ones,
-      acting.                                               phase low during core_rst_n, and the         test=resets
-                                                            register file is on core_clk (6).
+R8    Root gates closed during core_rst_n, so      high     Every gate's enable is forced on in reset.   four-state reset
+      request, read-out and return flops stayed             A root gate's enable register is set by the  simulation, sign-off
+      unknown after reset. A stopped divider kept           first edge that samples core_rst_n low, so   gate-level simulation
+      an AXI4-Lite reset during a core reset from           a closed root gate passes edges from the     from all ones,
+      acting.                                               second, and a one-cycle reset leaves the     test=resets
+                                                            registers behind it as they were
+                                                            (specification, section 4.2). Root gates
+                                                            stay on while a descriptor is loaded, a
+                                                            stage is valid or a slot is outstanding,
+                                                            the divider stops with the phase low from
+                                                            the edge that samples core_rst_n low until
+                                                            it rises, and the register file is on
+                                                            core_clk (6).
 R9    Two loops that swap their windows failed     medium   Descriptors belong to one loop, a loop end   test=loop_boundaries
       the window check in either order of                   unconfigures every stream, and the check
       descriptor writes.                                    compares only streams configured since (4).

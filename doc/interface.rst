@@ -118,8 +118,9 @@ the cycle after. The freeze decision for cycle t+1 is taken in cycle t.
 2.2 Presence and consumes
 -------------------------
 
-Each port has 64 slots. A slot's line is present if its presence bit is set or
-if its return is accepted on the return pins in the same cycle (section 3.2).
+Each port has 64 slots. While a loop is active, a slot's line is present if its
+presence bit is set or if its return is accepted on the return pins in the same
+cycle (section 3.2).
 Presence bits are set by accepted returns, and cleared when the line is
 consumed, when a new request for the slot enters the request registers, when
 the slot is released (section 2.4), at loop start and at reset. A clear wins
@@ -140,7 +141,8 @@ cycles, not counting frozen cycles.
 resP_valid is high while a result is on the bus. The core takes a result in a
 cycle with resP_valid high and core_freeze low. While core_freeze is high the
 result bus holds. resP_data and resP_err hold their last value while
-resP_valid is low. resP_data is undefined after reset until the first result.
+resP_valid is low. resP_data and resP_err are undefined after reset until the
+first result.
 
 2.3 Loop start and loop end
 ---------------------------
@@ -196,8 +198,8 @@ latency register L, a stream never freezes the core when
 and every return arrives L cycles after its request is accepted, provided the
 channel accepts each request in the cycle it is first offered and no other
 stream of the port competes in that cycle. With II = 1 and W one smaller than
-the smallest depth that meets the rule, each line of the stream arrives one
-cycle after its consume.
+the smallest depth that meets the rule, the core freezes for one cycle in
+every W lines of the stream.
 
 When core_iter takes effect at the end of iteration i, the slot that leaves
 each armed stream's window, slot (O + i) modulo 64, is released. Its presence
@@ -205,7 +207,8 @@ bit is cleared. A request of the current generation still queued or
 outstanding on it becomes stale: its return is dropped and clears the
 outstanding bit like a return of an old generation, without a RETURN error.
 One OVERWRITE error is counted for each released slot whose line was present,
-queued or outstanding, judged from the slot's state at the start of the cycle.
+or queued or outstanding with the current generation and not stale, judged from
+the slot's state at the start of the cycle.
 A request queued at the same edge as its slot's release is queued stale and
 counts no OVERWRITE. A request of an old generation on a released slot is
 neither marked stale nor counted. A stale request blocks new requests to its
@@ -237,11 +240,11 @@ Not outstanding or queued with the current generation, no armed stream of the po
 ================================================================================================== ================================
 
 The age is the cycle counter at the lookup minus the recorded value, modulo
-2^16. The recorded value is the counter of the cycle that ends with the
-accepting edge, so a request accepted at the end of cycle a has age t - a at a
-lookup in cycle t. A return in cycle a+L is therefore EARLY for a consume that
-finds it absent in cycle a+L-1, and a late return for one that finds it absent
-in cycle a+L or later.
+2^16, and it is compared with the L of the lookup cycle. The recorded value is
+the counter of the cycle that ends with the accepting edge, so a request
+accepted at the end of cycle a has age t - a at a lookup in cycle t. A return
+in cycle a+L is therefore EARLY for a consume that finds it absent in cycle
+a+L-1, and a late return for one that finds it absent in cycle a+L or later.
 
 A stale request counts as neither queued nor outstanding with the current
 generation, and so does a request on a slot released in the cycle of the
@@ -259,19 +262,20 @@ VOID error. This keeps an error of the schedule or of a rejected descriptor
 from freezing the core until reset.
 
 A consume while no loop is active, after a loop end or after reset before the
-first loop start, finds its line absent and is void, because no stream will
-request it. It freezes the core for one cycle and gives resP_err = 1,
-resP_data = 0 and one VOID error.
+first loop start, finds its line absent whatever its slot holds, and is void,
+because no stream will request it. It freezes the core for one cycle and gives
+resP_err = 1, resP_data = 0 and one VOID error.
 
 2.7 Descriptors
 ---------------
 
 A descriptor is accepted at the end of a cycle with desc_valid and desc_ready
-both high. desc_ready is low in the cycle after each accepted descriptor, in
-every cycle with core_freeze high, and while the core_clk domain is in reset
-(section 6). A descriptor accepted in cycle t is checked in cycle t+1 and, if
-it passes, configures its stream at the end of cycle t+1. desc_data is ignored
-while desc_valid is low and need not be held (section 3.2).
+both high. desc_valid may fall before its descriptor is accepted. desc_ready is
+low in the cycle after each accepted descriptor, in every cycle with
+core_freeze high, and while the core_clk domain is in reset (section 6), and
+high in every other cycle. A descriptor accepted in cycle t is checked in cycle
+t+1 and, if it passes, configures its stream at the end of cycle t+1. desc_data
+is ignored while desc_valid is low and need not be held (section 3.2).
 
 A descriptor accepted in the same cycle as a bundle with core_loop_end, or
 before that bundle completes, belongs to the ending loop and is unconfigured
@@ -425,12 +429,13 @@ resP_data = 0.
 -------------------
 
 axil_clk is core_clk passed by a clock gate whose enable toggles every cycle.
-axil_clk_phase is a registered copy of that enable: it is high in each
-core_clk cycle that ends with an axil_clk rising edge. A master on core_clk
-launches and samples the AXI4-Lite signals at the edges that end cycles with
-axil_clk_phase high. While core_rst_n is low the divider stops, axil_clk has no
-edges and axil_clk_phase is low. In the first cycle after core_rst_n rises,
-axil_clk_phase is low, and it is high in the cycle after.
+axil_clk_phase is a registered copy of that enable: it is high in each core_clk
+cycle that ends with an axil_clk rising edge. A master on core_clk launches and
+samples the AXI4-Lite signals at the edges that end cycles with axil_clk_phase
+high. From the edge that samples core_rst_n low until core_rst_n rises, the
+divider stops, axil_clk has no edges and axil_clk_phase is low. In the first
+cycle after core_rst_n rises, axil_clk_phase is low, and it is high in the
+cycle after.
 
 6.2 core_rst_n
 --------------
@@ -438,14 +443,17 @@ axil_clk_phase is low, and it is high in the cycle after.
 core_rst_n is sampled at core_clk edges. An edge that samples it low resets
 the whole core_clk domain: streams, generators, request and read-out pipelines,
 presence, outstanding and generation bits, bases, iteration count, the register
-file (to the reset values of section 7) and the counters. In every cycle that
+file (to the reset values of section 7) and the counters. Registers behind a
+root clock gate that was closed are reset from the second such edge
+(Slothbear-LDB specification, section 4.2). In every cycle that
 follows such an edge, up to and including the first cycle with core_rst_n high,
 core_freeze is high, desc_ready and both mem_retC_ready are low, and
 mem_reqC_valid and resP_valid are low. The first bundle, descriptor and return
 are taken in the second cycle after core_rst_n rises. The AXI4-Lite interface
-sees no axil_clk edge during the reset, so no transfer completes. A write
-whose address and data were both accepted before a core reset never takes
-effect.
+sees no axil_clk edge during the reset, so no transfer completes. The
+s_axil_* outputs keep their values during a core reset. A write whose address
+and data were both accepted at or before the edge that samples core_rst_n low
+never takes effect.
 
 Requests that were accepted before a core reset are lost to the block. The
 data memory must discard every request it has accepted, and its return
@@ -456,14 +464,14 @@ otherwise match a new request.
 6.3 s_axil_aresetn
 ------------------
 
-s_axil_aresetn resets only the AXI4-Lite interface, at axil_clk edges. While it
-is low the ready outputs and the valid outputs are low, and a transfer in
-progress is dropped. A write whose address and data were both accepted before
-this reset alone takes effect, and its response is lost. Registers, counters
-and the loop are not affected. The ready outputs rise at the first axil_clk
-edge that samples s_axil_aresetn high, so the first transfer can be accepted
-at the edge after it. s_axil_aresetn must be held low for at least two
-axil_clk edges after core_rst_n rises.
+s_axil_aresetn resets only the AXI4-Lite interface, at axil_clk edges. From the
+first axil_clk edge that samples it low, the ready outputs and the valid
+outputs are low, and a transfer in progress is dropped. A write whose address
+and data were both accepted before this reset alone takes effect, and its
+response is lost. Registers, counters and the loop are not affected. The ready
+outputs rise at the first axil_clk edge that samples s_axil_aresetn high, so
+the first transfer can be accepted at the edge after it. s_axil_aresetn must be
+held low for at least two axil_clk edges after core_rst_n rises.
 
 7. Registers
 ============
@@ -494,9 +502,10 @@ Address Name           Access Reset       Content
 The counters are 32 bits and saturate at 0xFFFFFFFF. ERROR_COUNT adds the
 number of error events of each cycle. The events, with their ERROR_CAUSE bits,
 are: bit 0 DESC (a rejected descriptor), bit 1 RETURN (a dropped unexpected
-return, per channel), bit 2 OVERWRITE (a request for a slot whose line was
-never consumed, per port), bit 3 EARLY (per port), bit 4 WRAP (per channel),
-bit 5 VOID (per port). Counters count only while CTRL.COUNT_EN is 1.
+return, per channel), bit 2 OVERWRITE (one for each slot whose line is lost,
+at a request, section 3.1, or at a release, section 2.4), bit 3 EARLY (per
+port), bit 4 WRAP (per channel), bit 5 VOID (per port). An event counts if
+CTRL.COUNT_EN is 1 in the cycle at whose end its counter changes.
 ERROR_CAUSE bits are set regardless.
 
 A register write takes effect at the axil_clk edge that ends the cycle after
@@ -506,7 +515,8 @@ takes effect, the written value is kept and the update is lost. A write of 1 to
 an ERROR_CAUSE bit in the same cycle as a new event of that kind leaves the bit
 set.
 
-A read returns the register's value at the axil_clk edge at which RVALID rises.
+A read returns the value that the register holds in the cycle that ends with
+the axil_clk edge at which RVALID rises.
 The order of a read and a write of one register that are in progress together
 is free: the read returns either the old or the new value.
 
@@ -514,10 +524,11 @@ is free: the read returns either the old or the new value.
 ------------------------
 
 The slave takes one write and one read at a time. The write address and the
-write data can arrive in either order or together. The cycles in which the
-ready signals are high are not specified, and a master must not depend on
-them. bvalid and rvalid, once high, stay high with stable bresp, rdata and
-rresp until taken. rdata holds its last value while rvalid is low.
+write data can arrive in either order or together. Apart from their rise after
+a reset (section 6.3), the cycles in which the ready signals are high are not
+specified, and a master must not depend on them. bvalid and rvalid, once high,
+stay high with stable bresp, rdata and rresp until taken. rdata holds its last
+value while rvalid is low.
 
 8. Places where requests meet
 =============================

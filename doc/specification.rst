@@ -339,8 +339,12 @@ register bank and each generator. The held-bundle registers and the
 counters' event registers are not gated, because their enables would come
 from the freeze decision and the return checks, the latest signals of C0.
 Every gate's enable is forced on while its domain is in reset, so that
-synchronous resets act. The gates are ASAP7
-integrated clock gates with the test enable on scan_en.
+synchronous resets act. A leaf gate's enable is forced on in every cycle with
+the reset low. A root gate's enable register is set by the first edge that
+samples the reset low, so a closed root gate passes edges from the second
+such edge, and a reset of one cycle leaves the registers behind it as they
+were. The gates are ASAP7 integrated clock gates with the test enable on
+scan_en.
 
 A root gate sees its clock earliest, so its enable has the least setup time.
 Root-gate enables therefore come straight from registers placed beside the
