@@ -278,3 +278,36 @@ Run 18 placed a first tree of BUFx4 cells and read +4.7 ps of setup at SS on
 a path from mem_ret1_valid through the tree and a gate into a staging macro,
 and larger buffers gave the slack back (runs/18). Both figures were taken
 before the ECO was routed.
+
+4. Scan enable timing and timing model
+======================================
+
+Two faults were found after release 1.1 in what sign-off times and in what
+the hand-off model holds, from the constraint files and from the read-back
+check's own figures on runs 17 and 19. They are listed below with their
+severity, the fix and the check that covers each one.
+
+===== ============================================ ======== ============================================ ==========================
+Case  Failing case                                 Severity Fix                                          Covered by
+===== ============================================ ======== ============================================ ==========================
+H1    The functional SDC held scan_en at 0 and the medium   The shift mode holds scan_en by no case      sign-off timing, shift at
+      shift SDC held it at 1 by case analysis, so           analysis, so sign-off times it as an input   SS and FF, paths from
+      no sign-off session timed a path from                 against scan_clk with the shift mode's port  scan_en; read-back check,
+      scan_en. Its change between shift and                 budgets (specification, section 4.1). The    scan inputs
+      capture must reach 8,506 scan-enable pins             timing model leaves it free and gives it
+      and the test enable of every clock gate               setup and hold arcs against core_clk
+      through the 8, 64 and 512 buffers of its              (integration notes, section 1.3).
+      tree within one 10 ns shift cycle, and the
+      timing model had no arc for it, so the chip
+      could not time it either.
+H2    The timing model held one clock-to-output    high     Each corner has a late and an early view.    read-back check, early
+      for each output, the latest. At FF the                The early view's clock-to-output is the      clock-to-output at every
+      earliest flat clock-to-output was shorter by          late one lowered by the gap between the      corner
+      a median of 7.9 ps, 16.7 ps at the next               latest and the earliest flat arrival, so
+      largest output and 104.6 ps at desc_ready,            that the chip times setup with the late
+      which is driven through logic from several            view and hold with the early one
+      registers (runs 17 and 19). A chip that               (integration notes, section 1.3). The
+      checks hold at its registers that capture             read-back check judges the early
+      the block's outputs with the model sees that          clock-to-output against the same 6 ps as
+      data up to 105 ps later than it arrives.              the late one.
+===== ============================================ ======== ============================================ ==========================

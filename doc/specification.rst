@@ -313,8 +313,8 @@ core_clk   func     port core_clk             1.25 ns   SS 0.63 V 100 C, hold
                                                         also at FF
 axil_clk   func     output of the divider     2.5 ns    generated from core_clk,
                     clock gate                          edges 1, 2 and 5
-scan_clk   shift    port core_clk             10 ns     scan_en = 1, every flop
-                                                        on one clock
+scan_clk   shift    port core_clk             10 ns     every flop on one clock,
+                                                        scan_en timed as data
 ========== ======== ========================= ========= ==========================
 
 Setup uncertainty is 38 ps and hold uncertainty 10 ps on every clock, with a
@@ -325,7 +325,9 @@ axil_clk_phase is a registered replica of that enable, so a master on core_clk
 launches and samples at axil_clk's edges (interface specification, section
 6.1). The crossing between the two clocks is synchronous and timed, without a
 synchronizer. In shift mode the gate's test enable, driven by scan_en, passes
-the scan clock.
+the scan clock. The shift mode's constraints hold scan_en by no case
+analysis, so that its change between shift and capture is timed as data
+against scan_clk at every scan-enable pin and clock gate.
 
 4.2 Clock gating
 ----------------
