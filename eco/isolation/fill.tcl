@@ -7,7 +7,7 @@ source flow/$::env(FLOW_BLOCK)/setup.tcl
 source flow/lib/openroad.tcl
 source flow/lib/backend.tcl
 
-open_stage 8_3_isolation_setup
+open_stage 8_4_isolation_slew
 
 filler_placement $filler_cells
 check_placement

@@ -36,8 +36,11 @@ isolation: isolation-synth eco
 	    $(BUILD)/5_7_hold_eco.spef
 	$(ISOLATION_STAGE) 8_3_isolation_setup openroad eco/isolation/setup.tcl $(BACKEND) $(SDC) flow/lib/eco.tcl \
 	    $(ISOLATION_BUILD)/8_2_isolation_route.odb $(ISOLATION_BUILD)/8_2_isolation_route.spef
+	$(ISOLATION_STAGE) 8_4_isolation_slew openroad eco/isolation/slew.tcl $(BACKEND) $(SDC) \
+	    flow/lib/eco.tcl flow/lib/route_hazards.tcl flow/stages/extract.tcl \
+	    $(ISOLATION_BUILD)/8_3_isolation_setup.odb $(ISOLATION_BUILD)/8_2_isolation_route.spef
 	$(ISOLATION_STAGE) 6_1_fill openroad eco/isolation/fill.tcl $(BACKEND) \
-	    $(ISOLATION_BUILD)/8_3_isolation_setup.odb
+	    $(ISOLATION_BUILD)/8_4_isolation_slew.odb
 	$(ISOLATION_STAGE) 6_2_final openroad flow/stages/6_2_final.tcl $(BACKEND) \
 	    flow/gds_pins.py flow/layout_final_image.py $(ISOLATION_BUILD)/6_1_fill.odb
 
