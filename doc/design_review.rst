@@ -159,8 +159,9 @@ the parasitics that sign-off extracted from it, and from the SS library
 tables. The faults found are listed below with their severity, the fix or
 the reason for none, and the check or run that must cover each one. Rows I1
 to I4 were written before the ECO was routed, rows I5 to I7 come from its
-routed layouts (runs/19), and rows I8 and I9 from the paths of its final
-layout (runs/20).
+routed layouts (runs/19), rows I8 and I9 from the paths of its final
+layout (runs/20), and row I10 from the sign-off of its build on run 21's
+layout (runs/21).
 
 ===== ============================================ ======== ============================================ ==========================
 Case  Failing case                                 Severity Fix                                          Covered by
@@ -254,6 +255,15 @@ I9    On the 320 bits with an input buffer, the    medium   The stage 8_3 swap g
       bank 0 macros clocked 3.2 ps later, hold
       into the macro's write data fell from +16.4
       to +1.4 ps at FF (runs/20).
+I10   A released net that 8_2 routes again because medium   Stage 8_4_isolation_slew repairs every load  sign-off electrical, slew
+      it lies within 1 um of an added cell can              pin within 10% of the limit on the routed    at every corner and mode;
+      come back longer. On run 21's isolation               ECO: a driver with free sites beside it      the stage fails if a pin
+      build two did and crossed the 320 ps                  takes a larger size in place, any other net  is over the limit after
+      transition limit at SS: mem_ret1_data[142]'s          a repeater halfway to its loads, and only    its extraction
+      input buffer net (369 ps at a bypass flop)            the changed nets are routed again
+      and mem_addr[22]'s inverter net (337 ps).             (runs/21).
+      8_3's electrical report listed both, but no
+      stage acted on it, and sign-off failed.
 ===== ============================================ ======== ============================================ ==========================
 
 Two items were computed close to their limits but not shown to fail. They

@@ -15,13 +15,13 @@ M9 grid. The ports and their cycle rules are in the Slothbear-LDB interface
 specification, and the port budgets, pin edges and layers in the
 specification, sections 3 and 5.1.
 
-The figures below are from run 17's final layout and its sign-off, unless
-another run is named, and the hand-off views are written from that layout.
-Run 17 rebuilt release 1.0 from a clean checkout and gave the same layout
+The figures of sections 1 to 7 are from run 17's final layout (release
+1.0) and its sign-off, unless another run is named. Run 17 rebuilt release 1.0 from a clean checkout and gave the same layout
 as run 16, the release run, so the figures are also those of run 16.
 scripts/integration_figures.sh prints every figure of these notes from a
 build folder, so that they can be brought up to date from any run.
-Section 8 gives the figures in which release 1.1 differs.
+Section 8 gives the figures in which release 1.2, the isolation build of
+run 21, differs.
 
 1. Hand-off views
 =================
@@ -36,9 +36,12 @@ View       Content                                       File in build/slothbear
 ========== ============================================= ==================================
 GDS        Layout with the macros' and cells' own layout slothbear_ldb.gds
 LEF        Abstract of section 1.1                       slothbear_ldb.lef
-Liberty    Timing model of section 1.3 at SS, TT and FF  slothbear_ldb_slow.lib,
-                                                         slothbear_ldb_typical.lib,
-                                                         slothbear_ldb_fast.lib
+Liberty    Timing model of section 1.3 at SS, TT and     slothbear_ldb_slow_late.lib,
+           FF, a late and an early view at each          slothbear_ldb_slow_early.lib,
+                                                         slothbear_ldb_typical_late.lib,
+                                                         slothbear_ldb_typical_early.lib,
+                                                         slothbear_ldb_fast_late.lib,
+                                                         slothbear_ldb_fast_early.lib
 Netlist    Final Verilog netlist with scan               slothbear_ldb.v
 SPEF       Extracted parasitics, the same file at every  slothbear_ldb_slow.spef,
            corner, because ASAP7 has one set of          slothbear_ldb_typical.spef,
@@ -115,17 +118,18 @@ corner, so the files of the other corners must not be used in its place.
 ----------------
 
 Each Liberty file holds one cell, slothbear_ldb, timed in the functional
-mode (scan_en held at 0) at one corner with the final layout's parasitics.
-Every arc counts from the rising edge of core_clk at the block's pin. The
-arcs are listed below.
+mode at one corner with the final layout's parasitics. scan_en is left free
+in the model, so that the chip can time its change between shift and
+capture against its own scan clock. Every arc counts from the rising edge
+of core_clk at the block's pin. The arcs are listed below.
 
 ===================== ============================================ ===================
 Arc                   Ports                                        Derates
 ===================== ============================================ ===================
 setup_rising,         Each input that reaches a register or macro, 5% on cells and
-hold_rising           1,267 in all. scan_en, s_axil_araddr[1:0]    nets, 10% on the
-                      and s_axil_awaddr[1:0] drive nothing that    macros, as in the
-                      is timed and have none.                      SDC
+hold_rising           1,268 in all, scan_en included.              nets, 10% on the
+                      s_axil_araddr[1:0] and s_axil_awaddr[1:0]    macros, as in the
+                      drive nothing that is timed and have none.   SDC
 rising_edge (clock    Each output that a register drives, 1,190    none
 to output)            in all, as a table over the load. The
                       always-zero mem_reqC_addr[5:0] have none.
@@ -147,13 +151,14 @@ registers take a new value only at every second core_clk edge, so the chip's
 SDC needs a multicycle path of 2 for setup and 1 for hold between its
 AXI4-Lite master and the s_axil_* ports, in both directions.
 
-The model holds the latest clock-to-output of each output. The earliest is
-shorter at FF, by 7 to 9 ps at nine outputs in ten, by at most 17 ps at any
-other output, and by 104.6 ps at desc_ready, which is driven through logic
-from several registers. These are the model's early clock-to-output less
-that of flat timing, from the read-back check of section 1.4. Hold at the
-chip's registers that capture the block's outputs must be checked with that
-margin or on the block's netlist and SPEF.
+Each corner has a late view and an early view, which differ only in their
+clock-to-output tables. The late view holds each output's latest
+clock-to-output and the early view its earliest, so the chip times setup
+with the late view and hold with the early one (read_liberty -max and -min
+in OpenSTA, or its timer's minimum library). The early table is the late
+one lowered by the gap between the latest and the earliest clock-to-output
+in flat timing, underated and at the SDC's load, and it keeps the late
+path's transition. Section 8.2 gives the gaps of release 1.2.
 
 The arcs that end at or start from a staging macro rest on the macro's
 typical-only view and are estimates.
@@ -165,8 +170,10 @@ checks/handoff_readback reads the LEF and each Liberty model in a wrapper
 netlist with the block as its one instance, and compares the model with flat
 timing of the final layout on sign-off's parasitics of the same corner. Both
 sides take the clock, mode, derates and loads of the hand-off SDC, with
-every input at 0 ps against core_clk. Every port with an arc is compared:
-setup and hold at the inputs and the late clock-to-output at the outputs.
+every input at 0 ps against core_clk, and the wrapper is timed late with
+the late view and early with the early view. Every port with an arc is
+compared: setup and hold at the inputs and the late and early
+clock-to-output at the outputs.
 The check fails if a difference exceeds 6 ps, if a port has a figure on one
 side only, or if an interface has no port compared. It also holds the LEF's
 pins to the edges, spans and layers of the pin script, its obstructions to
@@ -183,16 +190,7 @@ with the 5% late derate gave 5.9 ps. On run 17's layout the largest is
 1.66 fF (desc_ready) and the steepest driver adds 2.78 ps per fF at the
 SDC's 5 fF load (mem_req1_addr[23]), which gives 4.8 ps.
 
-The check on run 17's hand-off views (RTL 2e4de83) gave the largest
-differences below.
-
-====== ============ ============ =========================== =======
-Corner Setup        Hold         Clock to output             Verdict
-====== ============ ============ =========================== =======
-SS     0.00 ps      0.00 ps      1.04 ps (mem_req0_addr[23]) PASS
-TT     0.00 ps      0.00 ps      0.98 ps (mem_req0_addr[23]) PASS
-FF     0.00 ps      0.00 ps      1.00 ps (mem_req0_addr[23]) PASS
-====== ============ ============ =========================== =======
+Section 8.2 gives the check's figures on release 1.2's views.
 
 2. Pins and port budgets
 ========================
@@ -431,13 +429,14 @@ registers through their input and hold buffers, and random values there
 cost 4.8 mW in an idle block (run 17). Release 1.0's idle power figure in
 section 5 assumes that the buses are held.
 
-Release 1.1 asks no such hold. It forces each return data bit low at its
-pin while its channel's valid is low (interface specification, section 3),
-and meets the idle target with the buses toggling at random (section 5,
-run 19). Its port budgets and views are its own, and section 8 gives the
-figures in which it differs from release 1.0. Its worst hold
-at FF, +1.4 ps beyond the 10 ps uncertainty, is on mem_ret0_data[221], and
-the return inputs' worst setup at SS is +7.3 ps (mem_ret0_tag[2]).
+Release 1.2's isolation build asks no such hold. It forces each return
+data bit low at its pin while its channel's valid is low (interface
+specification, section 3), and meets the idle target with the buses
+toggling at random (section 5, run 21). Its port budgets and views are its
+own, and section 8 gives the figures in which it differs from release 1.0.
+Its worst hold at FF, +2.5 ps beyond the 10 ps uncertainty (+2.4 ps in the
+shift mode), is on mem_ret0_data[235], and the return inputs' worst setup
+at SS is +8.2 ps (mem_ret0_tag[0]).
 
 5. Power
 ========
@@ -493,17 +492,17 @@ Idle standard cells, buses random   6.01 mW, 17.8% of      checks/idle_power
                                     33.81 mW
 =================================== ====================== ===================
 
-Release 1.1's figures come from the same checks on its final database of run
-19 and its sign-off run, in the same way.
+Release 1.2's isolation build gives the figures below, from the same
+checks on its final database of run 21 and its sign-off run.
 
 =================================== ====================== ===================
 Figure                              Value                  Basis
 =================================== ====================== ===================
-Block at the workload               136.0 mW               estimate
+Block at the workload               136.1 mW               estimate
 Idle standard cells, buses held     1.23 mW, 3.5% of       checks/idle_power
-                                    34.87 mW
+                                    34.88 mW
 Idle standard cells, buses random   2.10 mW, 6.0% of       checks/idle_power
-                                    34.97 mW
+                                    34.98 mW
 Static IR drop, VDD                 12 mV (1.72%)          sign-off, estimate
 =================================== ====================== ===================
 
@@ -559,13 +558,13 @@ Chain Flops  Lockup latches Pattern out
 ===============
 
 The Liberty models are written from the final database in the functional
-mode, one at each of SS, TT and FF (section 1). They leave out the
-following, which chip-level timing must take from the netlist with its SPEF
-and the block's SDC, or from the budgets of section 2.2.
+mode, a late and an early view at each of SS, TT and FF (section 1). They
+leave out the following, which chip-level timing must take from the netlist
+with its SPEF and the block's SDC, or from the budgets of section 2.2.
 
-* The shift mode. No model is written from the shift mode's SDC.
-* scan_en, which the functional mode holds at 0, and mem_reqC_addr[5:0],
-  which are always zero. These pins carry no arcs.
+* The shift mode. No model is written from the shift mode's SDC, but
+  scan_en carries setup and hold arcs against core_clk.
+* mem_reqC_addr[5:0], which are always zero. These pins carry no arcs.
 * Power. The models hold no power data.
 
 The arcs from inputs that end at a staging macro (the consume slots at the
@@ -573,19 +572,22 @@ read address, the return pins at the write address and data) rest on the
 macro's typical-only view, derated by 10% on both sides at every corner, and
 are estimates.
 
-8. Release 1.1 figures
+8. Release 1.2 figures
 ======================
 
-Sections 1 to 7 give release 1.0's figures (run 17). Release 1.1 is the same
-layout with the return isolation cells of the specification, section 7.2,
-and its hand-off views are written from its own final database
+Sections 1 to 7 give release 1.0's figures (run 17). Release 1.2 has the
+same RTL, floorplan and pins, the shift mode's constraints and the timing
+model of section 1.3, and its layout differs from release 1.0's from the
+shift-mode round on. Its isolation build, the one to integrate, carries
+the return isolation cells of the specification, section 7.2, and its
+hand-off views are written from its own final database
 (build/slothbear_ldb_isolation/handoff) in the same way. The figures below
-are those of release 1.1 that differ from release 1.0's, from
-scripts/integration_figures.sh on run 19's release 1.1 build
-(runs/19_integration_figures.txt). Every other figure of sections 1 to 7 is
-the same in both releases: the die, the LEF and GDS size, the pin map, the
-model's arcs (1,267 inputs and 1,190 outputs), the M7 straps and feed
-points, and the 16 scan chains with 8,475 scan flops and 30 lockup latches.
+are those of that build that differ from release 1.0's, from
+scripts/integration_figures.sh on run 21 (runs/21_integration_figures.txt).
+Every other figure of sections 1 to 7 is the same: the die, the LEF and
+GDS size, the pin map, the model's 1,190 outputs with arcs, the M7 straps
+and feed points, and the 16 scan chains with 8,475 scan flops and 30
+lockup latches. The model has 1,268 inputs with arcs, scan_en among them.
 
 8.1 Reference arrivals (section 1.2)
 ------------------------------------
@@ -593,79 +595,93 @@ points, and the 16 scan chains with 8,475 scan flops and 30 lockup latches.
 ====== ========== ====== =========== ==========================================
 Mode   Clock      Corner Early, late Reference register
 ====== ========== ====== =========== ==========================================
-func   core_clk   SS     270.1,      u_req.g_channel[1].out_entry_q[27]
-                         307.7 ps
-func   axil_clk   SS     275.6,      u_axil.rresp_q[0]
-                         315.3 ps
-func   core_clk   TT     203.7,      g_stream[4].u_sag.start_q[47]
-                         233.0 ps
-func   axil_clk   TT     206.3,      u_axil.rresp_q[0]
-                         236.1 ps
-func   core_clk   FF     169.3,      u_ret.g_port[1].bypass_q[220]
-                         193.4 ps
-func   axil_clk   FF     169.8,      u_axil.rresp_q[0]
-                         194.4 ps
-shift  scan_clk   SS     270.1,      u_req.g_channel[0].skid_entry_q[9]
-                         307.9 ps
-shift  scan_clk   TT     202.3,      g_stream[1].u_sag.address_q[20]
-                         234.5 ps
-shift  scan_clk   FF     169.3,      u_ret.g_port[0].bypass_q[201]
-                         193.4 ps
+func   core_clk   SS     268.6,      u_ret.g_port[1].bypass_q[108]
+                         307.6 ps
+func   axil_clk   SS     275.2,      u_axil.rresp_q[0]
+                         314.9 ps
+func   core_clk   TT     202.8,      u_readout0.capture_line_q[258]
+                         232.6 ps
+func   axil_clk   TT     206.1,      u_axil.rresp_q[0]
+                         235.8 ps
+func   core_clk   FF     169.0,      u_req.g_channel[0].accepted_q[38]
+                         192.7 ps
+func   axil_clk   FF     169.6,      u_axil.write_data_q[31]
+                         194.3 ps
+shift  scan_clk   SS     269.1,      u_req.g_channel[0].stale_q[12]
+                         307.2 ps
+shift  scan_clk   TT     203.5,      u_req.g_channel[0].stale_q[52]
+                         232.0 ps
+shift  scan_clk   FF     168.9,      u_ret.g_port[0].bypass_q[497]
+                         192.8 ps
 ====== ========== ====== =========== ==========================================
 
-The 440 ps budget of the issue inputs is a -max input delay of 747.7 ps in
-release 1.1's func_slow.sdc. The arrivals are 2 to 4 ps later than release
-1.0's, because the ECO's new return data nets run beside the core_clk port's
-unchanged wire and add 1.7 fF of coupling to it (runs/20).
+The 440 ps budget of the issue inputs is a -max input delay of 747.6 ps in
+release 1.2's func_slow.sdc.
 
 8.2 Timing model and read-back (sections 1.3 and 1.4)
 -----------------------------------------------------
 
-The early clock-to-output at FF is shorter than the model's by 6.8 to
-9.0 ps at nine outputs in ten, by at most 16.8 ps at any other output, and
-by 104.3 ps at desc_ready. The largest own capacitance of an output net is
-1.66 fF (desc_ready) and the steepest output driver adds 2.87 ps per fF at
-SS, which gives 5.0 ps against the read-back check's 6 ps. The read-back
-check on release 1.1's views gave 0.00 ps of setup and hold difference at
-every corner and at most 1.03 ps of clock-to-output (mem_req0_addr[23], SS):
-PASS.
+The early view's clock-to-output is the late view's less the gaps below,
+read from the first value of each table of the two views:
+
+====== ======= ============== ============================ =======================
+Corner Median  5% to 95%      Next largest                 Largest
+====== ======= ============== ============================ =======================
+SS     16.3 ps 14.7 to 17.8   36.7 ps (mem_req1_tag[5])    200.1 ps (desc_ready)
+TT     11.4 ps 10.0 to 12.5   23.8 ps (mem_req1_tag[1])    144.1 ps (desc_ready)
+FF     8.7 ps  7.5 to 9.8     18.5 ps (mem_req0_tag[5])    110.1 ps (desc_ready)
+====== ======= ============== ============================ =======================
+
+The early view's clock-to-output is earlier than flat timing's earliest at
+every output and corner, by a median of 0.3 ps and by at most 0.97 ps. The largest own capacitance of an
+output net is 1.51 fF (desc_ready) and the steepest output driver adds
+2.86 ps per fF at SS, which gives 4.5 ps against the read-back check's
+6 ps. The read-back check on release 1.2's views gave 0.00 ps of setup and
+hold difference at every corner, at most 1.08 ps of late and 0.97 ps of
+early clock-to-output difference (mem_req1_addr[12], SS): PASS.
 
 8.3 Port slack (section 2.2)
 ----------------------------
 
-Timed as in section 2.2, on release 1.1's final database with its sign-off
-SPEF; the session gave sign-off's worst slack exactly (+7.3 ps of setup at
-SS and +1.4 ps of hold at FF).
+Timed as in section 2.2, on release 1.2's final database with its sign-off
+SPEF; the session gave sign-off's worst slack (+8.2 ps of setup at SS and
++2.5 ps of hold at FF in the functional mode).
 
 ================================ ==== ======== ======== =========== =========
 Ports                            Dir  Delay    Clock    Setup, SS   Hold, FF
 ================================ ==== ======== ======== =========== =========
-core_rst_n, core_iter,           in   440 ps   core_clk +13.0 ps    +26.5 ps
+core_rst_n, core_iter,           in   440 ps   core_clk +9.9 ps     +25.7 ps
 core_loop_*, core_cons*
-desc_valid, desc_data            in   440 ps   core_clk +314.7 ps   +12.4 ps
-mem_retC_valid, mem_retC_tag,    in   625 ps   core_clk +7.3 ps     +1.4 ps
+desc_valid, desc_data            in   440 ps   core_clk +318.3 ps   +12.4 ps
+mem_retC_valid, mem_retC_tag,    in   625 ps   core_clk +8.2 ps     +2.5 ps
 mem_retC_data
-mem_reqC_ready                   in   625 ps   core_clk +22.3 ps    +30.0 ps
-s_axil_* inputs                  in   1,250 ps axil_clk +602.0 ps   +41.9 ps
-scan_en, scan_in                 in   440 ps   core_clk +556.3 ps   +13.8 ps
-core_freeze                      out  690 ps   core_clk +218.6 ps   +120.1 ps
-res0_*, res1_*                   out  500 ps   core_clk +489.9 ps   +36.7 ps
-mem_reqC_valid, mem_reqC_addr,   out  560 ps   core_clk +277.5 ps   +76.1 ps
+mem_reqC_ready                   in   625 ps   core_clk +25.5 ps    +32.1 ps
+s_axil_* inputs                  in   1,250 ps axil_clk +630.8 ps   +31.4 ps
+scan_en, scan_in                 in   440 ps   core_clk +551.9 ps   +14.8 ps
+core_freeze                      out  690 ps   core_clk +220.2 ps   +119.8 ps
+res0_*, res1_*                   out  500 ps   core_clk +482.4 ps   +36.5 ps
+mem_reqC_valid, mem_reqC_addr,   out  560 ps   core_clk +272.6 ps   +76.7 ps
 mem_reqC_tag, mem_retC_ready
-s_axil_* outputs                 out  1,250 ps axil_clk +1,014.4 ps +51.5 ps
-desc_ready, axil_clk_phase,      out  500 ps   core_clk +271.6 ps   +40.0 ps
+s_axil_* outputs                 out  1,250 ps axil_clk +1,013.3 ps +50.9 ps
+desc_ready, axil_clk_phase,      out  500 ps   core_clk +275.4 ps   +41.0 ps
 scan_out
 ================================ ==== ======== ======== =========== =========
 
 The return inputs' worst setup ends at a presence clock gate's enable, from
-mem_ret0_tag[2], and their worst hold at a data macro's write data, from
-mem_ret0_data[221] through its input buffer and isolation gate; the hold
-figure rests on the macro's typical-only view and is an estimate. In the
-shift mode sign-off found +4,203 ps of setup at SS and +1.5 ps of hold at
-FF, on the same return data path. The return data inputs thus keep 1.4 ps
-at FF beyond the SDC's minimum delay of 0 and its 10 ps hold uncertainty
-(release 1.0: 8.3 ps), so the data memory must not change them before the
-mean register arrival, as section 2.2 asks of every input.
+mem_ret0_tag[0], and their worst hold at a data macro's write data, from
+mem_ret0_data[235] through its input buffer and isolation gate; the hold
+figure rests on the macro's typical-only view and is an estimate. The
+return data inputs thus keep 2.5 ps at FF beyond the SDC's minimum delay
+of 0 and its 10 ps hold uncertainty, so the data memory must not change
+them before the mean register arrival, as section 2.2 asks of every
+input.
+
+In the shift mode sign-off found +4,200.3 ps of setup at SS and +2.4 ps of
+hold at FF, on the same return data path. scan_en is timed there as an
+input against scan_clk with the shift mode's budgets (5,000 ps late, 0 ps
+early): its 8,506 endpoints, the SE pin of every scan flop and clock gate,
+keep +4,374.0 ps of setup at SS and +50.3 ps of hold at FF, and its tree's
+worst slew is 136.3 ps on sign-off's SS parasitics.
 
 8.4 Insertion and skew (section 3.2)
 ------------------------------------
@@ -673,30 +689,31 @@ mean register arrival, as section 2.2 asks of every input.
 ============================== ====== ======= ============== ============== ========
 Group                          Corner Pins    Insertion, min Insertion, max Skew
 ============================== ====== ======= ============== ============== ========
-All core_clk pins              SS     8,453   280.8 ps       338.8 ps       58.0 ps
-All core_clk pins              TT     8,453   208.7 ps       259.7 ps       51.0 ps
-All core_clk pins              FF     8,453   169.4 ps       218.6 ps       49.2 ps
-Flops on axil_clk              SS     88      313.4 ps       316.5 ps       3.1 ps
-Flops on axil_clk              TT     88      234.1 ps       237.5 ps       3.4 ps
-Flops on axil_clk              FF     88      192.4 ps       196.1 ps       3.7 ps
-Bank 0 macros (rclk, wclk)     SS     18      302.8 ps       308.4 ps       5.6 ps
-Bank 0 macros (rclk, wclk)     TT     18      231.3 ps       236.8 ps       5.5 ps
-Bank 0 macros (rclk, wclk)     FF     18      193.1 ps       198.5 ps       5.4 ps
-Bank 1 macros (rclk, wclk)     SS     18      292.5 ps       296.4 ps       3.9 ps
-Bank 1 macros (rclk, wclk)     TT     18      217.1 ps       221.0 ps       3.9 ps
-Bank 1 macros (rclk, wclk)     FF     18      176.6 ps       180.6 ps       4.0 ps
+All core_clk pins              SS     8,453   280.5 ps       337.3 ps       56.8 ps
+All core_clk pins              TT     8,453   208.2 ps       258.3 ps       50.1 ps
+All core_clk pins              FF     8,453   169.0 ps       217.2 ps       48.2 ps
+Flops on axil_clk              SS     88      313.1 ps       316.2 ps       3.1 ps
+Flops on axil_clk              TT     88      234.0 ps       237.2 ps       3.2 ps
+Flops on axil_clk              FF     88      192.4 ps       195.8 ps       3.4 ps
+Bank 0 macros (rclk, wclk)     SS     18      302.9 ps       308.4 ps       5.5 ps
+Bank 0 macros (rclk, wclk)     TT     18      231.5 ps       237.0 ps       5.5 ps
+Bank 0 macros (rclk, wclk)     FF     18      193.3 ps       198.7 ps       5.4 ps
+Bank 1 macros (rclk, wclk)     SS     18      291.5 ps       295.8 ps       4.3 ps
+Bank 1 macros (rclk, wclk)     TT     18      216.3 ps       220.7 ps       4.4 ps
+Bank 1 macros (rclk, wclk)     FF     18      176.0 ps       180.4 ps       4.4 ps
 ============================== ====== ======= ============== ============== ========
 
-The tree's cells and wires are release 1.0's. Against the mean arrival of
-the capture registers beside each bank, bank 1's macros lead by 36 ps at
-SS, 32 ps at TT and 31 ps at FF, and bank 0's macros are 7 ps later than
-their registers at SS and 8 ps later at TT and FF.
+Against the mean arrival of the capture registers beside each bank, bank
+1's macros lead by 35 ps at SS, 31 ps at TT and 30 ps at FF, and bank 0's
+macros are 7 ps later than their registers at SS and 9 ps later at TT and
+FF.
 
 8.5 Power (section 5)
 ---------------------
 
-Release 1.1's power figures are in section 5. Its static IR drop is 12 mV on
-VDD (1.72%) and 11 mV on VSS (1.57%), an estimate, and its standard cells
-draw 34.0 mW at the workload (sign-off). An idle block with the buses
-toggling at random draws 0.87 mW more than with them held, against 4.79 mW
-in release 1.0.
+Release 1.2's static IR drop is 12 mV on VDD (1.72%) and 11 mV on VSS
+(1.58%), an estimate, and its standard cells draw 34.1 mW at the workload
+(sign-off); the block draws 136.1 mW, 102.0 mW of it in the macros. An
+idle block draws 1.23 mW in its standard cells with the buses held (3.5%
+of 34.88 mW at the workload) and 2.10 mW with them toggling at random
+(6.0% of 34.98 mW), 0.86 mW more.

@@ -85,10 +85,23 @@ Run  RTL     Threads Stage reached         WNS (ps)  TNS (ps)  Hold (ps) Overflo
 19   ECO     4 / 12  isolation E, sign-off +7.3      0         +1.4      0         0       9,598 um2
 20   2e4de83 4 / 12  hold ECO, sign-off    +11.1     0         +8.3      0         0       9,454 um2
 20   ECO     4 / 12  isolation E, sign-off +7.3      0         +1.4      0         0       9,598 um2
+21   2e4de83 4 / 12  global route, 1st try +0.1      0         not read  0         none    9,365 um2
+21   2e4de83 4 / 12  tree and repair       +0.6      0         +7.7      none      none    9,348 um2
+21   2e4de83 4 / 12  global route, repair  -2.3      -2.3      not read  0         none    9,370 um2
+21   2e4de83 4 / 12  routed, extracted     -42.3     -843.4    -33.9     0         0       9,370 um2
+21   2e4de83 4 / 12  ECO round, extracted  -33.6     -552.2    -7.8      0         0       9,418 um2
+21   2e4de83 4 / 12  repair, extracted     +7.1      0         +4.6      0         0       9,450 um2
+21   2e4de83 4 / 12  hold ECO, extracted   +7.1      0         +8.3      0         0       9,450 um2
+21   2e4de83 4 / 12  hold ECO, sign-off    +7.1      0         +7.6      0         0       9,450 um2
+21   ECO     4 / 12  isolation, routed     +6.8      0         -1.9      0         0       9,594 um2
+21   ECO     4 / 12  isolation, swapped    +6.8      0         +1.9      0         0       9,594 um2
+21   ECO     4 / 12  isolation, sign-off 1 +8.1      0         +2.3      0         0       9,594 um2
+21   ECO     4 / 12  isolation, slew stage +6.8      0         +1.7      0         0       9,594 um2
+21   ECO     4 / 12  isolation, sign-off   +8.2      0         +2.4      0         0       9,594 um2
 ==== ======= ======= ===================== ========= ========= ========= ========= ======= ===============
 
 runs/signoff.csv is written by the sign-off command's --record option and
-holds the figures of its run on run 16, which run 17 wrote again unchanged. The routed row of run 05 gives
+holds the figures of run 21's two --record runs. The routed row of run 05 gives
 sign-off's figures on extracted parasitics,
 and its DRC column counts violations beyond the markers that stock blocks
 also show. The records are 01_first_synthesis.rst, 02_first_placement.rst,
@@ -97,8 +110,9 @@ also show. The records are 01_first_synthesis.rst, 02_first_placement.rst,
 09_pin_hold_cells.rst, 10_full_rebuild.rst, 11_rerouted_repair.rst,
 11_handoff_readback.rst (the hand-off views of run 11 read back),
 12_scan_enable_tree.rst, 13_tree_branch_delay.rst,
-14_capture_swap_and_tree.rst, 15_hold_eco.rst, 16_release.rst and
-17_release_repeat.rst. The last two rows of run 07 are
+14_capture_swap_and_tree.rst, 15_hold_eco.rst, 16_release.rst,
+17_release_repeat.rst, 18_isolation_eco.rst, 19_isolation_route.rst,
+20_release_rebuild.rst and 21_scan_enable_and_early_model.rst. The last two rows of run 07 are
 the flow's own extraction of the detailed-routed layout, at the start and
 at the end of the second ECO round; their DRC column is the router's count. The first row of run 03 is the  
 placement of the RTL with the protocol-model rules, before the timing fixes,
@@ -133,3 +147,13 @@ Run 20 ran make signoff from a clean checkout of a06d0da on an empty build
 folder, and every stage database of both releases came out byte for byte
 as runs 17 and 19 had built it (runs/20_release_rebuild.rst); its rows are
 sign-off's.
+Run 21 built release 1.2 from a clean checkout of c6b08e9, whose shift
+SDC times scan_en and whose model stage writes late and early views
+(runs/21_scan_enable_and_early_model.rst). Its first try mirrored one
+cell fewer in 4_2_cts_repair and was stopped in detailed route after the
+row "global route, 1st try"; the stage was run again and the other rows
+follow it. Up to the ECO round the figures are run 17's; the shift-mode
+round and every stage after it differ. Its isolation rows are the ECO
+stages' own extraction and sign-off's, as in run 19; the first sign-off
+of the isolation build failed on two pins over the slew limit, which the
+stage 8_4_isolation_slew then repaired.
