@@ -373,15 +373,19 @@ differences and the largest late and early clock-to-output differences.
   8_3_isolation_setup and the block's are c6b08e9's by content, and the
   stages are keyed by content.
 * The idle power check with the buses toggling on the block: the block's
-  checks ran with the buses held only, as ``make signoff`` runs them. The
-  block's toggling figure is release 1.0's, over the limit; the isolation
-  build meets it (section 5).
+  checks ran with the buses held only, as ``make signoff`` runs them.
+  Release 1.0's block gave 17.8% with them toggling, over the limit; the
+  isolation build meets it (section 5).
 * scripts/integration_figures.sh on the block's build. The integration
   notes give release 1.0's figures in sections 1 to 7 and the isolation
   build's in section 8.
-* CI at 25692da or later. ``.ci/run`` passed at c6b08e9 in 947 s (15.8
-  minutes) from a fresh clone with an empty build folder and an empty
-  HOME, beside this run's flow (5 passed, 0 failed; global placement
-  611 s). 25692da changes only files of the isolation ECO's routed
-  stages, which CI does not run.
 * The first try's layout of 33,293 mirrored cells past global route.
+
+9. CI
+=====
+
+``.ci/run`` passed at c6b08e9 in 947 s from a fresh clone with an empty
+build folder and an empty HOME, beside this run's flow (5 passed,
+0 failed; global placement 611 s), and at 5c2b893, which adds this
+record, in 913 s (15.2 minutes) in the same way with nothing beside it
+(5 passed, 0 failed; global placement 600 s).

@@ -268,12 +268,14 @@ At d9315a5, which differs from 13ed96f only in runs/, doc/ and this
 README, it passed in 13.5 minutes (807 s) from an empty build with an
 empty environment and HOME, on the same host with nothing beside it.
 The function checks run beside the flow and take about 3 minutes. At
-c6b08e9, whose flow files are release 1.2's, it passed in 15.8 minutes
-(947 s) from a fresh clone with an empty build folder and an empty HOME,
-beside run 21's flow on the same host (runs/21).
+5c2b893, release 1.2's record commit, it passed in 15.2 minutes (913 s)
+from a fresh clone with an empty build folder and an empty HOME, on this
+host with nothing beside it (runs/21).
 
 `scripts/integration_figures.sh BUILD` prints every figure of the
-integration notes from a build folder (runs/17_integration_figures.txt).
+integration notes from a build folder (runs/17_integration_figures.txt for
+release 1.0, runs/21_integration_figures.txt for release 1.2's isolation
+build).
 
 Every stage saves its database in `build/slothbear_ldb/` and runs again only
 when the content of its inputs changes.
